@@ -1,0 +1,803 @@
+.. ==========================================================================
+.. spec.rst
+.. Batture-PPE specification, floorplan and clocking
+.. ==========================================================================
+
+==============================
+Batture-PPE specification
+==============================
+
+1 Design
+========
+
+Batture-PPE is the packet engine of one 100 GbE port of the instrument
+SmartNIC. Frames enter on a 128-bit AXI4-Stream slave and are written into a
+16 KB payload buffer. For every frame the dispatcher hands the first 32 bytes
+of its transport header, with the frame's context index and first cell, to a
+handler thread on one of eight identical core tiles. The handler is an RV32E
+program in the tile's code store. It reads and updates the 64-bit state of
+its message context and finishes with one command (forward, deliver to the
+host or drop). The egress merge then reads forwarded and delivered frames out
+of the payload buffer onto a 128-bit AXI4-Stream master. Frames of one
+context are handled one at a time and leave in arrival order. The host loads
+code and message state over AXI4-Lite.
+
+The ports, host registers and handler view are specified in *Batture-PPE
+interface*, which is the contract for the testbench. This document gives the
+structure behind that contract, its floorplan, clocking and budgets.
+
+1.1 Levels
+----------
+
+The design is hardened in two levels. Their names are used for modules,
+sign-off configurations, design files and flow folders. Table 1 gives the
+planned size of each level.
+
+.. table:: Table 1. Levels
+
+   ========  ======  =================  ===============================================
+   Level     Copies  Planned own cells  Macros
+   ========  ======  =================  ===============================================
+   ppe_tile  8       24,000             1 fakeram7_256x32
+   ppe_top   1       16,000             2 fakeram_256x64, 4 fakeram_256x128, 8 ppe_tile
+   ========  ======  =================  ===============================================
+
+The whole engine holds about 208,000 instances and 14 SRAM macros.
+
+1.2 Threads per tile
+--------------------
+
+The tile parameter ``THREADS`` sets the number of hardware threads in each
+tile and is the main sizing parameter. Values from 3 to 6 are acceptable for
+area, but only 4 meets the throughput budget of section 11.3. The ordering
+table allows 32 handlers in flight, so at 5 or 6 threads the extra threads
+can never be live and only stretch every handler (6.25 and 7.5 cycles per
+frame). At 3 threads a quarter of the issue slots are lost and the engine
+reaches 6.0 cycles per frame, which leaves no margin against line rate.
+
+``THREADS`` is therefore 4. The tile's cell count at each value tried is
+recorded in this section after the first synthesis. If the tile at 4 threads
+is then far from 24,000 cells, the planned size is corrected and the
+function is kept.
+
+2 Units and data flow
+=====================
+
+Table 2 lists the top-level units in data-flow order, from west to east.
+
+.. table:: Table 2. Top-level units
+
+   ============  ================================================================
+   Unit          Function
+   ============  ================================================================
+   ppe_clkrst    lite_clk divider, reset synchronizers, one clock gate per tile
+   ppe_ingress   AXI4-Stream slave, cell allocation, write buffer, header records
+   ppe_payload   Four 256x128 banks with per-bank arbitration
+   ppe_dispatch  Ordering table, deferred queue, thread table, dispatch bus,
+                 completions, tile clock enables
+   ppe_state     State arbiter for eight tiles and the host, two 256x64 banks
+   ppe_egress    Command merge, payload read, AXI4-Stream master, cell release
+   ppe_axil      AXI4-Lite slave on lite_clk
+   ppe_csr       Control registers, counters, code and state access for the host
+   ============  ================================================================
+
+A frame passes through the units as follows. Ingress allocates cells, writes
+the beats through its write buffer into the banks and captures header bytes
+14 to 45. Once the frame's last beat is in its bank, ingress queues a header
+record (context index, first cell, length and header) for the dispatcher.
+The dispatcher either starts a handler on a free thread or, when the context
+already has a handler in flight, defers the frame. The tile runs the
+handler, which loads and stores message state through ppe_state and issues
+its command into the tile's command queue. The completion goes back to the
+dispatcher, which releases the next deferred frame of the context. Egress
+takes commands from the tiles' queues, reads the frame from the banks and
+frees its cells.
+
+2.1 Payload buffer
+------------------
+
+The payload buffer holds 128 cells of 128 bytes (8 beats). A frame occupies
+a chain of at most 12 cells (1,536 bytes), and its first cell is its buffer
+slot. Ingress keeps the free list and the link table. Beat b of cell c is
+placed in bank (b mod 4) at row 2c + b/4, so any three consecutive beats lie
+in three different banks. The transport header starts at frame byte 14, so
+its first 32 bytes always lie in beats 0 to 2, which are read from banks 0,
+1 and 2 in one cycle.
+
+Each bank serves at most one access per cycle. Table 3 gives the priority
+order at a bank.
+
+.. table:: Table 3. Payload bank priority
+
+   ========  ====================  ==============================
+   Priority  Request               Waits in
+   ========  ====================  ==============================
+   1         Deferred header read  Never waits
+   2         Ingress beat write    Ingress write buffer (4 beats)
+   3         Egress beat read      Egress read pipeline
+   ========  ====================  ==============================
+
+``s_axis_tready`` falls only between frames, when fewer than 12 cells are
+free or the header queue is full. A frame longer than 12 cells is written up
+to its twelfth cell and dropped at its last beat, with its cells freed and
+``OVERSIZE_FRAMES`` incremented.
+
+2.2 Ingress write buffer and header records
+-------------------------------------------
+
+The write buffer holds 4 beats. In every cycle it writes each buffered beat
+whose bank is free, so up to four beats, one per bank, can leave in one
+cycle. Deferred header reads take banks 0 to 2 at most in every second
+cycle (section 2.4). In a cycle with a header read only bank 3 can be
+written, and in the next cycle every bank is free. The buffer therefore
+never holds more than two beats, and ingress never stalls in mid-frame.
+
+A header record is queued for the dispatcher only when the frame's last
+beat has been written into its bank, not at ``tlast``. A record queued at
+``tlast`` can belong to a short frame whose beats are still in the write
+buffer while header reads hold banks 0 to 2. If that frame is deferred and
+released at once, its header read overtakes its own writes and the handler
+gets stale bytes. The header queue holds 4 records.
+
+2.3 Message state
+-----------------
+
+The low 9 bits of the 16-bit message ID form the context index, which
+selects one of 512 contexts of 64 bits. Context c is held in bank c[0] of
+ppe_state at row c[8:1]. A handler addresses only the context of its own
+frame. ppe_state takes the context of each tile thread from the dispatch bus,
+so a request carries only its thread and word.
+
+The macros have no write mask. Every 32-bit store is done as a
+read-merge-write of the 64-bit row, and a later access to the same row is
+held until that write has landed. Each bank serves requests strictly in the
+order in which the arbiter accepted them. Host accesses take the same path.
+A store is acknowledged to its tile when it is accepted, because acceptance
+order already fixes the order of every later access to the row.
+
+2.4 Ordering table and deferred queue
+-------------------------------------
+
+The ordering table has 32 entries, one for each context that has a handler
+in flight. The ordering key is the context index, not the message ID, so
+two messages that share a context are ordered as one. Each entry holds its
+context index and the head and tail of the context's list in the deferred
+queue. The deferred queue has 32 nodes, each
+holding a frame's first cell, length and the index of the next node.
+
+An arriving header record is compared with every valid entry in one cycle.
+On a hit the frame is appended to the entry's list. On a miss a free entry
+is allocated and the frame is dispatched to a free thread. New frames go to
+the lowest-numbered tile that has a free thread, so that idle tiles stay
+clock-gated at partial load. The header record waits in its queue while the
+ordering table is full, while a miss finds no free thread or while a hit
+finds the deferred queue full.
+
+Each dispatch carries its table index, and each completion returns it, so a
+completion updates its entry by index without a search. If the entry's list
+is empty the entry is freed and the thread becomes free. Otherwise the head
+node is popped and its frame is dispatched to the thread that has just
+completed. Each entry keeps the first cell of its list beside it, so the pop
+sends the bank addresses in cycle 2 of Table 4 without a second lookup. The
+list head advances, and the popped node is freed, in cycle 3.
+
+The dispatcher takes at most one header record every second cycle, three
+times the rate of minimum-size frames. A new frame loads the dispatch
+register at the end of the cycle in which it misses, while a popped frame
+loads it in cycle 4 of Table 4. The register takes one frame per cycle, so a
+new frame that would meet a popped frame there waits one cycle. A record
+that hits is appended in any cycle.
+
+When a completion and a header record meet on one entry in the same cycle,
+the completion is applied first and the match sees the updated entry. A
+record that hits an entry whose last deferred node is popped in that cycle
+becomes the only node of the list. A record for a context whose entry is
+freed in that cycle misses and allocates an entry.
+
+Completions use the valid and ready handshake of ``cmpl_``. The dispatcher
+takes one completion per cycle in round-robin order over the tiles, so a
+burst of completions waits in the tiles and none is lost. A completion that
+pops a deferred frame needs a header read, and such completions are taken at
+most every second cycle to protect the ingress write buffer (section 2.2).
+Completions that find an empty list can be taken in every cycle.
+
+2.5 Completion loop
+-------------------
+
+A deferred frame's header must be in its header window at most 8 cycles
+after its predecessor's handler completes, without contention and with the
+payload read included. The handler completes in the cycle in which its
+command store is in the M stage. Table 4 gives the planned cycles of the
+loop.
+
+.. table:: Table 4. Completion loop
+
+   =====  ====================  =============================================
+   Cycle  Place                 Work
+   =====  ====================  =============================================
+   0      Tile                  Command in M, completion register loaded
+   1      Column, east to west  ``cmpl_`` captured in the dispatcher's input
+                                slice
+   2      Dispatcher            Table update by index, deferred pop, bank
+                                addresses
+   3      Payload banks         Read of beats 0 to 2
+   4      Dispatcher            Header assembly, dispatch register
+   5      Column, west side     Dispatch bus retiming register
+   6      Tile, west edge       Input register
+   7      Tile                  Header window written at the end of the cycle
+   =====  ====================  =============================================
+
+The loop uses all 8 cycles, so no register stage may be added to it. A
+completion waits in its tile only until every state store of its thread has
+been accepted. Without contention a store is accepted two cycles after its
+X stage, before the command reaches M, so this wait costs nothing. Time that
+a completion spends behind unaccepted stores, behind other completions or
+behind the every-second-cycle rule is contention and is reported apart from
+the fixed latency.
+
+2.6 Dispatch sequence number
+----------------------------
+
+Commands of one context can wait in the queues of different tiles. Each
+dispatch therefore carries an 8-bit sequence number, which returns on
+``cmd_``. Egress compares the heads of the tiles' command queues by signed
+8-bit difference and always takes the oldest. A context's next frame is
+dispatched only after its predecessor's command is queued. Every command
+ahead of the predecessor in its queue was therefore dispatched before the
+successor, so that queue always shows a head older than the successor, and
+the successor cannot leave first.
+
+The signed comparison is valid only while every outstanding number lies
+within 128 of every other. A single long handler can hold its number while
+many later frames pass, so the frame count in the buffer does not bound the
+window. Egress reports every command it takes (forward, deliver, drop and
+illegal) with its number, and the dispatcher tracks the oldest number that
+egress has not yet taken. Dispatch, deferred releases included, pauses while
+(next - oldest) mod 256 is 128 or more. A completion that would release a
+deferred frame waits in its tile during the pause.
+
+2.7 Egress
+----------
+
+Egress takes one command at a time from the oldest queue head. A forward or
+deliver command reads the frame's beats from the banks at the lowest bank
+priority and sends them with ``m_axis_tdest`` 0 for forward and 1 for
+deliver. Drop and illegal commands send nothing. In every case egress frees
+the frame's cells and reports the take to the dispatcher.
+
+3 Tile
+======
+
+Each tile is one barrel pipeline of ``THREADS`` RV32E threads with a
+register file of ``THREADS`` x 16 x 32 bits in flip-flops. Table 5 gives
+the stages.
+
+.. table:: Table 5. Tile pipeline
+
+   =====  =======================================================
+   Stage  Work
+   =====  =======================================================
+   F      Round-robin thread select over ready threads, code read
+   D      Decode, register-file read
+   X      ALU, shifter, branch, load and store address
+   M      Header-window read, state request, command issue,
+          register-file write
+   =====  =======================================================
+
+A thread is ready when its previous instruction has left M, so a thread
+issues at most once every 4 cycles and the pipeline needs no bypass and no
+branch prediction. A state load makes its thread not ready until the
+response has been written into the register file, while the other threads
+keep issuing. A state store is posted. A store to the command address
+issues the handler's command and ends the handler. The command enters the
+4-entry command queue and the completion register is loaded in the same
+cycle, but the completion is presented on ``cmpl_`` only after every state
+store of the thread has been acknowledged.
+
+Each tile has a 32-byte header window per thread, written by the dispatch
+bus and read by loads. Dispatch, code and state ports enter on the west edge,
+and commands and completions leave on the east edge.
+
+4 Memories
+==========
+
+All 14 memories are ASAP7 kit macros behind project wrappers. Table 6 gives
+their use and when their chip enable may be asserted.
+
+.. table:: Table 6. Memories
+
+   ================  ===============  =====  ==========================  ==========================
+   Instance          Macro            Count  Use                         Chip enable
+   ================  ===============  =====  ==========================  ==========================
+   u_code (tile)     fakeram7_256x32  8      Handler code, 256 words     Thread fetch or host write
+   u_ctx0, u_ctx1    fakeram_256x64   2      512 message contexts        State access only
+   u_pay0 to u_pay3  fakeram_256x128  4      16 KB payload, 1,024 beats  Beat write or read only
+   ================  ===============  =====  ==========================  ==========================
+
+A code store is never enabled while its tile's clock is stopped. The macros
+have a typical view only, so paths through them carry a 10% derate and every
+figure that rests on them is an estimate. Read data appears 218 ps after the
+clock at the typical corner, and every input has 50 ps of setup and hold.
+The kit's simulation models OR each write into the stored word, so every
+wrapper is simulated with a project model in which a write overwrites the
+word.
+
+5 Clocks
+========
+
+Table 7 gives the clocks.
+
+.. table:: Table 7. Clocks
+
+   ========  =====  ============================================  ========
+   Clock     Mode   Source                                        Period
+   ========  =====  ============================================  ========
+   core_clk  func   Port ``clk``                                  1.111 ns
+   lite_clk  func   Clock gate in ppe_clkrst, every second pulse  2.222 ns
+   scan_clk  shift  Port ``clk``                                  10 ns
+   ========  =====  ============================================  ========
+
+The lite_clk divider is a clock gate, not a register output, so core_clk
+and lite_clk share one tree root and have the same gate delay as the tile
+clocks. lite_clk is declared on the gate output with edges 1, 2 and 5 of
+core_clk. Paths between the two clocks are synchronous and are timed, not
+excepted. The AXI4-Lite ports are timed against lite_clk at the boundary.
+
+The divider's toggle register runs on every core cycle, also while
+``rst_n`` is asserted, so lite_clk never stops. In the first core cycle
+after the internal core reset is released, the toggle register loads its
+no-pulse state. A lite_clk period can therefore lengthen once to three core
+periods, and it never shortens. The phase after every ``rst_n`` release is
+set by ``rst_n`` alone. The output ``lite_phase``, registered on core_clk,
+is high in each core cycle that ends on a lite_clk rising edge, so the
+host's AXI4-Lite master can run on the same phase. The testbench checks
+that two lite_clk rising edges are never less than two core cycles apart,
+that lite_clk keeps running during ``rst_n`` and that ``lite_phase``
+matches lite_clk after every release.
+
+Each tile clock passes through its own clock gate at the top, placed at the
+tile's west edge. The gate's enable register is loaded in every core cycle
+and passes a rising edge at the end of cycle n only if it was loaded with 1
+at the end of cycle n-1. The dispatcher raises the enable one cycle before a
+dispatch reaches the tile.
+
+6 Resets
+========
+
+There are two resets, ``rst_n`` for the core_clk domain and ``axil_rst_n``
+for the lite_clk domain. Each is an asynchronous input with its own
+two-stage synchronizer, which asserts at once and releases after two edges
+of its clock. Every other register has a synchronous reset, because the
+ASAP7 scan flip-flops have no asynchronous reset. SRAM contents (code, state
+and payload) are not cleared by either reset.
+
+6.1 Effect of each reset
+------------------------
+
+``rst_n`` alone clears ingress, the dispatcher, ppe_state, egress, the
+control registers, the counters and every tile. It forces every tile clock
+on while asserted and holds ``s_axis_tready`` and ``m_axis_tvalid`` low.
+The AXI4-Lite slave is not reset, but while the core is in reset it accepts
+no transfer, and it answers an access that was outstanding at the core
+reset with SLVERR and ignores any late response. Host writes are
+acknowledged only after they are done in the core domain, so the reset
+never loses a write that was reported as done. Neither reset cuts a frame
+cleanly on the stream ports, so ``rst_n`` must also reset both AXI4-Stream
+partners.
+
+``axil_rst_n`` alone clears the AXI4-Lite slave. A host access that was
+already handed to the core domain completes there whole, and its response
+is discarded. After ``axil_rst_n`` is released, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` stay low until the core domain
+reports that no access is outstanding. Without this rule a new access made
+just after the reset could take the old access's response, for example a
+state read held up behind eight tiles that use the same bank.
+
+6.2 Minimum lengths
+-------------------
+
+Table 8 gives each reset's minimum assertion length.
+
+.. table:: Table 8. Reset lengths
+
+   ==========  ==================  =================
+   Reset       Minimum length      Needed
+   ==========  ==================  =================
+   rst_n       16 core_clk cycles  4 core_clk cycles
+   axil_rst_n  8 lite_clk cycles   2 lite_clk cycles
+   ==========  ==================  =================
+
+The need for ``rst_n`` is the longest chain that it must clear. The
+synchronizer asserts the internal reset at once. The tile gate enables are
+loaded with 1 at the first core edge, so the tile clocks pass from the
+second edge. The budget allows one register stage for the reset at each
+tile's west edge, so every tile register, header window and command queue
+is cleared by the third edge. The column registers of the dispatch, code
+and response buses hold no reset and are flushed one edge after the
+dispatcher and ppe_state are cleared. The ``cmpl_``, ``cmd_`` and state
+request slices are cleared at the first edge. The AXI4-Lite slave must see the core reset at a lite_clk
+edge to answer an outstanding access with SLVERR, which takes at most three
+core cycles because a lite_clk period can be three core periods once. These
+give at most 4 core cycles, so 16 cycles leave a margin of four times.
+
+The need for ``axil_rst_n`` is one lite_clk edge to clear the slave and
+one more to settle its handshake outputs. lite_clk runs during either
+reset, so 8 lite_clk cycles (16 core cycles) leave a margin of four times.
+The access handed to the core domain does not depend on the length,
+because the release rule of section 6.1 holds the slave until that access
+has finished.
+
+Both resets can be asserted together or alone, in any order. The testbench
+applies each at its minimum length, alone and together, in mid-traffic,
+from a random start state and in each cycle of a host access that crosses
+between the clocks, and makes an access in the first cycle after each
+release.
+
+7 Modes
+=======
+
+There are two modes. In func, ``scan_en`` and ``test_mode`` are 0 and the
+clocks of Table 7 marked func run. In shift, ``scan_en`` and ``test_mode``
+are 1, every clock gate is held open through its test enable pin, every
+register runs on scan_clk and ``test_mode`` bypasses both reset
+synchronizers. Every register is scanned. There are nine chains. Chain k,
+for k from 0 to 7, passes through tile k, and chain 8 holds the top's own
+registers. The chains are stitched after placement.
+
+OpenSTA passes no clock edge through a gate whose test enable is held at
+1. The flow's own constraints therefore leave ``scan_en`` and
+``test_mode`` free, and only the sign-off constraints for each mode set
+them by case analysis.
+
+8 Ports
+=======
+
+Table 9 summarizes the top-level ports by interface. The full list, with
+widths and the host register map, is given in *Batture-PPE interface*,
+section 2 and section 5. Budgets count from the mean clock arrival at the
+registers.
+
+.. table:: Table 9. Top-level interfaces
+
+   =========================================  =====  ========  ==============
+   Ports                                      Edge   Clock     Input, output
+   =========================================  =====  ========  ==============
+   ``s_axis_`` ingress AXI4-Stream, 128 bits  West   core_clk  550 ps, 550 ps
+   ``m_axis_`` egress AXI4-Stream, 128 bits   East   core_clk  500 ps, 500 ps
+   ``s_axil_`` AXI4-Lite, 32-bit data         North  lite_clk  890 ps, 890 ps
+   ``clk``, ``rst_n``, ``axil_rst_n``         North
+   ``lite_phase``                             North  core_clk  500 ps output
+   ``scan_en``, ``test_mode``, ``scan_in``,   South  scan_clk  2 ns, 2 ns
+   ``scan_out``                                                in shift
+   =========================================  =====  ========  ==============
+
+Other ports get 500 ps in func. Every input is driven by BUFx4_ASAP7_75t_L
+and every output is loaded with 10 fF.
+
+The tile's ports are listed in *Batture-PPE interface*, section 6. The
+dispatch bus and the code write bus are broadcast to all tiles with a
+per-tile select, so the top carries one copy of each along the column.
+State responses are broadcast with a tile tag. State requests, commands
+and completions are point to point. About 470 signal pins land on the west
+edge of each tile.
+
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile is a rectangle with an aspect ratio of 2:1, long east to west, at
+54% utilization. Table 10 gives the first estimate of its size from ASAP7
+cell areas.
+
+.. table:: Table 10. Tile size estimate
+
+   ====================================  ===========
+   Item                                  Area
+   ====================================  ===========
+   24,000 cells at about 0.138 um2 each  3,320 um2
+   Cell rows at 54% utilization          6,150 um2
+   Code store, 8.36 x 42 um              350 um2
+   Core area                             6,500 um2
+   Outline at 2:1                        114 x 57 um
+   ====================================  ===========
+
+The code store sits in the western third of the tile, flush with the south
+core edge, and is mirrored so that its pins face the fetch logic. A strip
+along the west edge holds the port registers. Data flows from west to east
+through F, D, X and M to the command queue and the east-edge registers.
+
+Tile pins are on M4 and M6, spread over the whole edge and grouped by
+interface. The 57 um west edge has about 1,180 M4 tracks at 48 nm pitch and
+890 M6 tracks at 64 nm pitch. Its 470 pins, split between the two layers,
+use about one track in five on M4 and one in four on M6. The tile routes on
+M1 to M6, and its abstract blocks M1 to M6 over its whole area.
+
+9.2 Top
+-------
+
+The eight tiles are stacked in one column with tile 0 at the south end and
+channels of at most 12 um. The column is 8 x 57 um + 7 x 12 um = 540 um
+high. The dispatcher, ppe_state, ingress and the six SRAMs lie west of the
+column, and egress lies east of it. The AXI4-Lite slave lies at the north
+end of the west region, beside its pins. The six SRAMs (four 16.72 x 84 um
+and two 16.72 x 42 um) form a column 420 um high, centred on the die's
+height, so that every tile's state and dispatch ports are within about
+300 um.
+
+The north-south buses to the tiles' west edges (about 525 wires at the
+middle of the column) cannot run over the tiles, because the tile abstract
+blocks M1 to M6 and no M7 wire could reach a tile pin. They run on M5 and M7
+in a strip about 25 um wide along the west side of the column, over the
+SRAMs and the top's logic, with rows for repeaters and retiming registers.
+The SRAMs block only M1 to M4, so the strip can pass over them. The strip
+offers about 520 M5 tracks and 390 M7 tracks, so the buses use about 58% of
+them and leave the rest for power straps. East-west buses (payload read
+data and completions) use the channels. Over the tiles, M7 carries only the
+power grid. The top routes on M2 to M7, and M8 and M9 carry power only.
+
+The layout below shows the arrangement.
+
+::
+
+    north: s_axil_, clk, resets
+    +-----------+---------------------+--------+
+    | AXI4-Lite | tile 7              |        |
+    | ingress   | tile 6              |        |
+    | dispatch  |  ...                | egress |
+    | state     | tile 1              |        |
+    | SRAMs x6  | tile 0              |        |
+    +-----------+---------------------+--------+
+    west: s_axis_                      east: m_axis_
+
+10 Power
+========
+
+Every register with an enable is written so that synthesis can clock-gate
+it. A tile's clock is stopped by its gate at the top when the tile reports
+``cmpl_idle`` and no dispatch, code write, state response or store
+acknowledgement for it is on its way. The code store is disabled whenever
+its tile is stopped, and the state and payload banks are enabled only on an
+access. The testbench checks that no SRAM enable is asserted on an idle tile
+or while the engine is idle.
+
+The power ratios are measured from the testbench's own activity in three
+windows of the workload run: idle, 25% offered load and full load. Idle
+standard-cell power must be at most 15% of full load, and power at 25% load
+at most 40%.
+
+The supply comes from a 50 um bump array over the whole block on M9 and M8.
+The top's grid reaches the tiles' M6 supply pins through M7. Static IR drop
+must be at most 3% per rail at 1.25 times full-load power, where full load
+means every thread on the longest handler with minimum-size frames at line
+rate. Because drop scales with current, the IR check is run at full-load
+power with 3% / 1.25 = 2.4%, shared between the levels because their drops
+add. Table 11 gives the shares.
+
+.. table:: Table 11. IR-drop budget at full-load power
+
+   ========  ======
+   Level     Budget
+   ========  ======
+   ppe_tile  0.6%
+   ppe_top   1.8%
+   ========  ======
+
+The SRAMs have no power view, so the IR analysis uses the figures of
+Table 12. These give 33 mW for the 14 macros, and IR results that rest on
+them are estimates.
+
+.. table:: Table 12. SRAM power for IR analysis
+
+   ===============  =====  ======  =====
+   Macro            Count  Each    Total
+   ===============  =====  ======  =====
+   fakeram7_256x32  8      1.5 mW  12 mW
+   fakeram_256x64   2      2.5 mW  5 mW
+   fakeram_256x128  4      4 mW    16 mW
+   ===============  =====  ======  =====
+
+LVT is the main threshold flavour. SLVT is used on critical paths up to 32%
+of the cells at each level, and RVT can replace LVT where slack allows.
+
+11 Budgets
+==========
+
+11.1 Period
+-----------
+
+Table 13 derives the time left for logic and wire in one core_clk period at
+the slow corner. The figures are plan estimates until placed timing has
+run.
+
+.. table:: Table 13. Period budget (ps)
+
+   ==============================  =============  ==================
+   Item                            Between flops  After an SRAM read
+   ==============================  =============  ==================
+   Period                          1,111          1,111
+   Uncertainty                     -33            -33
+   Launch, clock-to-output         -65            -240 (218 + 10%)
+   Setup                           -25            -25
+   OCV 5% and unshared clock path  -90            -70
+   Logic and wire                  about 900      about 745
+   ==============================  =============  ==================
+
+Every unit registers its outputs at its edge. A 400 um wire across the
+column takes about 300 ps with repeaters, so a crossing takes one register
+stage.
+
+11.2 State port
+---------------
+
+The state round trip, from a load's X stage to its register-file write, is
+6 cycles: tile output, column, bank, ppe_state output, column and tile
+input. A thread at ``THREADS`` = 4 issues in every fourth cycle. A load in X
+at cycle 2 is written at cycle 8, so the thread's issue at cycle 4 is lost
+and the issue at cycle 8 reads the loaded value in D at cycle 9. The load
+costs its thread exactly one issue slot. A seventh cycle would cost a second
+slot, so the round trip must not grow.
+
+11.3 Throughput
+---------------
+
+Line rate for minimum-size frames is one frame every 6.05 cycles (84 bytes
+on the wire at 100 Gb/s is 6.72 ns). Table 14 derives the handler rate at
+``THREADS`` = 4 for the workload handler of 40 instructions with two state
+loads and one state store.
+
+.. table:: Table 14. Throughput at THREADS = 4
+
+   =============================  =========
+   Item                           Cycles
+   =============================  =========
+   40 instructions x 4            160
+   Two loads, one lost slot each  8
+   Command to next dispatch       about 10
+   Thread time per frame          about 178
+   Threads in flight (8 x 4)      32
+   Cycles per frame               5.6
+   =============================  =========
+
+This leaves 7% of margin against line rate, which a third state load or a
+longer round trip would consume. At ``THREADS`` = 3 the same handler gives
+6.0 cycles per frame. The testbench prints the measured rate as ``FIGURE
+cycles_per_100_packets`` from the workload run, and it must not exceed 600.
+
+12 Protocol models
+==================
+
+The ordering protocol is model-checked in Murphi with the Rumur checker.
+``make model`` builds and runs both models outside CI, and fails when a model finds an error, runs past five minutes
+or cannot be built.
+
+12.1 Models and results
+-----------------------
+
+The models are sized at the smallest configuration in which requests
+collide. Ranks of frames and sequence numbers are stored relative to the
+oldest frame and the next number, and idle fields are left undefined, so
+equivalent states coincide. Table 15 gives each model's content, size and
+result on two verifier threads.
+
+.. table:: Table 15. Protocol models
+
+   =============  =========================================  ============================  =======  ====
+   Model          Content                                    Size                          States   Time
+   =============  =========================================  ============================  =======  ====
+   ordering       Messages between ingress, dispatcher,      2 contexts, 3 frames,         426,484  20 s
+                  tile threads, ppe_state banks and egress   2 tiles of 1 thread,
+                                                             2 entries, 2 deferred nodes,
+                                                             command queues of 2,
+                                                             numbers modulo 8
+   dispatch_pipe  Dispatcher cycle by cycle: header          2 contexts, 4 frames,         333,843  15 s
+                  register, ordering table, deferred lists,  2 tiles of 1 thread,
+                  thread table, completion slices and pick,  2 entries, 2 deferred nodes,
+                  cycles 2 to 7 of Table 4                   header queue of 2
+   =============  =========================================  ============================  =======  ====
+
+Table 16 lists the properties that each model checks. Neither model finds
+an error in the design as specified here.
+
+.. table:: Table 16. Checked properties
+
+   =========  =========================================  ===========================================
+   Property   ordering                                   dispatch_pipe
+   =========  =========================================  ===========================================
+   Ownership  At most one handler per context, from      The same, from the dispatch decision to the
+              dispatch until its completion is taken     taken completion, and one entry per context
+   Data       A state load returns the store of the      A pop returns the context's oldest deferred
+              context's previous handler                 frame, and its node is not reused before
+                                                         cycle 3
+   Order      Frames of a context complete and leave in  Frames of a context are dispatched and
+              arrival order                              complete in arrival order
+   Deadlock   From every state, a state with no frame    The same
+              left is reachable
+   Messages   A message that its receiver does not       A header window written for a busy thread,
+              expect in its state is an error            or two frames loading the dispatch register
+                                                         in one cycle, is an error
+   =========  =========================================  ===========================================
+
+12.2 Findings and decisions
+---------------------------
+
+To show that each rule is needed, every rule in Table 17 was removed in
+turn, and the model then produced the counterexample given. Each
+counterexample is run by the testbench, where the frames are timed so that
+the named events meet in one cycle.
+
+.. table:: Table 17. Counterexamples with a rule removed
+
+   =========================  ================================================  ======================
+   Rule removed               Counterexample                                    Testbench run
+   =========================  ================================================  ======================
+   Completion applied before  The only handler of context X completes and is    ``+test=ordering``
+   the header match           taken in the cycle in which the next frame of X
+                              is matched. The frame is appended to the entry
+                              being freed and is never dispatched.
+   List empty after the pop   Context X has one deferred frame, which is        ``+test=ordering``
+   of its last node           popped in the cycle in which a third frame of X
+                              hits. The third frame is linked behind the
+                              popped node, and the next pop returns a frame
+                              that is no longer deferred.
+   New frame waits for a      A popped frame of context X and a new frame of    ``+test=ordering``
+   popped frame at the        context Y load the dispatch register in the
+   dispatch register          same cycle, and one dispatch is lost.
+   Dispatch pauses at half    A handler of context X holds its number while     ``+test=ordering``
+   the number space           frames of context Y pass. The next frame of X
+                              gets a number half the space ahead, the signed
+                              comparison at egress sees it as older, and it
+                              leaves first.
+   The pause also holds       The released frame takes a number more than half  ``+test=ordering``
+   deferred releases          the space ahead of the oldest outstanding one,
+                              where the signed comparison at egress fails.
+   Egress takes the oldest    A frame of X waits in one tile's queue while the  ``+test=backpressure``
+   queue head                 next frame of X leaves from another tile.
+   Completion waits for its   The completion is taken before the store is       ``+test=ordering``
+   store acknowledgements     accepted, and the acknowledgement later reaches
+                              a thread that is idle.
+   =========================  ================================================  ======================
+
+Writing the models required these decisions, which are part of this
+specification:
+
+- A store is acknowledged when ppe_state accepts it, not when it lands.
+  The data check holds because each bank serves requests in acceptance
+  order.
+- A completion that would release a deferred frame waits in its tile while
+  dispatch is paused (section 2.6).
+- The dispatcher's count of outstanding numbers can lag behind egress by
+  the take reports in flight. This only lengthens a pause.
+- When the picked completion must wait, the round-robin pick holds and no
+  other completion is taken in that cycle. Deadlock freedom holds with
+  this rule.
+- With the every-second-cycle rule for popping completions removed, the
+  pipeline model finds no error (343,791 states). The table and lists do
+  not need the rule. It protects only the ingress write buffer, which the
+  model does not contain, so the testbench is its only check.
+
+12.3 What the models leave out
+------------------------------
+
+The models leave out the following, which the testbench covers:
+
+- Host accesses to message state and code, and both resets.
+- The ingress write buffer, the payload banks and the egress payload
+  reads, so cases C1 and C2 of the design review are not model-checked.
+- Cycle timing in the ordering model, and sequence numbers and the state
+  port in the pipeline model. The 8-cycle latency of Table 4 is fixed by
+  the pipeline model's structure and is not measured there.
+- ppe_state's table of the context of each thread. Requests in the model
+  carry their context. Each context holds one word, so the read-merge-write
+  of two words is not modelled.
+- Drop and illegal commands, which take a number and are reported like
+  forward commands, and frame lengths.
+- More than one thread per tile. With two threads a tile's command queue
+  can hold commands out of dispatch order, which section 2.6 covers by
+  argument. The ordering model was also run once with two tiles of two
+  threads and four frames (1,132,967 states, 87 s, no error). With two
+  ordering entries that size cannot place a context's next frame on
+  another tile while the first tile is full, which needs three entries.
+- Handler length. A handler may complete in any cycle after its header
+  window is written, and it makes one state load and one store.
