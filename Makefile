@@ -1,0 +1,93 @@
+# ==========================================================================
+# Makefile
+# Batture-PPE flow from synthesis to placement
+# ==========================================================================
+
+LEVELS    := ppe_tile ppe_top
+STAGES    := synth floorplan pdn place
+
+NUM_CORES ?= 4
+THREADS   ?=
+BUILD     ?= build
+
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+
+export TMPDIR := /tmp
+
+design_json = $(if $(filter ppe_top,$(1)),design.json,designs/$(1).json)
+build_dir   = $(BUILD)/$(1)$(if $(THREADS),-threads$(THREADS))
+run_stage   = $($(1)_env) $(2) > $($(1)_dir)/logs/$(3).log 2>&1 || (tail -20 $($(1)_dir)/logs/$(3).log; exit 1)
+
+FLOW := flow/open.tcl flow/kit.tcl
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: all model ci clean views $(LEVELS) \
+        $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) views check))
+.DELETE_ON_ERROR:
+
+all: $(LEVELS)
+
+# --------------------------------------------------------------------------
+# Flow stages
+# --------------------------------------------------------------------------
+# Each stage starts from the database that the stage before it saved.
+define level_rules
+$(1)_dir := $$(call build_dir,$(1))
+$(1)_env := LEVEL=$(1) BUILD_DIR=$$($(1)_dir) NUM_CORES=$$(NUM_CORES) THREADS=$$(THREADS) \
+            DESIGN_JSON=$$(or $$(DESIGN_JSON),$$(call design_json,$(1)))
+$(1)_settings := flow/settings/$(1).tcl $$(wildcard constraints/$(1)*.sdc)
+$(1)_rtl := $$(call json_files,$$(or $$(DESIGN_JSON),$$(call design_json,$(1))))
+
+$(1): $(1)-place
+$(1)-synth:     $$($(1)_dir)/1_synth.v
+$(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
+$(1)-pdn:       $$($(1)_dir)/3_pdn.odb
+$(1)-place:     $$($(1)_dir)/4_place.odb
+$(1)-views:     $$($(1)_dir)/views/$(1).lef
+$(1)-check:     $$($(1)_dir)/4_place.odb
+	LEVEL=$(1) BUILD_DIR=$$($(1)_dir) DATABASE=$$< $$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+$$($(1)_dir)/1_synth.v: flow/synth.tcl flow/kit.tcl $$($(1)_settings) $$($(1)_rtl)
+	@mkdir -p $$(@D)/logs
+	$$(call run_stage,$(1),$$(YOSYS) -c flow/synth.tcl,1_synth)
+
+$$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/1_synth.v flow/floorplan.tcl flow/pins.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/floorplan.tcl,2_floorplan)
+
+$$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/2_floorplan.odb flow/pdn.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/pdn.tcl,3_pdn)
+
+$$($(1)_dir)/4_place.odb: $$($(1)_dir)/3_pdn.odb flow/place.tcl flow/pins.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/place.tcl,4_place)
+
+# Views come from the placed database until the block is routed.
+$$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/4_place.odb flow/views.tcl $$(FLOW)
+	@mkdir -p $$(@D)
+	for corner in slow fast typical; do \
+	  CORNER=$$$$corner VIEW_SOURCE=4_place.odb \
+	  $$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/views.tcl,views_$$$$corner) || exit 1; \
+	done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(ppe_top_dir)/2_floorplan.odb: $(ppe_tile_dir)/views/ppe_tile.lef
+
+# --------------------------------------------------------------------------
+# Models and checks
+# --------------------------------------------------------------------------
+model:
+	model/murphi/run_models.sh
+
+ci:
+	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench
+	$(MAKE) ppe_tile-views ppe_top-synth
+	$(MAKE) ppe_tile-check
+	$(SIGNOFF) run signoff/ppe_tile.toml --early $(ppe_tile_dir)/4_place.odb
+	$(SIGNOFF) run signoff/ppe_top.toml --early $(ppe_top_dir)/1_synth.v
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(call build_dir,$(level)))

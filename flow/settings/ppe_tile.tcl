@@ -1,0 +1,100 @@
+# ==========================================================================
+# ppe_tile.tcl
+# Flow settings of the core tile
+# ==========================================================================
+
+set design_top     ppe_tile
+set design_sdc     constraints/ppe_tile.sdc
+set clock_port     clk
+set clock_period   1111
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+# LVT maps the logic. RVT holds the kit clock gate and SLVT is left to
+# timing repair, which keeps the SLVT share low.
+set map_flavours   {LVT}
+set flavours       {LVT RVT SLVT}
+set corners        {slow fast}
+set macro_masters  {fakeram7_256x32}
+set blackboxes     {}
+set block_macros   {}
+set block_views    {}
+
+set dont_use {
+  *x1p*_ASAP7*  *xp*_ASAP7*
+  SDF*  ICG*
+  DFFHQx4_*  DFFLQ*  DHL*  DLL*
+}
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# Trial sizes of the tile come from make's THREADS.
+set sizing_parameter      THREADS
+set clock_gate_cell       ICGx1_ASAP7_75t_R
+set clock_gate_min_flops  4
+set tie_high              {TIEHIx1_ASAP7_75t_L H}
+set tie_low               {TIELOx1_ASAP7_75t_L L}
+set min_buffer            {BUFx2_ASAP7_75t_L A Y}
+set abc_driver            BUFx2_ASAP7_75t_L
+set abc_load_ff           3.9
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+set core_utilization  0.54
+set core_aspect       0.5
+set core_margin       1.08
+set scan_flop_cell    SDFHx1_ASAP7_75t_L
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set macro_halo        2.0
+
+# Code store in the western third, south edge, pins facing east
+set code_store_west_strip  14.0
+set code_store_orient      MY
+
+# Pin groups along each edge, from south to north
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5}
+set pin_groups_west {
+  {code_*}
+  {state_*}
+  {clk rst_n scan_en test_mode scan_in scan_out}
+  {disp_*}
+}
+set pin_groups_east {
+  {cmd_*}
+  {cmpl_*}
+}
+set pin_groups_north {}
+set pin_groups_south {}
+
+set min_routing_layer   M2
+set max_routing_layer   M6
+set clock_routing_layers M4-M6
+set layer_adjustment    0.25
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+set pdn_pin_layer  M6
+set pdn_straps {
+  {M5  0.120  0.072  5.40  0.300}
+  {M6  0.288  0.096  5.40  0.513}
+}
+set pdn_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+}
+set pdn_macro_grids {
+  {fakeram7_256x32}  {{M4 M5}}
+}
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+set place_density      0.62
+set setup_margin       0

@@ -1,0 +1,114 @@
+# ==========================================================================
+# ppe_top.tcl
+# Flow settings of the top level
+# ==========================================================================
+
+set design_top     ppe_top
+set design_sdc     constraints/ppe_top.sdc
+set clock_port     clk
+set clock_period   1111
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+# The tile is a hardened block, read as its abstract and one timing model
+# for each corner.
+set map_flavours   {LVT}
+set flavours       {LVT RVT SLVT}
+set corners        {slow fast}
+set macro_masters  {fakeram_256x64 fakeram_256x128}
+set blackboxes     {ppe_tile}
+set block_macros   {fakeram7_256x32}
+set tile_views [file dirname $::env(BUILD_DIR)]/ppe_tile/views
+set block_views [list \
+  ppe_tile  $tile_views/ppe_tile.lef  $tile_views/ppe_tile_CORNER.lib]
+
+set dont_use {
+  *x1p*_ASAP7*  *xp*_ASAP7*
+  SDF*  ICG*
+  DFFHQx4_*  DFFLQ*  DHL*  DLL*
+}
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+set sizing_parameter      {}
+set clock_gate_cell       ICGx1_ASAP7_75t_R
+set clock_gate_min_flops  4
+set tie_high              {TIEHIx1_ASAP7_75t_L H}
+set tie_low               {TIELOx1_ASAP7_75t_L L}
+set min_buffer            {BUFx2_ASAP7_75t_L A Y}
+set abc_driver            BUFx2_ASAP7_75t_L
+set abc_load_ff           3.9
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+set core_utilization  0.50
+set core_margin       2.16
+set scan_flop_cell    SDFHx1_ASAP7_75t_L
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set macro_halo        2.0
+
+# Regions from west to east: ingress, memory column, dispatcher and state
+# arbiter, bus strip, tile column, egress
+set tile_channel      10.8
+set column_end_strip  10.8
+set ingress_width     21.6
+set memory_gap        4.32
+set bus_strip_width   25.0
+set egress_width      32.4
+set memory_orient     MY
+
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5 M7}
+set pin_groups_west {
+  {s_axis_*}
+}
+set pin_groups_east {
+  {m_axis_*}
+}
+set pin_groups_north {
+  {s_axil_*}
+  {rst_n axil_rst_n clk lite_phase}
+}
+set pin_groups_south {
+  {scan_en test_mode scan_in* scan_out*}
+}
+
+set min_routing_layer    M2
+set max_routing_layer    M7
+set clock_routing_layers M4-M7
+set layer_adjustment     0.25
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+# M8 and M9 straps follow the 50 um bump array, one rail each 25 um.
+set pdn_pin_layer  M9
+set pdn_straps {
+  {M5  0.120  0.072   5.40   0.300}
+  {M6  0.288  0.096   5.40   0.513}
+  {M7  0.544  0.128  10.80   1.000}
+  {M8  1.600  0.400  25.00   3.000}
+  {M9  1.600  0.400  25.00   3.000}
+}
+set pdn_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 {0.34 0.08}}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+set pdn_macro_grids {
+  {fakeram_256x64 fakeram_256x128}  {{M4 M5}}
+  {ppe_tile}                        {{M6 M7 {0.34 0.08}}}
+}
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+set place_density      0.60
+set setup_margin       0

@@ -1,0 +1,92 @@
+# ==========================================================================
+# ppe_tile.toml
+# Sign-off configuration of the core tile
+# ==========================================================================
+
+include = "signoff/ppe_tile.limits.toml"
+design  = "designs/ppe_tile.json"
+
+# --------------------------------------------------------------------------
+# Files
+# --------------------------------------------------------------------------
+[files]
+synth = "build/ppe_tile/1_synth.v"
+odb   = "build/ppe_tile/6_final.odb"
+gds   = "build/ppe_tile/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ppe_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ppe_tile.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# The tile's share of each top-level path, as derived in its SDC.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "synthesis"
+reason = "synthesis ties the test enable of every clock gate it infers to scan_en"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops replace the plain ones and the chain is stitched after placement"

@@ -1,0 +1,77 @@
+# ==========================================================================
+# ppe_top.toml
+# Sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/ppe_top.limits.toml"
+design  = "design.json"
+
+# --------------------------------------------------------------------------
+# Files
+# --------------------------------------------------------------------------
+[files]
+synth = "build/ppe_top/1_synth.v"
+odb   = "build/ppe_top/6_final.odb"
+gds   = "build/ppe_top/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ppe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ppe_top.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros and hardened blocks
+# --------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "ppe_tile"
+lef  = "build/ppe_tile/views/ppe_tile.lef"
+gds  = "build/ppe_tile/6_final.gds"
+lib  = { slow = "build/ppe_tile/views/ppe_tile_slow.lib", fast = "build/ppe_tile/views/ppe_tile_fast.lib", typical = "build/ppe_tile/views/ppe_tile_typical.lib" }
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes both resets past their synchronizers, and they are held while the chains shift"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "synthesis"
+reason = "synthesis ties the test enable of every clock gate it infers to scan_en"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops replace the plain ones and the chains are stitched after placement"
