@@ -14,6 +14,7 @@ module ppe_clkrst (
   output logic       core_rst_n,
   output logic       lite_clk,
   output logic       lite_rst_n,
+  output logic       core_lite_rst_n,
   output logic       lite_phase,
   output logic [7:0] tile_clk
 );
@@ -73,6 +74,16 @@ module ppe_clkrst (
     .rst_n_in  (axil_rst_n),
     .test_mode (test_mode),
     .rst_n_out (lite_rst_n)
+  );
+
+  // The host port sees the core reset through its own lite_clk
+  // synchronizer. Its readies then start no path on core_clk, and they
+  // still fall with rst_n at once because the assertion is asynchronous.
+  ppe_sync u_core_lite_sync (
+    .clk       (lite_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_lite_rst_n)
   );
 
   // ------------------------------------------------------------------------

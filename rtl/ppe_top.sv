@@ -65,6 +65,7 @@ module ppe_top
   logic             core_rst_n;
   logic             lite_clk;
   logic             lite_rst_n;
+  logic             core_lite_rst_n;
   logic [TILES-1:0] tile_clk;
   logic [TILES-1:0] tile_clock_enable;
   logic [TILES-1:0] code_wake;
@@ -80,6 +81,7 @@ module ppe_top
     .core_rst_n        (core_rst_n),
     .lite_clk          (lite_clk),
     .lite_rst_n        (lite_rst_n),
+    .core_lite_rst_n   (core_lite_rst_n),
     .lite_phase        (lite_phase),
     .tile_clk          (tile_clk)
   );
@@ -357,7 +359,7 @@ module ppe_top
   ppe_axil u_axil (
     .clk            (lite_clk),
     .rst_n          (lite_rst_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_lite_rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
