@@ -68,7 +68,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both",
+      "+test=host",
+      "+test=isa",
+      "+test=oversize",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,7 +62,18 @@
     "data": [],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both",
+      "+test=host",
+      "+test=isa",
+      "+test=oversize",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1883 @@
+// ==========================================================================
+// ppe_tb.sv
+// Self-checking top-level testbench of ppe_top
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module ppe_tb;
+
+  import ppe_pkg::*;
+  import ppe_tb_pkg::*;
+  import ppe_model_pkg::*;
+  import ppe_scoreboard_pkg::*;
+
+  localparam realtime DRIVE_DELAY = 0.1ns;
+  localparam realtime BOOK_DELAY  = 0.05ns;
+
+  // ------------------------------------------------------------------------
+  // Clock, resets and ports
+  // ------------------------------------------------------------------------
+
+  logic         clk;
+  logic         rst_n;
+  logic         axil_rst_n;
+  real          period_ns;
+  longint       cycle;
+
+  logic         lite_phase;
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic         m_axis_tdest;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [15:0]  s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [15:0]  s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [8:0]   scan_out;
+
+  ppe_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axil_rst_n     (axil_rst_n),
+    .lite_phase     (lite_phase),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tdest   (m_axis_tdest),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (9'h000),
+    .scan_out       (scan_out)
+  );
+
+  ppe_axis_source u_source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .cycle  (cycle),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  ppe_axis_sink u_sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .cycle  (cycle),
+    .tdata  (m_axis_tdata),
+    .tkeep  (m_axis_tkeep),
+    .tlast  (m_axis_tlast),
+    .tdest  (m_axis_tdest),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready)
+  );
+
+  ppe_axil_master u_host (
+    .clk        (clk),
+    .rst_n      (axil_rst_n),
+    .lite_phase (lite_phase),
+    .cycle      (cycle),
+    .awaddr     (s_axil_awaddr),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .bresp      (s_axil_bresp),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .araddr     (s_axil_araddr),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready)
+  );
+
+  // ------------------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------------------
+
+  ppe_model      model;
+  ppe_scoreboard board;
+  tb_random      dice;
+  string         test_name;
+  int            seed;
+  int            errors;
+  string         first_error;
+  longint        watchdog_cycles;
+  int            next_serial;
+  bit            model_bypass;
+  bit            recent[512];
+  longint        accept_cycles[$];
+  realtime       accept_times[$];
+  logic [31:0]   status_value;
+
+  // ------------------------------------------------------------------------
+  // Verdict
+  // ------------------------------------------------------------------------
+
+  function automatic void fail(string text);
+    errors++;
+    if (first_error == "")
+      first_error = text;
+    $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic int all_errors();
+    return errors + u_source.errors + u_sink.errors + u_host.errors;
+  endfunction
+
+  task automatic finish_run();
+    $display("NOTE %0d frames taken, %0d checked at egress (%0d delivered), %0d cycles", accept_cycles.size(),
+             board.matched, board.matched_deliver, cycle);
+    if (all_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (first_error == "")
+        first_error = "agent check";
+      $display("BENCH FAIL %0d errors, first: %s", all_errors(), first_error);
+    end
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    if (all_errors() >= 20) begin
+      $display("ERROR too many errors, run stopped");
+      finish_run();
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Clock
+  // ------------------------------------------------------------------------
+
+  initial begin
+    clk = 0;
+    cycle = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle = cycle + 1;
+
+  // ------------------------------------------------------------------------
+  // Frame bookkeeping
+  // ------------------------------------------------------------------------
+
+  function automatic void account(tb_frame frame);
+    model_result_t result;
+    tb_frame       copy;
+    accept_cycles.push_back(frame.end_cycle);
+    accept_times.push_back($realtime);
+    if (model_bypass) begin
+      model.rx_frames++;
+      model.forward_frames++;
+      copy = frame.copy();
+      copy.tdest = 0;
+      board.add(copy);
+      return;
+    end
+    result = model.handle(frame.data);
+    if (model.fault != "") begin
+      fail({"bench handler misuse: ", model.fault});
+      model.fault = "";
+    end
+    if (result.context_known)
+      recent[result.context_index] = 1;
+    if (!result.oversize && (result.op == OP_FORWARD || result.op == OP_DELIVER)) begin
+      copy = frame.copy();
+      copy.tdest = (result.op == OP_DELIVER);
+      board.add(copy);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    tb_frame frame;
+    string   difference;
+    #(BOOK_DELAY);
+    while (u_source.accepted.size() > 0) begin
+      frame = u_source.accepted.pop_front();
+      account(frame);
+    end
+    while (u_sink.received.size() > 0) begin
+      frame = u_sink.received.pop_front();
+      difference = board.check(frame);
+      if (difference != "")
+        fail({"egress: ", difference});
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Port checks around resets and lite_phase
+  // ------------------------------------------------------------------------
+
+  int      core_reset_low;
+  int      lite_reset_low;
+  int      lite_zero_run;
+  logic    lite_phase_last;
+  longint  core_release_cycle;
+  bit      release_pending;
+  int      release_parity;
+  int      long_periods_since_release;
+  int      lite_pulses_in_reset;
+
+  initial begin
+    core_reset_low = 0;
+    lite_reset_low = 0;
+    lite_zero_run = 0;
+    lite_phase_last = 0;
+    core_release_cycle = -100;
+    release_pending = 0;
+    release_parity = -1;
+    long_periods_since_release = 0;
+    lite_pulses_in_reset = 0;
+  end
+
+  always @(negedge clk) begin
+    core_reset_low = rst_n ? 0 : core_reset_low + 1;
+    lite_reset_low = axil_rst_n ? 0 : lite_reset_low + 1;
+    if (!axil_rst_n && lite_phase === 1'b1)
+      lite_pulses_in_reset++;
+
+    // Ports closed while in reset
+    if (core_reset_low >= 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail("s_axis_tready or m_axis_tvalid not low while rst_n is asserted");
+    if ((core_reset_low >= 4 || lite_reset_low >= 4)
+        && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail("AXI4-Lite ready high while a reset is asserted");
+
+    // lite_clk keeps a period of 2, lengthened to 3 once after a core release
+    if (cycle > 6) begin
+      if (lite_phase === 1'b1) begin
+        if (lite_phase_last === 1'b1)
+          fail("lite_phase high in two consecutive cycles");
+        if (lite_zero_run > 2)
+          fail($sformatf("lite_clk period of %0d core cycles", lite_zero_run + 1));
+        if (lite_zero_run == 2) begin
+          long_periods_since_release++;
+          if (cycle - core_release_cycle > 12 || long_periods_since_release > 1)
+            fail("lite_clk period lengthened away from a rst_n release");
+        end
+        if (release_pending && cycle >= core_release_cycle + 12) begin
+          release_pending = 0;
+          if (release_parity < 0) begin
+            release_parity = int'((cycle - core_release_cycle) % 2);
+            $display("NOTE lite_phase is high %0s cycles after a rst_n release", release_parity ? "odd" : "even");
+          end else if (release_parity != int'((cycle - core_release_cycle) % 2)) begin
+            fail("lite_phase after a rst_n release differs from the previous release");
+          end
+        end
+        lite_zero_run = 0;
+      end else begin
+        lite_zero_run++;
+        if (lite_phase !== 1'b0)
+          fail("lite_phase unknown");
+      end
+    end
+    lite_phase_last = lite_phase;
+  end
+
+  // ------------------------------------------------------------------------
+  // Cycle helpers
+  // ------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic drive_slot();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------
+
+  int lost_contexts[$];
+
+  // State of every context with a frame in flight is unknown after rst_n
+  function automatic void forget_recent();
+    board.flush(lost_contexts);
+    foreach (recent[c])
+      if (recent[c]) begin
+        lost_contexts.push_back(c);
+        recent[c] = 0;
+      end
+    foreach (lost_contexts[i])
+      model.forget_state(lost_contexts[i]);
+  endfunction
+
+  // rst_n alone, with both stream partners held in reset alongside
+  task automatic core_reset(bit align = 1);
+    if (align)
+      drive_slot();
+    rst_n = 0;
+    forget_recent();
+    model.core_reset();
+    repeat (16) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1;
+    core_release_cycle = cycle;
+    release_pending = 1;
+    long_periods_since_release = 0;
+  endtask
+
+  // axil_rst_n alone, for 8 lite cycles and at least 16 core cycles
+  task automatic lite_reset(bit align = 1);
+    longint start;
+    if (align)
+      drive_slot();
+    axil_rst_n = 0;
+    lite_pulses_in_reset = 0;
+    start = cycle;
+    while (cycle - start < 16 || lite_pulses_in_reset < 8)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    axil_rst_n = 1;
+  endtask
+
+  // Both resets asserted and released in the same cycle
+  task automatic both_reset(bit align = 1);
+    longint start;
+    if (align)
+      drive_slot();
+    rst_n = 0;
+    axil_rst_n = 0;
+    lite_pulses_in_reset = 0;
+    forget_recent();
+    model.core_reset();
+    start = cycle;
+    while (cycle - start < 16 || lite_pulses_in_reset < 8)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1;
+    axil_rst_n = 1;
+    core_release_cycle = cycle;
+    release_pending = 1;
+    long_periods_since_release = 0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Host accesses
+  // ------------------------------------------------------------------------
+
+  function automatic string resp_name(logic [1:0] resp);
+    return resp === RESP_OKAY ? "OKAY" : resp === RESP_SLVERR ? "SLVERR" : $sformatf("%b", resp);
+  endfunction
+
+  function automatic void note_write(logic [15:0] address, logic [31:0] data);
+    if (address == REG_CTRL)
+      model.ctrl = data;
+    else if (address >= 16'h2000 && address < 16'h4000)
+      model.write_code(int'(address[12:10]), int'(address[9:2]), data);
+    else if (address >= 16'h4000 && address < 16'h4400)
+      model.write_code_all(int'(address[9:2]), data);
+    else if (address >= 16'h8000 && address < 16'h9000)
+      model.write_state(int'(address[11:3]), int'(address[2]), data);
+  endfunction
+
+  task automatic host_write(logic [15:0] address, logic [31:0] data, logic [1:0] want = RESP_OKAY);
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    logic [31:0] read_data;
+    bit          aborted;
+    longint      start_cycle;
+    longint      done_cycle;
+    u_host.transfer(1, 0, address, data, 16'h0, 0, write_resp, read_resp, read_data, aborted,
+                    start_cycle, done_cycle);
+    if (aborted)
+      fail($sformatf("host write to 0x%04h not completed", address));
+    else if (write_resp !== want)
+      fail($sformatf("host write to 0x%04h answered %s, expected %s", address, resp_name(write_resp),
+                     resp_name(want)));
+    else if (want == RESP_OKAY)
+      note_write(address, data);
+  endtask
+
+  task automatic host_read(logic [15:0] address, output logic [31:0] data, input logic [1:0] want = RESP_OKAY);
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit         aborted;
+    longint     start_cycle;
+    longint     done_cycle;
+    u_host.transfer(0, 1, 16'h0, 32'h0, address, 0, write_resp, read_resp, data, aborted,
+                    start_cycle, done_cycle);
+    if (aborted)
+      fail($sformatf("host read of 0x%04h not completed", address));
+    else if (read_resp !== want)
+      fail($sformatf("host read of 0x%04h answered %s, expected %s", address, resp_name(read_resp),
+                     resp_name(want)));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] want, string name);
+    logic [31:0] value;
+    host_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value, want));
+  endtask
+
+  function automatic logic [15:0] state_address(int index, int word);
+    return 16'h8000 | 16'(index << 3) | 16'(word << 2);
+  endfunction
+
+  task automatic set_state(int index, logic [31:0] word0, logic [31:0] word1);
+    host_write(state_address(index, 0), word0);
+    host_write(state_address(index, 1), word1);
+  endtask
+
+  task automatic prepare_contexts(int first, int count);
+    for (int c = first; c < first + count; c++)
+      if (!model.state_known[c % 512][0] || !model.state_known[c % 512][1])
+        set_state(c % 512, dice.next(), dice.next());
+  endtask
+
+  task automatic resync_states();
+    while (lost_contexts.size() > 0) begin
+      int index = lost_contexts.pop_front();
+      if (!model.state_known[index][0] || !model.state_known[index][1])
+        set_state(index, dice.next(), dice.next());
+    end
+  endtask
+
+  task automatic load_program(rv_program handler);
+    foreach (handler.words[i])
+      if (!$isunknown(handler.words[i]))
+        host_write(16'h4000 + 16'(i * 4), handler.words[i]);
+  endtask
+
+  task automatic load_program_tile(rv_program handler, int tile);
+    foreach (handler.words[i])
+      if (!$isunknown(handler.words[i]))
+        host_write(16'h2000 + 16'(tile * 16'h400) + 16'(i * 4), handler.words[i]);
+  endtask
+
+  task automatic enable(bit on);
+    host_write(REG_CTRL, {31'h0, on});
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Frames
+  // ------------------------------------------------------------------------
+
+  function automatic tb_frame make_frame(int length, logic [15:0] id, int op, int nops = 0, int loops = 0);
+    tb_frame frame = new();
+    logic [31:0] serial;
+    frame.serial = next_serial++;
+    serial = frame.serial;
+    for (int i = 0; i < length; i++)
+      frame.data.push_back(8'(dice.next()));
+    if (length > 14)
+      frame.data[14] = id[15:8];
+    if (length > 15)
+      frame.data[15] = id[7:0];
+    if (length > 16)
+      frame.data[16] = {6'(nops), 2'(op)};
+    if (length > 17)
+      frame.data[17] = 8'(loops);
+    if (length >= 50)
+      for (int i = 0; i < 4; i++)
+        frame.data[46 + i] = serial[8 * i +: 8];
+    frame.context_index = length >= 16 ? int'(id[8:0]) : -1;
+    frame.not_before = 0;
+    return frame;
+  endfunction
+
+  function automatic logic [15:0] id_for(int context_index);
+    return {7'(dice.next()), 9'(context_index)};
+  endfunction
+
+  function automatic int pick_op(int forward, int deliver, int drop);
+    int roll = dice.below(100);
+    if (roll < forward)
+      return OP_FORWARD;
+    if (roll < forward + deliver)
+      return OP_DELIVER;
+    if (roll < forward + deliver + drop)
+      return OP_DROP;
+    return OP_ILLEGAL;
+  endfunction
+
+  function automatic void send(tb_frame frame);
+    u_source.pending.push_back(frame);
+  endfunction
+
+  function automatic int random_length();
+    int roll = dice.below(100);
+    if (roll < 50)
+      return dice.range(46, 128);
+    if (roll < 80)
+      return dice.range(129, 512);
+    if (roll < 95)
+      return dice.range(513, 1536);
+    return dice.range(22, 45);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Drain and end-of-phase checks
+  // ------------------------------------------------------------------------
+
+  task automatic read_status(output logic [31:0] value);
+    host_read(REG_STATUS, value);
+  endtask
+
+  task automatic drain(int limit = 30000);
+    longint start = cycle;
+    logic [31:0] status;
+    int polls;
+    u_sink.blocked = 0;
+    while ((u_source.backlog() > 0 || board.outstanding > 0) && cycle - start < limit)
+      @(negedge clk);
+    if (u_source.backlog() > 0 || board.outstanding > 0) begin
+      fail($sformatf("drain: %0d frames not sent and %0d not received after %0d cycles",
+                     u_source.backlog(), board.outstanding, limit));
+      if (board.oldest() != null)
+        $display("ERROR   oldest frame still expected: %s", board.describe(board.oldest()));
+      return;
+    end
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!(status[0] && status[15:8] == 8'd128 && status[21:16] == 0) && polls < 200);
+    status_value = status;
+    if (!(status[0] && status[15:8] == 8'd128 && status[21:16] == 0))
+      fail($sformatf("STATUS 0x%08h after all frames left, expected idle, 128 free cells, no live entry",
+                     status));
+    foreach (recent[c])
+      recent[c] = 0;
+  endtask
+
+  task automatic check_counters();
+    expect_register(REG_RX_FRAMES, model.rx_frames, "RX_FRAMES");
+    expect_register(REG_FORWARD, model.forward_frames, "FORWARD_FRAMES");
+    expect_register(REG_DELIVER, model.deliver_frames, "DELIVER_FRAMES");
+    expect_register(REG_DROP, model.drop_frames, "DROP_FRAMES");
+    expect_register(REG_OVERSIZE, model.oversize_frames, "OVERSIZE_FRAMES");
+    expect_register(REG_ILLEGAL, model.illegal_frames, "ILLEGAL_FRAMES");
+  endtask
+
+  task automatic check_states();
+    logic [31:0] value;
+    for (int c = 0; c < 512; c++)
+      if (model.touched[c])
+        for (int w = 0; w < 2; w++)
+          if (model.state_known[c][w]) begin
+            host_read(state_address(c, w), value);
+            if (value !== model.state[c][w])
+              fail($sformatf("context %0d word %0d reads 0x%08h, model 0x%08h", c, w, value,
+                             model.state[c][w]));
+          end
+    foreach (model.touched[c])
+      model.touched[c] = 0;
+  endtask
+
+  task automatic settle_and_check();
+    drain();
+    check_counters();
+    check_states();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Start-up
+  // ------------------------------------------------------------------------
+
+  task automatic power_on();
+    rst_n = 0;
+    axil_rst_n = 0;
+    wait_cycles(24);
+    drive_slot();
+    rst_n = 1;
+    axil_rst_n = 1;
+    core_release_cycle = cycle;
+    release_pending = 1;
+    wait_cycles(8);
+  endtask
+
+  // ========================================================================
+  // Program helpers
+  // ========================================================================
+
+  // acc = (acc ^ value) * 33
+  function automatic void fold(rv_program handler, int acc, int value, int scratch);
+    handler.put(rv_xor(acc, acc, value));
+    handler.put(rv_slli(scratch, acc, 5));
+    handler.put(rv_add(acc, acc, scratch));
+  endfunction
+
+  // Ends with word 0 and word 1 stored and bit 0 of word 0 choosing the command
+  function automatic void finish_program(rv_program handler, int word0, int word1);
+    handler.put(rv_sw(word0, 0, 'h100));
+    handler.put(rv_sw(word1, 0, 'h104));
+    handler.put(rv_andi(15, word0, 1));
+    handler.put(rv_sw(15, 0, 'h200));
+  endfunction
+
+  function automatic void set_window_word(tb_frame frame, int window_byte, logic [31:0] value);
+    for (int i = 0; i < 4; i++)
+      frame.data[HEADER_OFFSET + window_byte + i] = value[8 * i +: 8];
+  endfunction
+
+  task automatic wait_accepted(int count, int limit = 20000);
+    longint start = cycle;
+    while (accept_cycles.size() < count && cycle - start < limit)
+      @(negedge clk);
+    if (accept_cycles.size() < count)
+      fail($sformatf("only %0d of %0d frames taken by ingress", accept_cycles.size(), count));
+  endtask
+
+  // ========================================================================
+  // Workload
+  // ========================================================================
+
+  task automatic test_workload();
+    int      base;
+    longint  quarter_start;
+    longint  per_hundred;
+    realtime full_start;
+    realtime full_end;
+    realtime quarter_begin;
+    realtime quarter_end;
+    realtime idle_start;
+    realtime idle_end;
+
+    load_program(program_workload());
+    prepare_contexts(0, 64);
+    enable(1);
+
+    // Full load, saturating the input
+    base = accept_cycles.size();
+    for (int i = 0; i < 600; i++)
+      send(make_frame(60, id_for(i % 64), pick_op(80, 15, 5)));
+    wait_accepted(base + 600);
+    per_hundred = (accept_cycles[base + 500] - accept_cycles[base + 100]) * 100 / 400;
+    full_start = accept_times[base + 100];
+    full_end = accept_times[base + 500];
+    $display("FIGURE cycles_per_100_packets %0d", per_hundred);
+    if (per_hundred > 600)
+      fail($sformatf("capacity of %0d cycles per 100 frames exceeds 600", per_hundred));
+
+    // 25% of line rate, one frame every 24.2 cycles
+    base = accept_cycles.size();
+    quarter_start = cycle;
+    for (int i = 0; i < 220; i++) begin
+      tb_frame frame = make_frame(60, id_for(i % 64), pick_op(80, 15, 5));
+      frame.not_before = quarter_start + (i * 242) / 10;
+      send(frame);
+    end
+    wait_accepted(base + 220);
+    quarter_begin = accept_times[base + 20];
+    quarter_end = accept_times[base + 219];
+
+    // Idle
+    drain();
+    wait_cycles(200);
+    idle_start = $realtime;
+    wait_cycles(2000);
+    idle_end = $realtime;
+
+    $display("FIGURE full_start_ns %0d", $rtoi(full_start));
+    $display("FIGURE full_end_ns %0d", $rtoi(full_end));
+    $display("FIGURE quarter_start_ns %0d", $rtoi(quarter_begin));
+    $display("FIGURE quarter_end_ns %0d", $rtoi(quarter_end));
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
+    $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
+    check_counters();
+    check_states();
+  endtask
+
+  // ========================================================================
+  // Ordering
+  // ========================================================================
+
+  task automatic test_ordering();
+    logic [31:0] status;
+    longint      first_out;
+    longint      last_out;
+
+    load_program(program_main());
+    prepare_contexts(0, 128);
+    enable(1);
+
+    // Two IDs sharing context 5, with neighbours between them
+    for (int i = 0; i < 80; i++) begin
+      send(make_frame(dice.range(46, 200), (i % 2) ? 16'h0205 : 16'h0005, pick_op(60, 30, 10), 0,
+                      dice.below(3)));
+      if (i % 4 == 0)
+        send(make_frame(60, id_for(6 + (i / 4) % 8), pick_op(60, 30, 10)));
+    end
+    drain();
+    check_counters();
+    check_states();
+
+    // Both words of one context stored by back-to-back frames
+    for (int i = 0; i < 40; i++)
+      send(make_frame(dice.range(22, 100), 16'h0007 | 16'(dice.below(2) << 9), pick_op(50, 50, 0)));
+    drain();
+
+    // 32 handlers timed to complete together, each context with a deferred frame,
+    // while long frames and 4-beat frames stream in
+    for (int i = 0; i < 32; i++)
+      send(make_frame(60, id_for(32 + i), OP_FORWARD, 63 - i, 0));
+    for (int i = 0; i < 32; i++)
+      send(make_frame(60, id_for(32 + i), pick_op(50, 50, 0)));
+    for (int round = 0; round < 4; round++) begin
+      send(make_frame(1536, id_for(64 + round), OP_FORWARD));
+      for (int k = 0; k < 12; k++)
+        send(make_frame(dice.range(49, 64), id_for(70 + round * 12 + k), pick_op(50, 40, 10)));
+    end
+    drain();
+
+    // Buffer filled three times with egress stopped
+    for (int round = 0; round < 3; round++) begin
+      int backlog_before;
+      u_sink.blocked = 1;
+      for (int k = 0; k < 90; k++)
+        send(make_frame(dice.range(129, 256), id_for(k % 64), pick_op(70, 30, 0)));
+      backlog_before = -1;
+      while (u_source.backlog() != backlog_before) begin
+        backlog_before = u_source.backlog();
+        wait_cycles(300);
+      end
+      read_status(status);
+      $display("NOTE fill %0d: %0d cells free with egress stopped, %0d frames waiting at the source",
+               round, status[15:8], u_source.backlog());
+      drain();
+    end
+    check_counters();
+    check_states();
+  endtask
+
+  // ========================================================================
+  // Back-pressure
+  // ========================================================================
+
+  task automatic test_backpressure();
+    load_program(program_main());
+    prepare_contexts(0, 96);
+    enable(1);
+
+    // Egress stopped for 1,000 cycles during same-message traffic
+    u_sink.blocked = 1;
+    for (int i = 0; i < 60; i++) begin
+      send(make_frame(dice.range(46, 300), (i % 3 == 0) ? 16'h0221 : 16'h0021, pick_op(60, 40, 0), 0,
+                      dice.below(4)));
+      if (i % 3 == 1)
+        send(make_frame(dice.range(46, 120), id_for(40 + i % 8), pick_op(60, 40, 0)));
+    end
+    wait_cycles(1000);
+    u_sink.blocked = 0;
+    drain();
+    check_counters();
+    check_states();
+
+    // One long handler while 200 frames pass, then its context again
+    send(make_frame(60, id_for(50), OP_DELIVER, 0, 100));
+    for (int i = 0; i < 200; i++)
+      send(make_frame(60, id_for(51 + i % 40), pick_op(70, 20, 10)));
+    send(make_frame(60, id_for(50), OP_FORWARD));
+    drain();
+
+    // Random tready and source gaps
+    u_sink.ready_percent = 40;
+    u_source.gap_percent = 20;
+    for (int i = 0; i < 250; i++)
+      send(make_frame(random_length(), id_for(dice.below(96)), pick_op(50, 30, 15), dice.below(4),
+                      dice.below(3)));
+    drain();
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    check_counters();
+    check_states();
+  endtask
+
+  // ========================================================================
+  // Host interface
+  // ========================================================================
+
+  function automatic rv_program program_marker(int tile);
+    rv_program handler = new($sformatf("marker %0d", tile));
+    int loop_top;
+    handler.put(rv_addi(1, 0, 200));
+    loop_top = handler.here();
+    handler.put(rv_addi(1, 1, -1));
+    handler.put(rv_bne(1, 0, handler.offset_to(handler.here(), loop_top)));
+    handler.put(rv_addi(2, 0, tile + 1));
+    handler.put(rv_sw(2, 0, 'h100));
+    handler.put(rv_sw(0, 0, 'h200));
+    return handler;
+  endfunction
+
+  task automatic test_host();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          aborted;
+    longint      start_cycle;
+    longint      done_cycle;
+    longint      taken;
+    int          base;
+    int          marks[9];
+    rv_program   main_program;
+    logic [15:0] unmapped_reads[$];
+    logic [15:0] read_only[$];
+    logic [15:0] unmapped_writes[$];
+
+    // Reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CTRL, 0, "CTRL");
+    read_status(status);
+    if (!(status[0] && status[15:8] == 8'd128 && status[21:16] == 0))
+      fail($sformatf("STATUS 0x%08h after reset", status));
+    check_counters();
+
+    // Error responses, each changing nothing
+    unmapped_reads = '{16'h000C, 16'h0028, 16'h0100, 16'h1000, 16'h1FFC, 16'h2000, 16'h3FFC, 16'h4000,
+                       16'h43FC, 16'h4400, 16'h7FFC, 16'h9000, 16'hC000, 16'hFFFC};
+    foreach (unmapped_reads[i])
+      host_read(unmapped_reads[i], value, RESP_SLVERR);
+    read_only = '{REG_ID, REG_STATUS, REG_RX_FRAMES, REG_FORWARD, REG_DELIVER, REG_DROP, REG_OVERSIZE,
+                  REG_ILLEGAL};
+    foreach (read_only[i])
+      host_write(read_only[i], 32'h0000_0055, RESP_SLVERR);
+    unmapped_writes = '{16'h000C, 16'h0028, 16'h1000, 16'h4400, 16'h7FFC, 16'h9000, 16'hFFFC};
+    foreach (unmapped_writes[i])
+      host_write(unmapped_writes[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    expect_register(REG_ID, ID_VALUE, "ID after writes");
+    expect_register(REG_CTRL, 0, "CTRL after unmapped writes");
+    check_counters();
+
+    // Message state written and read back, ends of the range included
+    for (int k = 0; k < 40; k++) begin
+      int index = (k == 0) ? 0 : (k == 1) ? 511 : dice.below(512);
+      set_state(index, dice.next(), dice.next());
+      for (int w = 0; w < 2; w++) begin
+        host_read(state_address(index, w), value);
+        if (value !== model.state[index][w])
+          fail($sformatf("STATE %0d word %0d reads 0x%08h after writing 0x%08h", index, w, value,
+                         model.state[index][w]));
+      end
+    end
+
+    // wstrb is ignored
+    u_host.write_strobe = 4'h0;
+    host_write(state_address(300, 1), 32'hA5A5_0F0F);
+    u_host.write_strobe = 4'hF;
+    expect_register(state_address(300, 1), 32'hA5A5_0F0F, "STATE written with wstrb 0");
+
+    // Address before data
+    u_host.transfer(1, 0, state_address(301, 0), 32'h1357_9BDF, 16'h0, 3, write_resp, read_resp, value,
+                    aborted, start_cycle, done_cycle);
+    if (aborted || write_resp !== RESP_OKAY)
+      fail("write with wvalid three lite cycles after awvalid failed");
+    else
+      model.write_state(301, 0, 32'h1357_9BDF);
+    expect_register(state_address(301, 0), 32'h1357_9BDF, "STATE after a split write");
+
+    // Write and read presented together: the write goes first
+    set_state(302, 32'h1111_1111, 32'h2222_2222);
+    u_host.transfer(1, 1, state_address(302, 0), 32'h3333_3333, state_address(302, 0), 0, write_resp,
+                    read_resp, value, aborted, start_cycle, done_cycle);
+    if (aborted || write_resp !== RESP_OKAY || read_resp !== RESP_OKAY)
+      fail("simultaneous write and read not answered OKAY");
+    else if (value !== 32'h3333_3333)
+      fail($sformatf("read beside a write of the same word returned 0x%08h, expected the new value", value));
+    model.write_state(302, 0, 32'h3333_3333);
+    u_host.transfer(1, 1, REG_CTRL, 32'h0, REG_ID, 0, write_resp, read_resp, value, aborted, start_cycle,
+                    done_cycle);
+    if (aborted || write_resp !== RESP_OKAY || read_resp !== RESP_OKAY || value !== ID_VALUE)
+      fail("simultaneous CTRL write and ID read failed");
+
+    // Handler code for every tile at once, and traffic on every outcome
+    load_program(program_main());
+    prepare_contexts(0, 64);
+
+    // CTRL.ENABLE holds s_axis_tready low
+    taken = u_source.frames_taken;
+    base = accept_cycles.size();
+    send(make_frame(60, id_for(1), OP_FORWARD));
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready high while CTRL.ENABLE is 0");
+        break;
+      end
+    end
+    if (u_source.frames_taken != taken)
+      fail("frame taken while CTRL.ENABLE is 0");
+    enable(1);
+    expect_register(REG_CTRL, 1, "CTRL");
+    wait_accepted(base + 1);
+
+    for (int i = 0; i < 120; i++)
+      send(make_frame(random_length(), id_for(dice.below(64)), pick_op(40, 30, 15), dice.below(4), 0));
+    send(make_frame(1537, id_for(3), OP_FORWARD));
+    send(make_frame(2000, id_for(4), OP_FORWARD));
+    send(make_frame(10, 16'h0, OP_FORWARD));
+    settle_and_check();
+
+    // Live entries, free cells and IDLE during traffic
+    for (int i = 0; i < 5; i++)
+      send(make_frame(60, id_for(10 + i), OP_FORWARD, 0, 150));
+    wait_cycles(300);
+    read_status(status);
+    if (status[0] !== 1'b0 || status[15:8] != 8'd123 || status[21:16] != 6'd5)
+      fail($sformatf("STATUS 0x%08h with five long handlers, expected busy, 123 free cells, 5 live entries",
+                     status));
+    settle_and_check();
+
+    // Per-tile code: each tile marks state with its own number
+    for (int t = 0; t < TILES; t++)
+      load_program_tile(program_marker(t), t);
+    model_bypass = 1;
+    for (int i = 0; i < 32; i++) begin
+      send(make_frame(60, id_for(200 + i), OP_FORWARD));
+      model.forget_state(200 + i);
+    end
+    drain();
+    model_bypass = 0;
+    foreach (marks[m])
+      marks[m] = 0;
+    for (int i = 0; i < 32; i++) begin
+      host_read(state_address(200 + i, 0), value);
+      model.write_state(200 + i, 0, value);
+      if (value >= 1 && value <= 8)
+        marks[value]++;
+      else
+        fail($sformatf("context %0d marked 0x%08h by the per-tile handler", 200 + i, value));
+    end
+    for (int t = 1; t <= TILES; t++)
+      if (marks[t] != 4)
+        fail($sformatf("tile %0d ran %0d of 32 concurrent frames, expected 4", t - 1, marks[t]));
+    check_counters();
+
+    // Per-tile writes put the standard handler back over the marker words
+    main_program = program_main();
+    for (int t = 0; t < TILES; t++)
+      for (int i = 0; i < program_marker(t).words.size(); i++)
+        host_write(16'h2000 + 16'(t * 16'h400) + 16'(i * 4), main_program.words[i]);
+    for (int i = 0; i < 60; i++)
+      send(make_frame(random_length(), id_for(dice.below(64)), pick_op(40, 30, 15), dice.below(8), 0));
+    settle_and_check();
+  endtask
+
+  // ========================================================================
+  // Instruction set
+  // ========================================================================
+
+  function automatic rv_program program_alu_register();
+    rv_program handler = new("alu register");
+    handler.put(rv_lw(1, 0, 4));
+    handler.put(rv_lw(2, 0, 8));
+    handler.put(rv_lw(3, 0, 12));
+    handler.put(rv_lw(4, 0, 16));
+    handler.put(rv_lw(8, 0, 20));
+    handler.put(rv_add(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sub(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sub(5, 2, 1));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_xor(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_or(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_and(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_slt(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_slt(5, 2, 1));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_slt(5, 1, 1));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sltu(5, 1, 2));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sltu(5, 2, 1));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sltu(5, 0, 1));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sll(5, 1, 3));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_srl(5, 1, 3));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_sra(5, 1, 3));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_sll(5, 2, 1));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_srl(5, 2, 1));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_sra(5, 2, 1));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_add(0, 1, 2));
+    handler.put(rv_add(5, 0, 0));
+    fold(handler, 8, 5, 6);
+    finish_program(handler, 4, 8);
+    return handler;
+  endfunction
+
+  function automatic rv_program program_alu_immediate();
+    rv_program handler = new("alu immediate");
+    int immediates[7] = '{0, 1, -1, 2047, -2048, 'h555, -'h2AB};
+    int shifts[5] = '{0, 1, 13, 30, 31};
+    handler.put(rv_lw(1, 0, 4));
+    handler.put(rv_lw(2, 0, 8));
+    handler.put(rv_lw(4, 0, 16));
+    handler.put(rv_lw(8, 0, 20));
+    foreach (immediates[i]) begin
+      handler.put(rv_addi(5, 1, immediates[i]));
+      fold(handler, 4, 5, 6);
+      handler.put(rv_slti(5, 1, immediates[i]));
+      fold(handler, 4, 5, 6);
+      handler.put(rv_sltiu(5, 1, immediates[i]));
+      fold(handler, 4, 5, 6);
+      handler.put(rv_xori(5, 1, immediates[i]));
+      fold(handler, 4, 5, 6);
+      handler.put(rv_ori(5, 2, immediates[i]));
+      fold(handler, 4, 5, 6);
+      handler.put(rv_andi(5, 2, immediates[i]));
+      fold(handler, 4, 5, 6);
+    end
+    foreach (shifts[i]) begin
+      handler.put(rv_slli(5, 2, shifts[i]));
+      fold(handler, 8, 5, 6);
+      handler.put(rv_srli(5, 2, shifts[i]));
+      fold(handler, 8, 5, 6);
+      handler.put(rv_srai(5, 2, shifts[i]));
+      fold(handler, 8, 5, 6);
+    end
+    finish_program(handler, 4, 8);
+    return handler;
+  endfunction
+
+  function automatic rv_program program_jumps();
+    rv_program handler = new("upper and jumps");
+    int hole_a;
+    int hole_b;
+    int back;
+    int auipc_at;
+    handler.put(rv_lw(4, 0, 4));
+    handler.put(rv_lw(8, 0, 8));
+    handler.put(rv_lui(5, 'h12345));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lui(5, 'hFFFFF));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lui(5, 'h80000));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_auipc(5, 0));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_auipc(5, 'hFFFFF));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_auipc(5, 3));
+    fold(handler, 4, 5, 6);
+
+    // JAL over one word, with link
+    handler.put(rv_jal(2, 8));
+    handler.put(rv_addi(4, 4, 1));
+    fold(handler, 8, 2, 6);
+
+    // JALR forward, with bit 0 of the target set
+    handler.put(rv_auipc(3, 0));
+    handler.put(rv_jalr(2, 3, 17));
+    handler.put(rv_addi(4, 4, 3));
+    handler.put(rv_addi(4, 4, 5));
+    fold(handler, 8, 2, 6);
+
+    // JAL backward
+    hole_a = handler.hole();
+    back = handler.here();
+    handler.put(rv_xori(4, 4, 'h77));
+    hole_b = handler.hole();
+    handler.words[hole_a] = rv_jal(0, handler.offset_to(hole_a, handler.here()));
+    handler.put(rv_jal(2, handler.offset_to(handler.here(), back)));
+    handler.words[hole_b] = rv_jal(0, handler.offset_to(hole_b, handler.here()));
+    fold(handler, 8, 2, 6);
+
+    // Computed entry into a chain of four updates, chosen by window byte 12
+    handler.put(rv_lbu(5, 0, 12));
+    handler.put(rv_andi(5, 5, 3));
+    handler.put(rv_slli(5, 5, 2));
+    auipc_at = handler.here();
+    handler.put(rv_auipc(3, 0));
+    handler.put(rv_add(3, 3, 5));
+    handler.put(rv_jalr(2, 3, 12));
+    handler.put(rv_xori(4, 4, 'h101));
+    handler.put(rv_xori(4, 4, 'h202));
+    handler.put(rv_xori(4, 4, 'h404));
+    handler.put(rv_xori(4, 4, 'h008));
+    fold(handler, 8, 2, 6);
+    finish_program(handler, 4, 8);
+    return handler;
+  endfunction
+
+  function automatic rv_program program_branches();
+    rv_program handler = new("branches");
+    int loop_top;
+    handler.put(rv_lw(1, 0, 4));
+    handler.put(rv_lw(2, 0, 8));
+    handler.put(rv_lw(4, 0, 16));
+    for (int pair = 0; pair < 3; pair++) begin
+      int left = (pair == 1) ? 2 : 1;
+      int right = (pair == 0) ? 2 : 1;
+      for (int kind = 0; kind < 6; kind++) begin
+        handler.put(rv_slli(4, 4, 1));
+        case (kind)
+          0: handler.put(rv_beq(left, right, 8));
+          1: handler.put(rv_bne(left, right, 8));
+          2: handler.put(rv_blt(left, right, 8));
+          3: handler.put(rv_bge(left, right, 8));
+          4: handler.put(rv_bltu(left, right, 8));
+          default: handler.put(rv_bgeu(left, right, 8));
+        endcase
+        handler.put(rv_ori(4, 4, 1));
+      end
+    end
+
+    // Backward branch counting down from window byte 20
+    handler.put(rv_lbu(5, 0, 20));
+    handler.put(rv_andi(5, 5, 7));
+    handler.put(rv_addi(5, 5, 1));
+    handler.put(rv_addi(8, 0, 0));
+    loop_top = handler.here();
+    handler.put(rv_add(8, 8, 5));
+    handler.put(rv_addi(5, 5, -1));
+    handler.put(rv_blt(0, 5, handler.offset_to(handler.here(), loop_top)));
+    handler.put(rv_bgeu(5, 0, 8));
+    handler.put(rv_addi(8, 8, 100));
+    finish_program(handler, 4, 8);
+    return handler;
+  endfunction
+
+  function automatic rv_program program_loads();
+    rv_program handler = new("loads");
+    int byte_offsets[5] = '{4, 5, 6, 7, 31};
+    handler.put(rv_addi(4, 0, 0));
+    handler.put(rv_addi(8, 0, 0));
+    foreach (byte_offsets[i]) begin
+      handler.put(rv_lb(5, 0, byte_offsets[i]));
+      fold(handler, 4, 5, 6);
+      handler.put(rv_lbu(5, 0, byte_offsets[i] + 24 - 4 * i));
+      fold(handler, 4, 5, 6);
+    end
+    handler.put(rv_lh(5, 0, 4));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lh(5, 0, 6));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lh(5, 0, 5));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lh(5, 0, 7));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lhu(5, 0, 10));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lhu(5, 0, 30));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lhu(5, 0, 31));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lw(5, 0, 8));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lw(5, 0, 28));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lw(5, 0, 5));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lw(5, 0, 31));
+    fold(handler, 4, 5, 6);
+
+    // Descriptor words and state
+    handler.put(rv_lw(5, 0, 'h020));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lbu(5, 0, 'h021));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lhu(5, 0, 'h022));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, 'h024));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lh(5, 0, 'h024));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, 'h100));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lb(5, 0, 'h101));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lbu(5, 0, 'h103));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lh(5, 0, 'h102));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lhu(5, 0, 'h106));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, 'h104));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lb(5, 0, 'h107));
+    fold(handler, 8, 5, 6);
+
+    // Unmapped addresses read 0, and only the low 12 bits count
+    handler.put(rv_lw(5, 0, 'h028));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, 'h0FC));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, 'h108));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, 'h200));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lbu(5, 0, 'h1FF));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lw(5, 0, -4));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_lui(10, 1));
+    handler.put(rv_lw(5, 10, 'h100));
+    fold(handler, 8, 5, 6);
+    handler.put(rv_addi(10, 0, -4));
+    handler.put(rv_lw(5, 10, 'h024));
+    fold(handler, 8, 5, 6);
+    finish_program(handler, 4, 8);
+    return handler;
+  endfunction
+
+  function automatic rv_program program_stores();
+    rv_program handler = new("stores");
+    handler.put(rv_lw(1, 0, 4));
+    handler.put(rv_lw(2, 0, 8));
+    handler.put(rv_lw(4, 0, 12));
+    handler.put(rv_sb(1, 0, 'h101));
+    handler.put(rv_lw(5, 0, 'h100));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sh(2, 0, 'h106));
+    handler.put(rv_lw(5, 0, 'h104));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sw(1, 0, 'h010));
+    handler.put(rv_lw(5, 0, 'h010));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sw(2, 0, 'h020));
+    handler.put(rv_lw(5, 0, 'h020));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sw(2, 0, 'h300));
+    handler.put(rv_lw(5, 0, 'h300));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_lui(10, 1));
+    handler.put(rv_sw(2, 10, 'h100));
+    handler.put(rv_lw(5, 0, 'h100));
+    fold(handler, 4, 5, 6);
+    handler.put(rv_sw(4, 0, 'h100));
+    handler.put(rv_sw(1, 0, 'h104));
+    handler.put(rv_lw(5, 0, 'h100));
+    handler.put(rv_lw(8, 0, 'h104));
+    handler.put(rv_add(8, 8, 5));
+    fold(handler, 4, 8, 6);
+    handler.put(rv_sw(4, 0, 'h104));
+    handler.put(rv_andi(15, 4, 1));
+    handler.put(rv_sw(15, 0, 'h200));
+    return handler;
+  endfunction
+
+  // FENCE, the wrap from word 255 to 0, and branch targets modulo 1 KB
+  function automatic rv_program program_wrap();
+    rv_program handler = new("wrap");
+    handler.put(rv_fence());
+    handler.put(rv_lw(4, 0, 4));
+    handler.put(rv_jal(0, (250 - 2) * 4));
+    handler.skip_to(20);
+    handler.put(rv_xori(4, 4, 'h123));
+    handler.put(rv_beq(0, 0, 1024 + 30 * 4 - 21 * 4));
+    handler.skip_to(30);
+    handler.put(rv_addi(4, 4, 5));
+    handler.put(rv_jal(0, -1024 + 40 * 4 - 31 * 4));
+    handler.skip_to(40);
+    handler.put(rv_lw(8, 0, 'h104));
+    handler.put(rv_fence());
+    finish_program(handler, 4, 8);
+    handler.skip_to(250);
+    handler.put(rv_lw(5, 0, 'h104));
+    handler.put(rv_andi(6, 5, 1));
+    handler.put(rv_bne(6, 0, (20 - 252) * 4));
+    handler.put(rv_ori(5, 5, 1));
+    handler.put(rv_sw(5, 0, 'h104));
+    handler.put(rv_addi(4, 4, 7));
+    return handler;
+  endfunction
+
+  // Table entry k of a jump table, chosen by window byte 4
+  function automatic rv_program program_illegal(ref logic [31:0] table_words[$]);
+    rv_program handler = new("illegal");
+    handler.put(rv_lbu(1, 0, 4));
+    handler.put(rv_sw(1, 0, 'h100));
+    handler.put(rv_slli(1, 1, 2));
+    handler.put(rv_auipc(3, 0));
+    handler.put(rv_add(3, 3, 1));
+    handler.put(rv_jalr(0, 3, 12));
+    foreach (table_words[i])
+      handler.put(table_words[i]);
+    handler.put(rv_sw(0, 0, 'h200));
+    return handler;
+  endfunction
+
+  task automatic run_isa_phase(rv_program handler, int frames, int first_context);
+    load_program(handler);
+    prepare_contexts(first_context, frames);
+    for (int i = 0; i < frames; i++) begin
+      tb_frame frame = make_frame(60, id_for(first_context + i), OP_FORWARD);
+      case (i % 8)
+        0: begin
+          set_window_word(frame, 4, 32'h0);
+          set_window_word(frame, 8, 32'h0);
+        end
+        1: begin
+          set_window_word(frame, 4, 32'hFFFF_FFFF);
+          set_window_word(frame, 8, 32'h0000_0001);
+        end
+        2: begin
+          set_window_word(frame, 4, 32'h8000_0000);
+          set_window_word(frame, 8, 32'h7FFF_FFFF);
+        end
+        3: begin
+          set_window_word(frame, 4, 32'h1234_5678);
+          set_window_word(frame, 8, 32'h1234_5678);
+        end
+        4: begin
+          set_window_word(frame, 4, 32'h7FFF_FFFF);
+          set_window_word(frame, 8, 32'h8000_0000);
+        end
+        default: ;
+      endcase
+      if (i % 4 == 0)
+        set_window_word(frame, 12, 32'(i * 7));
+      send(frame);
+    end
+    drain();
+    check_counters();
+    check_states();
+  endtask
+
+  task automatic test_isa();
+    logic [31:0] table_words[$];
+    rv_program   handler;
+
+    enable(1);
+    run_isa_phase(program_alu_register(), 24, 0);
+    run_isa_phase(program_alu_immediate(), 24, 32);
+    run_isa_phase(program_jumps(), 16, 64);
+    run_isa_phase(program_branches(), 24, 96);
+    run_isa_phase(program_loads(), 16, 128);
+    run_isa_phase(program_stores(), 16, 160);
+    run_isa_phase(program_wrap(), 8, 192);
+
+    // Illegal encodings end the handler after its earlier stores
+    table_words = '{rv_ecall(), rv_ebreak(), rv_addi(16, 0, 1), rv_add(1, 17, 2), rv_add(1, 2, 31),
+                    32'h0000_007F, 32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0001,
+                    enc_r(1, 3, 2, 0, 1, OPC_OP), enc_i(0, 0, 3, 1, OPC_LOAD), enc_s('h100, 1, 0, 3),
+                    enc_b(8, 0, 0, 2), enc_i(0, 1, 1, 0, OPC_JALR), enc_r('h20, 1, 1, 1, 1, OPC_OPIMM),
+                    enc_i('h300, 2, 1, 1, OPC_SYSTEM), rv_sw(16, 0, 'h100), rv_lw(20, 0, 0),
+                    enc_r('h20, 2, 1, 1, 1, OPC_OP), rv_lui(18, 1), rv_auipc(31, 0),
+                    enc_r(0, 2, 1, 0, 16, OPC_OP)};
+    handler = program_illegal(table_words);
+    load_program(handler);
+    prepare_contexts(224, 24);
+    for (int i = 0; i <= table_words.size(); i++) begin
+      tb_frame frame = make_frame(60, id_for(224 + i), OP_FORWARD);
+      frame.data[HEADER_OFFSET + 4] = 8'(i);
+      send(frame);
+    end
+    drain();
+    check_counters();
+    check_states();
+    if (model.illegal_frames != table_words.size())
+      fail($sformatf("model counted %0d illegal handlers of %0d", model.illegal_frames, table_words.size()));
+  endtask
+
+  // ========================================================================
+  // Oversize and short frames
+  // ========================================================================
+
+  task automatic wait_source_empty(int extra);
+    longint start = cycle;
+    while (u_source.backlog() > 0 && cycle - start < 20000)
+      @(negedge clk);
+    wait_cycles(extra);
+  endtask
+
+  task automatic test_oversize();
+    logic [31:0] status;
+    int          free_cells;
+    int          filler;
+    longint      taken;
+
+    load_program(program_main());
+    prepare_contexts(0, 128);
+    enable(1);
+
+    // 1 to 45 bytes
+    for (int length = 1; length <= 45; length++)
+      send(make_frame(length, id_for(length % 32), pick_op(50, 30, 15), 0, dice.below(2)));
+    drain();
+    check_counters();
+    check_states();
+
+    // Exactly 12 free cells, egress stopped
+    u_sink.blocked = 1;
+    for (int i = 0; i < 9; i++)
+      send(make_frame(1536, id_for(40 + i), OP_FORWARD));
+    wait_source_empty(300);
+    read_status(status);
+    free_cells = status[15:8];
+    filler = 0;
+    while (free_cells > 12 && filler < 40) begin
+      for (int i = 0; i < free_cells - 12 && i < 8; i++) begin
+        send(make_frame(60, id_for(50 + filler % 20), OP_FORWARD));
+        filler++;
+      end
+      wait_source_empty(200);
+      read_status(status);
+      free_cells = status[15:8];
+    end
+    if (free_cells != 12) begin
+      fail($sformatf("could not bring the buffer to 12 free cells (%0d free)", free_cells));
+    end else begin
+      send(make_frame(1537, id_for(80), OP_FORWARD));
+      wait_source_empty(200);
+      read_status(status);
+      if (status[15:8] != 8'd12)
+        fail($sformatf("%0d cells free after a 1,537-byte frame with 12 free, expected 12", status[15:8]));
+      expect_register(REG_OVERSIZE, model.oversize_frames, "OVERSIZE_FRAMES after 1,537 bytes");
+
+      send(make_frame(1536, id_for(81), OP_DELIVER));
+      wait_source_empty(200);
+      read_status(status);
+      if (status[15:8] != 8'd0)
+        fail($sformatf("%0d cells free after a 1,536-byte frame with 12 free, expected 0", status[15:8]));
+
+      // Fewer than 12 cells free: the next frame waits
+      taken = u_source.frames_taken;
+      send(make_frame(60, id_for(82), OP_FORWARD));
+      wait_cycles(300);
+      if (u_source.frames_taken != taken)
+        fail("frame taken with no cell free");
+    end
+    u_sink.blocked = 0;
+    drain();
+    check_counters();
+
+    // Oversize among ordinary traffic
+    for (int i = 0; i < 30; i++) begin
+      int roll = dice.below(10);
+      int length = (roll == 0) ? 1537 : (roll == 1) ? dice.range(1538, 2200) : (roll == 2) ? 1536
+                   : random_length();
+      send(make_frame(length, id_for(dice.below(128)), pick_op(50, 30, 15), 0, dice.below(2)));
+    end
+    settle_and_check();
+  endtask
+
+  // ========================================================================
+  // Random traffic
+  // ========================================================================
+
+  function automatic tb_frame random_frame(int pool, int illegal_share);
+    int roll = dice.below(100);
+    int length;
+    int loops = 0;
+    int nops = 0;
+    if (roll < 2)
+      length = dice.range(1537, 1800);
+    else if (roll < 6)
+      length = dice.range(1, 45);
+    else
+      length = random_length();
+    if (dice.percent(10))
+      loops = dice.range(1, 20);
+    if (dice.percent(10))
+      nops = dice.below(64);
+    return make_frame(length, id_for(dice.below(pool)), pick_op(50 - illegal_share, 30, 20), nops, loops);
+  endfunction
+
+  task automatic test_random();
+    int          pool;
+    logic [31:0] value;
+    logic [31:0] word;
+
+    pool = (seed % 3 == 1) ? 8 : (seed % 3 == 2) ? 64 : 200;
+    load_program(program_main());
+    prepare_contexts(0, pool);
+    prepare_contexts(500, 12);
+    enable(1);
+
+    for (int phase = 0; phase < 5; phase++) begin
+      u_sink.ready_percent = dice.range(30, 100);
+      u_source.gap_percent = dice.below(30);
+      for (int i = 0; i < 120; i++)
+        send(random_frame(pool, 10));
+
+      // Host traffic beside the frames, on contexts and code words no handler uses
+      for (int k = 0; k < 6; k++) begin
+        int index = 500 + dice.below(12);
+        int word_index = dice.below(2);
+        word = dice.next();
+        host_write(state_address(index, word_index), word);
+        host_read(state_address(index, word_index), value);
+        if (value !== word)
+          fail($sformatf("STATE %0d word %0d reads 0x%08h during traffic, written 0x%08h", index, word_index,
+                         value, word));
+        expect_register(REG_ID, ID_VALUE, "ID during traffic");
+        host_write(16'h4000 + 16'(dice.range(200, 255) * 4), dice.next());
+      end
+      if (phase == 2) begin
+        u_sink.blocked = 1;
+        wait_cycles(dice.range(100, 600));
+        u_sink.blocked = 0;
+      end
+    end
+    drain(60000);
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    check_counters();
+    check_states();
+  endtask
+
+  // ========================================================================
+  // Resets
+  // ========================================================================
+
+  task automatic measure_access(bit is_write, int index, output int length);
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    logic [31:0] value;
+    bit          aborted;
+    longint      start_cycle;
+    longint      done_cycle;
+    u_host.transfer(is_write, !is_write, state_address(index, 0), model.state[index][0], state_address(index, 0),
+                    0, write_resp, read_resp, value, aborted, start_cycle, done_cycle);
+    length = int'(done_cycle - start_cycle);
+    $display("NOTE host %0s takes %0d core cycles from valid to response", is_write ? "write" : "read", length);
+  endtask
+
+  task automatic reset_after(int delay, int which);
+    if (delay > 0) begin
+      repeat (delay) @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+    case (which)
+      0: core_reset(0);
+      1: lite_reset(0);
+      default: both_reset(0);
+    endcase
+  endtask
+
+  // A reset in cycle k of a host write: OKAY only for a write that landed
+  task automatic write_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
+    logic [31:0] old0 = dice.next();
+    logic [31:0] old1 = dice.next();
+    logic [31:0] fresh = dice.next();
+    logic [31:0] value0;
+    logic [31:0] value1;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    logic [31:0] value;
+    bit          aborted;
+    longint      start_cycle;
+    longint      done_cycle;
+
+    set_state(index, old0, old1);
+    fork
+      u_host.transfer(1, 0, state_address(index, 0), fresh, 16'h0, 0, write_resp, read_resp, value, aborted,
+                      start_cycle, done_cycle);
+      begin
+        wait (s_axil_awvalid === 1'b1);
+        reset_after(k, which);
+      end
+    join
+    wait_cycles(4);
+    host_read(state_address(index, 0), value0);
+    host_read(state_address(index, 1), value1);
+    if (value1 !== old1)
+      fail($sformatf("reset in cycle %0d of a write to context %0d word 0 changed word 1", k, index));
+    if (aborted) begin
+      if (which == 0)
+        fail($sformatf("write with rst_n in its cycle %0d never answered", k));
+      if (value0 !== old0 && value0 !== fresh)
+        fail($sformatf("write cut by a reset in cycle %0d left 0x%08h", k, value0));
+    end else if (write_resp === RESP_OKAY) begin
+      okays++;
+      if (value0 !== fresh)
+        fail($sformatf("write answered OKAY with a reset in its cycle %0d, but reads 0x%08h", k, value0));
+    end else if (write_resp === RESP_SLVERR) begin
+      errors_seen++;
+      if (value0 !== old0 && value0 !== fresh)
+        fail($sformatf("write answered SLVERR in cycle %0d left 0x%08h", k, value0));
+    end else begin
+      fail($sformatf("write with a reset in cycle %0d answered %s", k, resp_name(write_resp)));
+    end
+    model.write_state(index, 0, value0);
+  endtask
+
+  // A reset in cycle k of a host read: OKAY only with the right data
+  task automatic read_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
+    logic [31:0] value;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          aborted;
+    longint      start_cycle;
+    longint      done_cycle;
+
+    set_state(index, dice.next(), dice.next());
+    fork
+      u_host.transfer(0, 1, 16'h0, 32'h0, state_address(index, 0), 0, write_resp, read_resp, value, aborted,
+                      start_cycle, done_cycle);
+      begin
+        wait (s_axil_arvalid === 1'b1);
+        reset_after(k, which);
+      end
+    join
+    if (aborted) begin
+      if (which == 0)
+        fail($sformatf("read with rst_n in its cycle %0d never answered", k));
+    end else if (read_resp === RESP_OKAY) begin
+      okays++;
+      if (value !== model.state[index][0])
+        fail($sformatf("read answered OKAY with a reset in its cycle %0d returned 0x%08h, expected 0x%08h", k,
+                       value, model.state[index][0]));
+    end else if (read_resp === RESP_SLVERR) begin
+      errors_seen++;
+    end else begin
+      fail($sformatf("read with a reset in cycle %0d answered %s", k, resp_name(read_resp)));
+    end
+  endtask
+
+  task automatic restart_after_core_reset();
+    expect_register(REG_ID, ID_VALUE, "ID in the first access after rst_n");
+    expect_register(REG_CTRL, 0, "CTRL after rst_n");
+    check_counters();
+    resync_states();
+    enable(1);
+  endtask
+
+  task automatic test_reset_core();
+    int write_length;
+    int read_length;
+    int okays;
+    int errors_seen;
+
+    load_program(program_main());
+    prepare_contexts(0, 16);
+    prepare_contexts(400, 64);
+    enable(1);
+
+    // rst_n alone in mid-traffic, four times at different phases
+    for (int round = 0; round < 4; round++) begin
+      u_sink.ready_percent = 70;
+      for (int i = 0; i < 150; i++)
+        send(make_frame(dice.range(22, 300), id_for(dice.below(16)), pick_op(50, 30, 10), 0, dice.below(3)));
+      wait_cycles(dice.range(150, 400) + round);
+      core_reset();
+      restart_after_core_reset();
+      u_sink.ready_percent = 100;
+      for (int i = 0; i < 40; i++)
+        send(make_frame(dice.range(22, 300), id_for(dice.below(16)), pick_op(50, 30, 10)));
+      settle_and_check();
+    end
+
+    // rst_n in each cycle of a host write and of a host read
+    measure_access(1, 400, write_length);
+    measure_access(0, 400, read_length);
+    okays = 0;
+    errors_seen = 0;
+    for (int k = 0; k <= write_length + 3; k++)
+      write_under_reset(k, 0, 400 + k % 64, okays, errors_seen);
+    $display("NOTE writes under rst_n: %0d OKAY, %0d SLVERR", okays, errors_seen);
+    if (errors_seen == 0)
+      fail("no host write was caught outstanding by rst_n");
+    okays = 0;
+    errors_seen = 0;
+    for (int k = 0; k <= read_length + 3; k++)
+      read_under_reset(k, 0, 400 + k % 64, okays, errors_seen);
+    $display("NOTE reads under rst_n: %0d OKAY, %0d SLVERR", okays, errors_seen);
+    if (errors_seen == 0)
+      fail("no host read was caught outstanding by rst_n");
+
+    // Clean traffic afterwards
+    restart_after_core_reset();
+    for (int i = 0; i < 60; i++)
+      send(make_frame(dice.range(22, 300), id_for(dice.below(16)), pick_op(50, 30, 10), 0, dice.below(3)));
+    settle_and_check();
+  endtask
+
+  task automatic test_reset_lite();
+    int          write_length;
+    int          read_length;
+    int          okays;
+    int          errors_seen;
+    int          first;
+    logic [31:0] value;
+    longint      start;
+
+    load_program(program_main());
+    prepare_contexts(0, 64);
+    prepare_contexts(440, 64);
+    enable(1);
+    measure_access(1, 440, write_length);
+    measure_access(0, 440, read_length);
+
+    // Frames on even contexts keep state bank 0 busy throughout
+    start = cycle;
+    for (int i = 0; i < 700; i++) begin
+      tb_frame frame = make_frame(60, id_for(2 * dice.below(32)), pick_op(60, 30, 10));
+      frame.not_before = start + i * 10;
+      send(frame);
+    end
+
+    // axil_rst_n in each cycle of a STATE read, then a read of another context
+    okays = 0;
+    errors_seen = 0;
+    for (int k = 0; k <= read_length + 3; k++) begin
+      first = 440 + 2 * (k % 8);
+      read_under_reset(k, 1, first, okays, errors_seen);
+      host_read(state_address(first + 16, 0), value);
+      if (value !== model.state[first + 16][0])
+        fail($sformatf("first read after axil_rst_n returned 0x%08h, expected 0x%08h (the cut read's word is 0x%08h)",
+                       value, model.state[first + 16][0], model.state[first][0]));
+    end
+
+    // axil_rst_n in each cycle of a STATE write: the word is old or new, never torn
+    for (int k = 0; k <= write_length + 3; k++)
+      write_under_reset(k, 1, 470 + 2 * (k % 8), okays, errors_seen);
+
+    expect_register(REG_CTRL, 1, "CTRL after axil_rst_n");
+    drain(40000);
+    check_counters();
+    check_states();
+  endtask
+
+  task automatic test_reset_both();
+    int read_length;
+    int okays;
+    int errors_seen;
+
+    load_program(program_main());
+    prepare_contexts(0, 8);
+    prepare_contexts(480, 32);
+    enable(1);
+    measure_access(0, 480, read_length);
+    okays = 0;
+    errors_seen = 0;
+
+    for (int k = 0; k <= read_length + 3; k++) begin
+      // Random start state
+      u_sink.ready_percent = dice.range(40, 100);
+      u_source.gap_percent = dice.below(20);
+      for (int i = dice.range(5, 40); i > 0; i--)
+        send(make_frame(dice.range(1, 600), id_for(dice.below(8)), pick_op(45, 30, 15), dice.below(8),
+                        dice.below(3)));
+      for (int j = dice.below(4); j > 0; j--)
+        host_write(state_address(490 + dice.below(8), dice.below(2)), dice.next());
+      wait_cycles(dice.range(20, 200));
+
+      // Both resets in cycle k of a read crossing from the core to the lite domain
+      read_under_reset(k, 2, 500 + k % 8, okays, errors_seen);
+      restart_after_core_reset();
+      if (k % 4 == 3) begin
+        u_sink.ready_percent = 100;
+        u_source.gap_percent = 0;
+        for (int i = 0; i < 30; i++)
+          send(make_frame(dice.range(22, 400), id_for(dice.below(8)), pick_op(50, 30, 10)));
+        settle_and_check();
+      end
+    end
+
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    for (int i = 0; i < 100; i++)
+      send(make_frame(dice.range(22, 400), id_for(dice.below(8)), pick_op(50, 30, 10), 0, dice.below(3)));
+    settle_and_check();
+  endtask
+
+
+  initial begin
+    errors = 0;
+    first_error = "";
+    next_serial = 1;
+    model_bypass = 0;
+    foreach (recent[c])
+      recent[c] = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 400000;
+    model = new();
+    board = new();
+    dice = new(32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15);
+    u_source.dice = new(32'(seed) * 32'h85EB_CA6B + 32'd17);
+    u_sink.dice = new(32'(seed) * 32'hC2B2_AE35 + 32'd29);
+    $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    power_on();
+    case (test_name)
+      "workload":     test_workload();
+      "ordering":     test_ordering();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_lite":   test_reset_lite();
+      "reset_both":   test_reset_both();
+      "host":         test_host();
+      "isa":          test_isa();
+      "oversize":     test_oversize();
+      "random":       test_random();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
