@@ -55,10 +55,28 @@ can never be live and only stretch every handler (6.25 and 7.5 cycles per
 frame). At 3 threads a quarter of the issue slots are lost and the engine
 reaches 6.0 cycles per frame, which leaves no margin against line rate.
 
-``THREADS`` is therefore 4. The tile's cell count at each value tried is
-recorded in this section after the first synthesis. If the tile at 4 threads
-is then far from 24,000 cells, the planned size is corrected and the
-function is kept.
+``THREADS`` is therefore 4. Table 1a gives the tile's cell count from the
+first synthesis at each value (the flow's Yosys script at the slow corner,
+clock gates inferred, buffers and ties included, code store as one macro).
+
+.. table:: Table 1a. Tile cells by thread count
+
+   =======  ======  =====  ==============================
+   THREADS  Cells   Flops  Throughput budget (section 11.3)
+   =======  ======  =====  ==============================
+   3        11,683  3,185  6.0 cycles per frame, no margin
+   4        13,999  3,987  5.6 cycles per frame
+   5        16,902  4,797  6.25 cycles per frame, fails
+   6        18,456  5,599  7.5 cycles per frame, fails
+   =======  ======  =====  ==============================
+
+No value that meets the throughput budget comes near 24,000 cells, so the
+tile's planned size is corrected to 14,000 cells and the function is kept.
+The top's own logic came to 36,846 cells at its first synthesis against 16,000
+planned, most of it in ppe_ingress (free list, link table, header queue and
+write buffer) and ppe_dispatch, so its planned size is corrected to
+37,000. The engine then holds about 149,000 cells before placement, clock
+tree and repair.
 
 2 Units and data flow
 =====================
