@@ -152,7 +152,9 @@ The transport header starts at frame byte 14. Its first 32 bytes (frame
 bytes 14 to 45) form the frame's header window. The message ID is the
 16-bit big-endian field in header bytes 0 and 1 (frame bytes 14 and 15).
 Its low 9 bits are the context index. Window bytes past the end of a frame
-shorter than 46 bytes are undefined.
+shorter than 46 bytes are undefined. A frame shorter than 16 bytes therefore
+has an undefined context index, and its order against every other frame is
+free.
 
 ``s_axis_tready`` is lowered only between frames, when fewer than 12
 cells are free, when the header queue is full, while ``CTRL.ENABLE`` is 0
@@ -182,28 +184,28 @@ context index (such as 0x0005 and 0x0205) are ordered as one message.
 
 Table 4 gives the outcome where requests meet on one resource.
 
-=============================================  =================================================
-Requests that meet                              Outcome
-=============================================  =================================================
-Completion and arriving header on one           The completion is applied first, the match sees
-ordering entry in one cycle                     the updated entry. If the completion frees the
-                                                entry, the header allocates a new one.
-Host access and tile access on one context row  Served in the order the arbiter accepts them.
-                                                In one cycle the order is free (round robin).
-                                                Each access is whole: a store never loses the
-                                                other word of the row.
-Header read, ingress write and egress read on   Served in that priority. The ingress write
-one payload bank                                waits in the 4-beat write buffer, the egress
-                                                read waits in its pipeline. Neither loses data.
-Host code write and fetch on one code store     The write takes the cycle and fetch pauses for
-                                                it. A fetch of the word being written returns
-                                                the old or the new word (order free).
-Store and later load of one context from        The load returns the stored value whenever the
-different tiles                                 load's handler was dispatched after the store's
-                                                handler completed.
-Two frames of one context from different        Egress sends them in dispatch order.
+===============================================  =================================================
+Requests that meet                               Outcome
+===============================================  =================================================
+Completion and arriving header on one            The completion is applied first, the match sees
+ordering entry in one cycle                      the updated entry. If the completion frees the
+                                                 entry, the header allocates a new one.
+Host access and tile access on one context row   Served in the order the arbiter accepts them.
+                                                 In one cycle the order is free (round robin).
+                                                 Each access is whole: a store never loses the
+                                                 other word of the row.
+Header read, ingress write and egress read on    Served in that priority. The ingress write
+one payload bank                                 waits in the 4-beat write buffer, the egress
+                                                 read waits in its pipeline. Neither loses data.
+Host code write and fetch on one code store      The write takes the cycle and fetch pauses for
+                                                 it. A fetch of the word being written returns
+                                                 the old or the new word (order free).
+Store and later load of one context from         The load returns the stored value whenever the
+different tiles                                  load's handler was dispatched after the store's
+                                                 handler completed.
+Two frames of one context from different         Egress sends them in dispatch order.
 tiles in the command queues
-=============================================  =================================================
+===============================================  =================================================
 
 4 Handler view
 ==============
@@ -223,11 +225,14 @@ handler must write a register before reading it. x0 reads as zero.
 The tile executes the RV32E base integer instruction set: LUI, AUIPC, JAL,
 JALR, BEQ, BNE, BLT, BGE, BLTU, BGEU, LB, LH, LW, LBU, LHU, SB, SH, SW,
 ADDI, SLTI, SLTIU, XORI, ORI, ANDI, SLLI, SRLI, SRAI, ADD, SUB, SLL, SLT,
-SLTU, XOR, SRL, SRA, OR and AND. FENCE executes as a no-op. The program
-counter holds a word address of 8 bits and wraps modulo 256 words. Jump
-and branch targets are taken modulo 1 KB. ECALL, EBREAK, an instruction that
-names x16 to x31 and every other encoding are illegal: the handler ends at
-once with the command code 3 (illegal), and the frame is dropped.
+SLTU, XOR, SRL, SRA, OR and AND. FENCE (funct3 000, any other fields)
+executes as a no-op. The program counter holds a word address of 8 bits and
+wraps modulo 256 words. Jump and branch targets are taken modulo 1 KB, and
+bits 1:0 of a target are ignored. The link value of JAL and JALR is the
+byte address of the next word modulo 1 KB, so a jump at word 255 links 0.
+ECALL, EBREAK, FENCE.I, an instruction that names x16 to x31 and every other
+encoding are illegal: the handler ends at once with the command code 3
+(illegal), and the frame is dropped.
 
 4.3 Data address map
 --------------------
@@ -235,25 +240,28 @@ once with the command code 3 (illegal), and the frame is dropped.
 Loads and stores use the low 12 bits of the effective address. Table 5
 gives the map.
 
-================  ==========  ================================================
-Byte address      Access      Content
-================  ==========  ================================================
-0x000 to 0x01F    load        Header window, byte i = frame byte 14 + i,
-                              little-endian words as in RISC-V
-0x020             load        Frame length in bytes
-0x024             load        Context index
-0x100             load, store Message state word 0 (context bits 31:0)
-0x104             load, store Message state word 1 (context bits 63:32)
-0x200             store       Command: bits 1:0 are the operation
-other             load        Reads 0
-other             store       Ignored
-================  ==========  ================================================
+================  ===========  ================================================
+Byte address      Access       Content
+================  ===========  ================================================
+0x000 to 0x01F    load         Header window, byte i = frame byte 14 + i,
+                               little-endian words as in RISC-V
+0x020             load         Frame length in bytes
+0x024             load         Context index
+0x100             load, store  Message state word 0 (context bits 31:0)
+0x104             load, store  Message state word 1 (context bits 63:32)
+0x200 to 0x203    store        Command: bits 1:0 of the stored register are
+                               the operation
+other             load         Reads 0
+other             store        Ignored
+================  ===========  ================================================
 
 Loads from the header window and the descriptor words take the usual
-alignment rules of RV32 with the low address bits, and a misaligned LH or
-LW reads from the aligned word below. A load from message state reads the
-whole word, then extracts bytes or halfwords as the load type says. A store
-to message state writes the whole 32-bit word whatever its width (use SW).
+alignment rules of RV32 with the low address bits. A misaligned LW reads
+the aligned word below, and a misaligned LH reads the halfword of that word
+that address bit 1 selects (LH at 0x005 reads bytes 4 and 5). A load from
+message state reads the whole word, then extracts bytes or halfwords as the
+load type says. A store to message state writes the whole 32-bit word
+whatever its width (use SW).
 
 A state load stalls its thread until the word is written to its
 destination register. Other threads keep issuing. A state store is posted.
@@ -261,7 +269,9 @@ destination register. Other threads keep issuing. A state store is posted.
 4.4 Commands
 ------------
 
-A store to 0x200 ends the handler. Table 6 gives the operations.
+A store of any width (SB, SH or SW) to 0x200 to 0x203 ends the handler.
+Table 6 gives the operations. A handler that stores code 3 itself is
+treated as illegal: its frame is dropped and counted in ``ILLEGAL_FRAMES``.
 
 ====  ==========  ==============================================
 Code  Name        Effect
@@ -288,7 +298,12 @@ The AXI4-Lite slave takes one access at a time. It accepts a write when
 presented in the same cycle, the write is taken first. Writes are
 acknowledged only after they are done in the core domain. Accesses to
 unmapped addresses, reads of write-only regions and writes to read-only
-registers answer SLVERR and change nothing.
+registers answer SLVERR and change nothing. A register address must match
+exactly, so an unaligned register address is unmapped. In the CODE,
+CODE_ALL and STATE regions the address bits below the word are ignored.
+CTRL bits other than bit 0 are ignored on write and read as 0, and the
+unnamed STATUS bits read as 0. A write answered with SLVERR because
+``rst_n`` was asserted during it may or may not have taken effect.
 
 5.2 Address map
 ---------------
