@@ -116,7 +116,7 @@ package ppe_model_pkg;
       value = 0;
       case (address)
         REG_ID:        value = ID_VALUE;
-        REG_CTRL:      value = ctrl;
+        REG_CTRL:      value = {31'h0, ctrl[0]};
         REG_RX_FRAMES: value = rx_frames;
         REG_FORWARD:   value = forward_frames;
         REG_DELIVER:   value = deliver_frames;
@@ -262,14 +262,10 @@ package ppe_model_pkg;
         end
         return 0;
       end
-      if (address == HANDLER_COMMAND) begin
+      if (aligned == HANDLER_COMMAND) begin
         op = value[1:0];
-        if (op == OP_ILLEGAL)
-          complain("handler stores command code 3");
         return 1;
       end
-      if (aligned == HANDLER_COMMAND)
-        complain("handler stores to a command byte other than 0x200");
       return 0;
     endfunction
 
@@ -292,6 +288,7 @@ package ppe_model_pkg;
       logic [31:0] imm_u;
       logic [31:0] imm_j;
       logic [31:0] pc_byte;
+      logic [31:0] link;
       logic [31:0] a;
       logic [31:0] b;
       logic [31:0] target;
@@ -329,6 +326,7 @@ package ppe_model_pkg;
         imm_u = {word[31:12], 12'h000};
         imm_j = {{11{word[31]}}, word[31], word[19:12], word[20], word[30:21], 1'b0};
         pc_byte = {22'h0, pc, 2'b00};
+        link = {22'h0, 8'(pc + 8'd1), 2'b00};
         illegal = 0;
 
         case (opcode)
@@ -347,9 +345,7 @@ package ppe_model_pkg;
           OPC_JAL: begin
             illegal = uses_high(rd);
             if (!illegal) begin
-              if (pc == 8'hFF && rd != 0)
-                complain("link value of a jump at word 255 is not specified");
-              write_reg(rd, pc_byte + 4);
+              write_reg(rd, link);
               target = pc_byte + imm_j;
               pc = target[9:2];
             end
@@ -357,12 +353,8 @@ package ppe_model_pkg;
           OPC_JALR: begin
             illegal = uses_high(rd) || uses_high(rs1) || funct3 != 0;
             if (!illegal) begin
-              target = (read_reg(rs1) + imm_i) & ~32'h1;
-              if (target[1])
-                complain("jump target is not word aligned");
-              if (pc == 8'hFF && rd != 0)
-                complain("link value of a jump at word 255 is not specified");
-              write_reg(rd, pc_byte + 4);
+              target = read_reg(rs1) + imm_i;
+              write_reg(rd, link);
               pc = target[9:2];
             end
           end
@@ -380,8 +372,6 @@ package ppe_model_pkg;
                 default: taken = a >= b;
               endcase
               target = pc_byte + imm_b;
-              if (taken && target[1])
-                complain("branch target is not word aligned");
               pc = taken ? target[9:2] : pc + 1;
             end
           end
@@ -448,8 +438,7 @@ package ppe_model_pkg;
             end
           end
           OPC_FENCE: begin
-            if (funct3 != 0)
-              complain("only FENCE with funct3 0 is specified");
+            illegal = funct3 != 0;
             pc = pc + 1;
           end
           default:

@@ -34,10 +34,11 @@ module ppe_axil_master (
   event   lite_drive;
   bit     tick_seen;
   int     errors;
+  bit     quiet;
+  string  first_error;
   logic [3:0] write_strobe;
   bit     write_outstanding;
   bit     read_outstanding;
-  longint ticks;
 
   // Sampled slave outputs at the last lite edge
   logic        seen_awready;
@@ -51,11 +52,12 @@ module ppe_axil_master (
 
   initial begin
     errors = 0;
+    quiet = 0;
+    first_error = "";
     write_strobe = 4'hF;
     tick_seen = 0;
     write_outstanding = 0;
     read_outstanding = 0;
-    ticks = 0;
     awaddr = 0;
     awvalid = 0;
     wdata = 0;
@@ -68,7 +70,11 @@ module ppe_axil_master (
   end
 
   function automatic void flag(string text);
+    if (quiet)
+      return;
     errors++;
+    if (first_error == "")
+      first_error = text;
     $display("ERROR %0t cycle %0d host master: %s", $realtime, cycle, text);
   endfunction
 
@@ -81,7 +87,6 @@ module ppe_axil_master (
   // just after the next rising edge.
   always @(negedge clk) begin
     if (lite_phase === 1'b1) begin
-      ticks++;
       seen_awready = awready;
       seen_wready = wready;
       seen_arready = arready;
@@ -226,6 +231,60 @@ module ppe_axil_master (
       wvalid = 0;
       arvalid = 0;
     end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Request port
+  // ------------------------------------------------------------------------
+
+  // Callers queue a request and one process runs transfer, so its body is
+  // built once instead of once per call site.
+  bit          request_pending;
+  bit          request_write;
+  bit          request_read;
+  logic [15:0] request_write_address;
+  logic [31:0] request_write_data;
+  logic [15:0] request_read_address;
+  int          request_write_delay;
+  logic [1:0]  answer_write_resp;
+  logic [1:0]  answer_read_resp;
+  logic [31:0] answer_read_data;
+  bit          answer_aborted;
+  longint      answer_start_cycle;
+  longint      answer_done_cycle;
+
+  initial
+    request_pending = 0;
+
+  always begin
+    wait (request_pending);
+    transfer(request_write, request_read, request_write_address, request_write_data, request_read_address,
+             request_write_delay, answer_write_resp, answer_read_resp, answer_read_data, answer_aborted,
+             answer_start_cycle, answer_done_cycle);
+    request_pending = 0;
+  end
+
+  task automatic access(input bit do_write, input bit do_read,
+                        input logic [15:0] write_address, input logic [31:0] write_data,
+                        input logic [15:0] read_address, input int write_delay,
+                        output logic [1:0] write_resp, output logic [1:0] read_resp,
+                        output logic [31:0] read_data, output bit aborted,
+                        output longint start_cycle, output longint done_cycle);
+    wait (!request_pending);
+    request_write = do_write;
+    request_read = do_read;
+    request_write_address = write_address;
+    request_write_data = write_data;
+    request_read_address = read_address;
+    request_write_delay = write_delay;
+    request_pending = 1;
+    wait (!request_pending);
+    write_resp = answer_write_resp;
+    read_resp = answer_read_resp;
+    read_data = answer_read_data;
+    aborted = answer_aborted;
+    start_cycle = answer_start_cycle;
+    done_cycle = answer_done_cycle;
   endtask
 
 endmodule

@@ -24,6 +24,8 @@ module ppe_axis_sink
   int           ready_percent;
   bit           blocked;
   int           errors;
+  bit           quiet;
+  string        first_error;
 
   tb_frame      current;
   bit           next_ready;
@@ -32,22 +34,26 @@ module ppe_axis_sink
   logic [15:0]  held_keep;
   logic         held_last;
   logic         held_dest;
-  longint       beats_taken;
 
   initial begin
     dice = new(32'h5eed_0002);
     ready_percent = 100;
     blocked = 0;
     errors = 0;
+    quiet = 0;
+    first_error = "";
     current = null;
     next_ready = 0;
     held = 0;
-    beats_taken = 0;
     tready = 0;
   end
 
   function automatic void flag(string text);
+    if (quiet)
+      return;
     errors++;
+    if (first_error == "")
+      first_error = text;
     $display("ERROR %0t cycle %0d egress sink: %s", $realtime, cycle, text);
   endfunction
 
@@ -76,7 +82,6 @@ module ppe_axis_sink
       held_dest = tdest;
 
       if (tvalid && tready) begin
-        beats_taken++;
         if ($isunknown({tdata & {{8{tkeep[15]}}, {8{tkeep[14]}}, {8{tkeep[13]}}, {8{tkeep[12]}},
                                  {8{tkeep[11]}}, {8{tkeep[10]}}, {8{tkeep[9]}},  {8{tkeep[8]}},
                                  {8{tkeep[7]}},  {8{tkeep[6]}},  {8{tkeep[5]}},  {8{tkeep[4]}},

@@ -24,7 +24,8 @@ module ppe_axis_source
   tb_random    dice;
   int          gap_percent;
   int          errors;
-  string       last_error;
+  bit          quiet;
+  string       first_error;
 
   tb_frame     current;
   int          beat;
@@ -34,17 +35,17 @@ module ppe_axis_source
   logic         next_last;
   logic         next_valid;
   longint       frames_taken;
-  longint       tready_low_cycles;
 
   initial begin
     dice = new(32'h5eed_0001);
     gap_percent = 0;
     errors = 0;
+    quiet = 0;
+    first_error = "";
     current = null;
     beat = 0;
     started = 0;
     frames_taken = 0;
-    tready_low_cycles = 0;
     next_valid = 0;
     next_data = 0;
     next_keep = 0;
@@ -56,8 +57,11 @@ module ppe_axis_source
   end
 
   function automatic void flag(string text);
+    if (quiet)
+      return;
     errors++;
-    last_error = text;
+    if (first_error == "")
+      first_error = text;
     $display("ERROR %0t cycle %0d ingress source: %s", $realtime, cycle, text);
   endfunction
 
@@ -92,8 +96,6 @@ module ppe_axis_source
       beat = 0;
       next_valid = 0;
     end else begin
-      if (tvalid && !tready)
-        tready_low_cycles++;
       if (started && tvalid && !tready)
         flag("s_axis_tready low in mid-frame");
 

@@ -149,23 +149,28 @@ module ppe_tb;
   ppe_model      model;
   ppe_scoreboard board;
   tb_random      dice;
+  frame_maker    maker;
   string         test_name;
   int            seed;
   int            errors;
   string         first_error;
+  bit            run_over;
   longint        watchdog_cycles;
-  int            next_serial;
   bit            model_bypass;
   bit            recent[512];
   longint        accept_cycles[$];
   realtime       accept_times[$];
-  logic [31:0]   status_value;
+  longint        accept_at[int];
+  longint        leave_at[int];
+  int            egress_serials[$];
 
   // ------------------------------------------------------------------------
   // Verdict
   // ------------------------------------------------------------------------
 
   function automatic void fail(string text);
+    if (run_over)
+      return;
     errors++;
     if (first_error == "")
       first_error = text;
@@ -176,21 +181,29 @@ module ppe_tb;
     return errors + u_source.errors + u_sink.errors + u_host.errors;
   endfunction
 
+  // Checks still running in the last time step must not print after the verdict
   task automatic finish_run();
+    if (run_over)
+      return;
     $display("NOTE %0d frames taken, %0d checked at egress (%0d delivered), %0d cycles", accept_cycles.size(),
              board.matched, board.matched_deliver, cycle);
+    run_over = 1;
+    u_source.quiet = 1;
+    u_sink.quiet = 1;
+    u_host.quiet = 1;
     if (all_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
       if (first_error == "")
-        first_error = "agent check";
+        first_error = (u_source.first_error != "") ? u_source.first_error
+                    : (u_sink.first_error != "") ? u_sink.first_error : u_host.first_error;
       $display("BENCH FAIL %0d errors, first: %s", all_errors(), first_error);
     end
     $finish;
   endtask
 
   always @(negedge clk) begin
-    if (all_errors() >= 20) begin
+    if (all_errors() >= 20 && !run_over) begin
       $display("ERROR too many errors, run stopped");
       finish_run();
     end
@@ -227,6 +240,8 @@ module ppe_tb;
     tb_frame       copy;
     accept_cycles.push_back(frame.end_cycle);
     accept_times.push_back($realtime);
+    if (frame.length() >= 50)
+      accept_at[frame.serial] = frame.end_cycle;
     if (model_bypass) begin
       model.rx_frames++;
       model.forward_frames++;
@@ -252,6 +267,7 @@ module ppe_tb;
   always @(posedge clk) begin
     tb_frame frame;
     string   difference;
+    int      serial;
     #(BOOK_DELAY);
     while (u_source.accepted.size() > 0) begin
       frame = u_source.accepted.pop_front();
@@ -259,6 +275,11 @@ module ppe_tb;
     end
     while (u_sink.received.size() > 0) begin
       frame = u_sink.received.pop_front();
+      if (frame.length() >= 50) begin
+        serial = int'({frame.data[49], frame.data[48], frame.data[47], frame.data[46]});
+        leave_at[serial] = frame.start_cycle;
+        egress_serials.push_back(serial);
+      end
       difference = board.check(frame);
       if (difference != "")
         fail({"egress: ", difference});
@@ -300,9 +321,15 @@ module ppe_tb;
     // Ports closed while in reset
     if (core_reset_low >= 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail("s_axis_tready or m_axis_tvalid not low while rst_n is asserted");
-    if ((core_reset_low >= 4 || lite_reset_low >= 4)
+    // The lite synchronizer asserts at once, so the readies fall in the cycle
+    // in which axil_rst_n falls. The core reset reaches the slave only at a
+    // lite_clk edge, up to three core cycles later.
+    if (lite_reset_low >= 1
         && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-      fail("AXI4-Lite ready high while a reset is asserted");
+      fail($sformatf("AXI4-Lite ready high in cycle %0d of axil_rst_n", lite_reset_low));
+    if (core_reset_low >= 4
+        && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail("AXI4-Lite ready high while rst_n is asserted");
 
     // lite_clk keeps a period of 2, lengthened to 3 once after a core release
     if (cycle > 6) begin
@@ -426,7 +453,7 @@ module ppe_tb;
 
   function automatic void note_write(logic [15:0] address, logic [31:0] data);
     if (address == REG_CTRL)
-      model.ctrl = data;
+      model.ctrl = {31'h0, data[0]};
     else if (address >= 16'h2000 && address < 16'h4000)
       model.write_code(int'(address[12:10]), int'(address[9:2]), data);
     else if (address >= 16'h4000 && address < 16'h4400)
@@ -435,15 +462,15 @@ module ppe_tb;
       model.write_state(int'(address[11:3]), int'(address[2]), data);
   endfunction
 
-  task automatic host_write(logic [15:0] address, logic [31:0] data, logic [1:0] want = RESP_OKAY);
+  task automatic serve_write(logic [15:0] address, logic [31:0] data, logic [1:0] want);
     logic [1:0]  write_resp;
     logic [1:0]  read_resp;
     logic [31:0] read_data;
     bit          aborted;
     longint      start_cycle;
     longint      done_cycle;
-    u_host.transfer(1, 0, address, data, 16'h0, 0, write_resp, read_resp, read_data, aborted,
-                    start_cycle, done_cycle);
+    u_host.access(1, 0, address, data, 16'h0, 0, write_resp, read_resp, read_data, aborted,
+                  start_cycle, done_cycle);
     if (aborted)
       fail($sformatf("host write to 0x%04h not completed", address));
     else if (write_resp !== want)
@@ -453,14 +480,14 @@ module ppe_tb;
       note_write(address, data);
   endtask
 
-  task automatic host_read(logic [15:0] address, output logic [31:0] data, input logic [1:0] want = RESP_OKAY);
+  task automatic serve_read(logic [15:0] address, output logic [31:0] data, input logic [1:0] want);
     logic [1:0] write_resp;
     logic [1:0] read_resp;
     bit         aborted;
     longint     start_cycle;
     longint     done_cycle;
-    u_host.transfer(0, 1, 16'h0, 32'h0, address, 0, write_resp, read_resp, data, aborted,
-                    start_cycle, done_cycle);
+    u_host.access(0, 1, 16'h0, 32'h0, address, 0, write_resp, read_resp, data, aborted,
+                  start_cycle, done_cycle);
     if (aborted)
       fail($sformatf("host read of 0x%04h not completed", address));
     else if (read_resp !== want)
@@ -468,11 +495,56 @@ module ppe_tb;
                      resp_name(want)));
   endtask
 
+  // One process serves every host request, so the access and its checks are
+  // built once instead of at every call.
+  bit          host_pending;
+  bit          host_is_write;
+  bit          host_compare;
+  logic [15:0] host_address;
+  logic [31:0] host_data;
+  logic [1:0]  host_want;
+  logic [31:0] host_value;
+  string       host_name;
+
+  initial
+    host_pending = 0;
+
+  always begin
+    wait (host_pending);
+    if (host_is_write) begin
+      serve_write(host_address, host_data, host_want);
+    end else begin
+      serve_read(host_address, host_value, host_want);
+      if (host_compare && host_value !== host_data)
+        fail($sformatf("%s reads 0x%08h, expected 0x%08h", host_name, host_value, host_data));
+    end
+    host_pending = 0;
+  end
+
+  task automatic host_request(bit is_write, bit compare, logic [15:0] address, logic [31:0] data,
+                              logic [1:0] want, string name);
+    wait (!host_pending);
+    host_is_write = is_write;
+    host_compare = compare;
+    host_address = address;
+    host_data = data;
+    host_want = want;
+    host_name = name;
+    host_pending = 1;
+    wait (!host_pending);
+  endtask
+
+  task automatic host_write(logic [15:0] address, logic [31:0] data, logic [1:0] want = RESP_OKAY);
+    host_request(1, 0, address, data, want, "");
+  endtask
+
+  task automatic host_read(logic [15:0] address, output logic [31:0] data, input logic [1:0] want = RESP_OKAY);
+    host_request(0, 0, address, 32'h0, want, "");
+    data = host_value;
+  endtask
+
   task automatic expect_register(logic [15:0] address, logic [31:0] want, string name);
-    logic [31:0] value;
-    host_read(address, value);
-    if (value !== want)
-      fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value, want));
+    host_request(0, 1, address, want, RESP_OKAY, name);
   endtask
 
   function automatic logic [15:0] state_address(int index, int word);
@@ -519,26 +591,7 @@ module ppe_tb;
   // ------------------------------------------------------------------------
 
   function automatic tb_frame make_frame(int length, logic [15:0] id, int op, int nops = 0, int loops = 0);
-    tb_frame frame = new();
-    logic [31:0] serial;
-    frame.serial = next_serial++;
-    serial = frame.serial;
-    for (int i = 0; i < length; i++)
-      frame.data.push_back(8'(dice.next()));
-    if (length > 14)
-      frame.data[14] = id[15:8];
-    if (length > 15)
-      frame.data[15] = id[7:0];
-    if (length > 16)
-      frame.data[16] = {6'(nops), 2'(op)};
-    if (length > 17)
-      frame.data[17] = 8'(loops);
-    if (length >= 50)
-      for (int i = 0; i < 4; i++)
-        frame.data[46 + i] = serial[8 * i +: 8];
-    frame.context_index = length >= 16 ? int'(id[8:0]) : -1;
-    frame.not_before = 0;
-    return frame;
+    return maker.make(length, id, op, nops, loops);
   endfunction
 
   function automatic logic [15:0] id_for(int context_index);
@@ -577,6 +630,8 @@ module ppe_tb;
 
   task automatic read_status(output logic [31:0] value);
     host_read(REG_STATUS, value);
+    if ((value & ~32'h003F_FF01) != 0)
+      fail($sformatf("STATUS 0x%08h has unnamed bits set", value));
   endtask
 
   task automatic drain(int limit = 30000);
@@ -598,7 +653,6 @@ module ppe_tb;
       read_status(status);
       polls++;
     end while (!(status[0] && status[15:8] == 8'd128 && status[21:16] == 0) && polls < 200);
-    status_value = status;
     if (!(status[0] && status[15:8] == 8'd128 && status[21:16] == 0))
       fail($sformatf("STATUS 0x%08h after all frames left, expected idle, 128 free cells, no live entry",
                      status));
@@ -653,27 +707,51 @@ module ppe_tb;
   endtask
 
   // ========================================================================
-  // Program helpers
+  // Frame helpers
   // ========================================================================
-
-  // acc = (acc ^ value) * 33
-  function automatic void fold(rv_program handler, int acc, int value, int scratch);
-    handler.put(rv_xor(acc, acc, value));
-    handler.put(rv_slli(scratch, acc, 5));
-    handler.put(rv_add(acc, acc, scratch));
-  endfunction
-
-  // Ends with word 0 and word 1 stored and bit 0 of word 0 choosing the command
-  function automatic void finish_program(rv_program handler, int word0, int word1);
-    handler.put(rv_sw(word0, 0, 'h100));
-    handler.put(rv_sw(word1, 0, 'h104));
-    handler.put(rv_andi(15, word0, 1));
-    handler.put(rv_sw(15, 0, 'h200));
-  endfunction
 
   function automatic void set_window_word(tb_frame frame, int window_byte, logic [31:0] value);
     for (int i = 0; i < 4; i++)
       frame.data[HEADER_OFFSET + window_byte + i] = value[8 * i +: 8];
+  endfunction
+
+  // Probe handler frame: delay in units of 12 cycles, rounds of four state
+  // loads and an optional burst of 21 state stores
+  function automatic tb_frame make_probe(int context_index, int op, int delay, int rounds, bit burst);
+    tb_frame frame = make_frame(60, id_for(context_index), op, 0, delay);
+    frame.data[HEADER_OFFSET + 5] = 8'(rounds);
+    frame.data[HEADER_OFFSET + 6] = {7'(dice.next()), burst};
+    return frame;
+  endfunction
+
+  // Waits until every frame sent so far has left or was dropped
+  task automatic settle(int limit = 20000);
+    longint start = cycle;
+    while ((u_source.backlog() > 0 || board.outstanding > 0) && cycle - start < limit)
+      @(negedge clk);
+    if (u_source.backlog() > 0 || board.outstanding > 0)
+      fail($sformatf("settle: %0d frames not sent and %0d not received after %0d cycles", u_source.backlog(),
+                     board.outstanding, limit));
+  endtask
+
+  task automatic wait_left(tb_frame frame, int limit = 20000);
+    longint start = cycle;
+    while (!leave_at.exists(frame.serial) && cycle - start < limit)
+      @(negedge clk);
+    if (!leave_at.exists(frame.serial))
+      fail($sformatf("frame %0d on context %0d has not left after %0d cycles", frame.serial,
+                     frame.context_index, limit));
+  endtask
+
+  function automatic longint latency_of(tb_frame frame);
+    if (!leave_at.exists(frame.serial) || !accept_at.exists(frame.serial))
+      return -1;
+    return leave_at[frame.serial] - accept_at[frame.serial];
+  endfunction
+
+  // Start cycle for a timed frame, on a multiple of 8 for a fixed phase
+  function automatic longint slot_after(int gap);
+    return ((cycle + gap + 7) / 8) * 8;
   endfunction
 
   task automatic wait_accepted(int count, int limit = 20000);
@@ -699,7 +777,7 @@ module ppe_tb;
     realtime idle_start;
     realtime idle_end;
 
-    load_program(program_workload());
+    load_program(handler_library::program_workload());
     prepare_contexts(0, 64);
     enable(1);
 
@@ -748,12 +826,167 @@ module ppe_tb;
   // Ordering
   // ========================================================================
 
+  // ------------------------------------------------------------------------
+  // Timed ordering cases
+  // ------------------------------------------------------------------------
+
+  // A lone handler sees the same register stages on every tile, so its
+  // frame takes the same number of cycles from tlast to egress on each.
+  // Spinners fill tiles 0 to t-1 so that the probe lands on tile t.
+  task automatic tile_latency();
+    longint  latency[TILES];
+    tb_frame probe;
+
+    prepare_contexts(100, 48);
+    for (int t = 0; t < TILES; t++) begin
+      if (t > 0) begin
+        for (int k = 0; k < 4; k++)
+          send(make_probe(100 + 4 * (t - 1) + k, OP_FORWARD, 255, 0, 0));
+        while (u_source.backlog() > 0)
+          @(negedge clk);
+        wait_cycles(120);
+      end
+      probe = make_probe(140 + t, OP_FORWARD, 0, 0, 0);
+      probe.not_before = slot_after(16);
+      send(probe);
+      wait_left(probe, 2000);
+      latency[t] = latency_of(probe);
+    end
+    $display("NOTE lone handler from tlast to egress by tile: %p", latency);
+    for (int t = 1; t < TILES; t++)
+      if (latency[t] != latency[0])
+        fail($sformatf("lone handler on tile %0d takes %0d cycles from tlast to egress, on tile 0 %0d", t,
+                       latency[t], latency[0]));
+    settle();
+  endtask
+
+  // Cases of the protocol models, each swept over the cycles around the
+  // first handler's completion:
+  //   0  X completes with nothing deferred as the next frame of X is matched
+  //   1  X's one deferred frame is popped as a third frame of X hits
+  //   2  X's popped frame and a new frame of Y reach the dispatch register
+  task automatic completion_sweep(int kind, int first_context);
+    tb_frame lone;
+    longint  start;
+    int      base_latency;
+    int      context_x;
+
+    lone = make_probe(first_context, OP_FORWARD, 0, 0, 0);
+    lone.not_before = slot_after(16);
+    send(lone);
+    wait_left(lone, 2000);
+    base_latency = int'(latency_of(lone));
+    settle();
+
+    for (int d = base_latency - 48; d <= base_latency + 8; d++) begin
+      context_x = first_context + 1 + (d & 3);
+      start = slot_after(24);
+      for (int k = 0; k < 3; k++) begin
+        tb_frame frame;
+        if (k == 2 && kind == 0)
+          break;
+        frame = make_probe((k == 2 && kind == 2) ? context_x + 4 : context_x, pick_op(60, 40, 0), 0, 0, 0);
+        frame.not_before = (k == 0) ? start : (k == 1 && kind != 0) ? start + 4 : start + d;
+        send(frame);
+      end
+      settle(3000);
+    end
+  endtask
+
+  // Handler X ends with 21 back-to-back stores while other tiles load its
+  // bank, alone on its tile beside three spinners. Blockers hold the lower
+  // tiles while X is dispatched and finish before X does, so X's next
+  // frame lands on tile 0 and loads at once.
+  task automatic store_ack_sweep(int first_context, int x_tile);
+    tb_frame first;
+    tb_frame second;
+    longint  start;
+    int      x_latency;
+
+    prepare_contexts(first_context, 104);
+    x_latency = 0;
+    for (int trial = -1; trial < 14; trial++) begin
+      int context_x = first_context + 2 * (trial + 1);
+      start = slot_after(24);
+      for (int k = 0; k < 4 * x_tile; k++) begin
+        tb_frame blocker = make_probe(first_context + 31 + 2 * k, OP_FORWARD, 6, 0, 0);
+        blocker.not_before = start;
+        send(blocker);
+      end
+      first = make_probe(context_x, OP_FORWARD, 14, 1, 1);
+      send(first);
+      for (int k = 0; k < 3; k++)
+        send(make_probe(first_context + 47 + 2 * k, OP_FORWARD, 60, 0, 0));
+      for (int k = 0; k < 4 * (TILES - 1 - x_tile); k++)
+        send(make_probe(first_context + 54 + 2 * k, pick_op(60, 40, 0), 0, 8, 0));
+      if (trial >= 0) begin
+        second = make_probe(context_x, OP_DELIVER, 0, 0, 0);
+        second.not_before = start + x_latency - 44 + 4 * trial;
+        send(second);
+      end
+      wait_left(first, 6000);
+      if (trial < 0)
+        x_latency = int'(leave_at[first.serial] - start);
+      settle(8000);
+    end
+  endtask
+
+  // One handler holds its sequence number while 200 frames of 100 other
+  // contexts pass, half of them deferred. At most 127 numbers can be
+  // issued after the held one before egress takes it, releases included.
+  task automatic sequence_window(int held_context, int first_context);
+    tb_frame held;
+    int      passed;
+    bit      seen;
+
+    prepare_contexts(first_context, 100);
+    prepare_contexts(held_context, 1);
+    held = make_probe(held_context, OP_FORWARD, 255, 0, 0);
+    send(held);
+    wait_cycles(60);
+    for (int k = 0; k < 100; k++) begin
+      send(make_probe(first_context + k, pick_op(60, 40, 0), 0, 0, 0));
+      send(make_probe(first_context + k, pick_op(60, 40, 0), 0, 0, 0));
+    end
+    send(make_probe(held_context, OP_DELIVER, 0, 0, 0));
+    wait_left(held, 8000);
+    passed = 0;
+    seen = 0;
+    foreach (egress_serials[i]) begin
+      if (egress_serials[i] == held.serial)
+        seen = 1;
+      else if (!seen && egress_serials[i] > held.serial)
+        passed++;
+    end
+    $display("NOTE %0d later frames left ahead of the held handler's frame", passed);
+    if (passed > 127)
+      fail($sformatf("%0d frames dispatched after a held handler left before it, at most 127 allowed", passed));
+    if (passed < 100)
+      fail($sformatf("only %0d frames passed a held handler, the sequence window was not reached", passed));
+    settle(20000);
+  endtask
+
+  task automatic ordering_cases();
+    load_program(handler_library::program_probe());
+    tile_latency();
+    prepare_contexts(150, 32);
+    for (int kind = 0; kind < 3; kind++)
+      completion_sweep(kind, 150 + 8 * kind);
+    store_ack_sweep(180, 1);
+    store_ack_sweep(180, 2);
+    sequence_window(290, 300);
+    drain();
+    check_counters();
+    check_states();
+  endtask
+
+
   task automatic test_ordering();
     logic [31:0] status;
     longint      first_out;
     longint      last_out;
 
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 128);
     enable(1);
 
@@ -804,14 +1037,99 @@ module ppe_tb;
     end
     check_counters();
     check_states();
+
+    ordering_cases();
   endtask
 
   // ========================================================================
   // Back-pressure
   // ========================================================================
 
+  // ------------------------------------------------------------------------
+  // Egress order and state bank turns
+  // ------------------------------------------------------------------------
+
+  // With egress stopped, four long handlers hold tile 0 while X's first
+  // frame is queued fourth on tile 1. X's second frame arrives after both
+  // have completed, runs on tile 0 and queues behind the long handlers.
+  // Egress must still send X's first frame before its second.
+  task automatic oldest_head(int first_context);
+    tb_frame first;
+    tb_frame second;
+    longint  start;
+
+    prepare_contexts(first_context, 64);
+    for (int trial = 0; trial < 10; trial++) begin
+      int context_x = first_context + 9 + trial;
+      u_sink.blocked = 1;
+      start = slot_after(24);
+      for (int k = 0; k < 4; k++) begin
+        tb_frame long_frame = make_probe(first_context + k, OP_FORWARD, 40, 0, 0);
+        long_frame.not_before = start;
+        send(long_frame);
+      end
+      for (int k = 0; k < 3; k++)
+        send(make_probe(first_context + 4 + k, OP_DELIVER, 0, 0, 0));
+      first = make_probe(context_x, OP_FORWARD, 2, 0, 0);
+      send(first);
+      second = make_probe(context_x, OP_DELIVER, 0, 0, 0);
+      second.not_before = start + 570 + 6 * trial;
+      send(second);
+      wait_cycles(int'(start + 1000 - cycle));
+      u_sink.blocked = 0;
+      settle(4000);
+    end
+  endtask
+
+  // Loads of 28 handlers on one bank keep it busy every cycle while four
+  // handlers on the other bank make 18 loads each. Alone, such a handler
+  // takes base cycles from tlast to egress. Under the load each of its
+  // loads may wait three more barrel rounds (24 cycles) for its turn, so
+  // base + 432 bounds it. A bank that lost every turn would wait for the
+  // other bank's 4,536 loads.
+  task automatic bank_turns(int first_context);
+    tb_frame lone;
+    tb_frame victims[4];
+    int      base_latency;
+    int      worst;
+
+    prepare_contexts(first_context, 80);
+    for (int busy_bank = 0; busy_bank < 2; busy_bank++) begin
+      int victim_bank = 1 - busy_bank;
+      lone = make_probe(first_context + 64 + victim_bank, OP_FORWARD, 0, 4, 0);
+      lone.not_before = slot_after(16);
+      send(lone);
+      wait_left(lone, 2000);
+      base_latency = int'(latency_of(lone));
+      settle();
+
+      for (int k = 0; k < 28; k++)
+        send(make_probe(first_context + 2 * k + busy_bank, OP_FORWARD, 0, 40, 0));
+      while (u_source.backlog() > 0)
+        @(negedge clk);
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++) begin
+        victims[k] = make_probe(first_context + 66 + 2 * k + victim_bank, OP_FORWARD, 0, 4, 0);
+        send(victims[k]);
+      end
+      worst = 0;
+      for (int k = 0; k < 4; k++) begin
+        wait_left(victims[k], 20000);
+        if (latency_of(victims[k]) > worst)
+          worst = int'(latency_of(victims[k]));
+      end
+      $display("NOTE bank %0d handlers beside a busy bank %0d: %0d cycles at worst, %0d alone", victim_bank,
+               busy_bank, worst, base_latency);
+      if (worst > base_latency + 432)
+        fail($sformatf("bank %0d handler took %0d cycles from tlast to egress beside a busy bank %0d, bound %0d",
+                       victim_bank, worst, busy_bank, base_latency + 432));
+      settle(20000);
+    end
+  endtask
+
+
   task automatic test_backpressure();
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 96);
     enable(1);
 
@@ -847,24 +1165,19 @@ module ppe_tb;
     u_source.gap_percent = 0;
     check_counters();
     check_states();
+
+    // Oldest queue head and bank turns
+    load_program(handler_library::program_probe());
+    oldest_head(400);
+    bank_turns(0);
+    drain();
+    check_counters();
+    check_states();
   endtask
 
   // ========================================================================
   // Host interface
   // ========================================================================
-
-  function automatic rv_program program_marker(int tile);
-    rv_program handler = new($sformatf("marker %0d", tile));
-    int loop_top;
-    handler.put(rv_addi(1, 0, 200));
-    loop_top = handler.here();
-    handler.put(rv_addi(1, 1, -1));
-    handler.put(rv_bne(1, 0, handler.offset_to(handler.here(), loop_top)));
-    handler.put(rv_addi(2, 0, tile + 1));
-    handler.put(rv_sw(2, 0, 'h100));
-    handler.put(rv_sw(0, 0, 'h200));
-    return handler;
-  endfunction
 
   task automatic test_host();
     logic [31:0] value;
@@ -881,6 +1194,7 @@ module ppe_tb;
     logic [15:0] unmapped_reads[$];
     logic [15:0] read_only[$];
     logic [15:0] unmapped_writes[$];
+    logic [15:0] unaligned[$];
 
     // Reset values
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -906,6 +1220,31 @@ module ppe_tb;
     expect_register(REG_CTRL, 0, "CTRL after unmapped writes");
     check_counters();
 
+    // Register addresses match exactly
+    unaligned = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0009, 16'h000A, 16'h0013,
+                  16'h0016, 16'h0025, 16'h0027};
+    foreach (unaligned[i])
+      host_read(unaligned[i], value, RESP_SLVERR);
+    host_write(16'h0005, 32'h0000_0001, RESP_SLVERR);
+    host_write(16'h0006, 32'h0000_0001, RESP_SLVERR);
+    host_write(16'h0007, 32'hFFFF_FFFF, RESP_SLVERR);
+    expect_register(REG_CTRL, 0, "CTRL after writes to unaligned addresses");
+
+    // CTRL keeps bit 0 alone
+    host_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, 0, "CTRL after writing every bit but ENABLE");
+    host_write(REG_CTRL, 32'hA5A5_A5A5);
+    expect_register(REG_CTRL, 1, "CTRL after writing 0xA5A5A5A5");
+    host_write(REG_CTRL, 32'h0000_0000);
+
+    // Byte bits of a STATE address are ignored
+    host_write(16'h8013, 32'h600D_CAFE);
+    expect_register(16'h8010, 32'h600D_CAFE, "STATE 2 word 0 written at 0x8013");
+    expect_register(16'h8012, 32'h600D_CAFE, "STATE 2 word 0 read at 0x8012");
+    host_write(16'h8015, 32'h0BAD_F00D);
+    expect_register(16'h8017, 32'h0BAD_F00D, "STATE 2 word 1 read at 0x8017");
+    expect_register(16'h8011, 32'h600D_CAFE, "STATE 2 word 0 after a write to word 1");
+
     // Message state written and read back, ends of the range included
     for (int k = 0; k < 40; k++) begin
       int index = (k == 0) ? 0 : (k == 1) ? 511 : dice.below(512);
@@ -925,7 +1264,7 @@ module ppe_tb;
     expect_register(state_address(300, 1), 32'hA5A5_0F0F, "STATE written with wstrb 0");
 
     // Address before data
-    u_host.transfer(1, 0, state_address(301, 0), 32'h1357_9BDF, 16'h0, 3, write_resp, read_resp, value,
+    u_host.access(1, 0, state_address(301, 0), 32'h1357_9BDF, 16'h0, 3, write_resp, read_resp, value,
                     aborted, start_cycle, done_cycle);
     if (aborted || write_resp !== RESP_OKAY)
       fail("write with wvalid three lite cycles after awvalid failed");
@@ -933,22 +1272,22 @@ module ppe_tb;
       model.write_state(301, 0, 32'h1357_9BDF);
     expect_register(state_address(301, 0), 32'h1357_9BDF, "STATE after a split write");
 
-    // Write and read presented together: the write goes first
+    // Write and read presented together, write first
     set_state(302, 32'h1111_1111, 32'h2222_2222);
-    u_host.transfer(1, 1, state_address(302, 0), 32'h3333_3333, state_address(302, 0), 0, write_resp,
+    u_host.access(1, 1, state_address(302, 0), 32'h3333_3333, state_address(302, 0), 0, write_resp,
                     read_resp, value, aborted, start_cycle, done_cycle);
     if (aborted || write_resp !== RESP_OKAY || read_resp !== RESP_OKAY)
       fail("simultaneous write and read not answered OKAY");
     else if (value !== 32'h3333_3333)
       fail($sformatf("read beside a write of the same word returned 0x%08h, expected the new value", value));
     model.write_state(302, 0, 32'h3333_3333);
-    u_host.transfer(1, 1, REG_CTRL, 32'h0, REG_ID, 0, write_resp, read_resp, value, aborted, start_cycle,
+    u_host.access(1, 1, REG_CTRL, 32'h0, REG_ID, 0, write_resp, read_resp, value, aborted, start_cycle,
                     done_cycle);
     if (aborted || write_resp !== RESP_OKAY || read_resp !== RESP_OKAY || value !== ID_VALUE)
       fail("simultaneous CTRL write and ID read failed");
 
     // Handler code for every tile at once, and traffic on every outcome
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 64);
 
     // CTRL.ENABLE holds s_axis_tready low
@@ -967,6 +1306,20 @@ module ppe_tb;
     enable(1);
     expect_register(REG_CTRL, 1, "CTRL");
     wait_accepted(base + 1);
+
+    // ENABLE cleared in mid-frame ends the frame normally and stops the next
+    base = accept_cycles.size();
+    send(make_frame(1536, id_for(2), OP_FORWARD));
+    send(make_frame(60, id_for(3), OP_FORWARD));
+    while (!(s_axis_tvalid && s_axis_tready))
+      @(negedge clk);
+    enable(0);
+    wait_cycles(300);
+    if (accept_cycles.size() != base + 1)
+      fail($sformatf("%0d frames taken after ENABLE was cleared in mid-frame, expected 1",
+                     accept_cycles.size() - base));
+    enable(1);
+    wait_accepted(base + 2);
 
     for (int i = 0; i < 120; i++)
       send(make_frame(random_length(), id_for(dice.below(64)), pick_op(40, 30, 15), dice.below(4), 0));
@@ -987,7 +1340,7 @@ module ppe_tb;
 
     // Per-tile code: each tile marks state with its own number
     for (int t = 0; t < TILES; t++)
-      load_program_tile(program_marker(t), t);
+      load_program_tile(handler_library::program_marker(t), t);
     model_bypass = 1;
     for (int i = 0; i < 32; i++) begin
       send(make_frame(60, id_for(200 + i), OP_FORWARD));
@@ -1011,9 +1364,9 @@ module ppe_tb;
     check_counters();
 
     // Per-tile writes put the standard handler back over the marker words
-    main_program = program_main();
+    main_program = handler_library::program_main();
     for (int t = 0; t < TILES; t++)
-      for (int i = 0; i < program_marker(t).words.size(); i++)
+      for (int i = 0; i < handler_library::program_marker(t).words.size(); i++)
         host_write(16'h2000 + 16'(t * 16'h400) + 16'(i * 4), main_program.words[i]);
     for (int i = 0; i < 60; i++)
       send(make_frame(random_length(), id_for(dice.below(64)), pick_op(40, 30, 15), dice.below(8), 0));
@@ -1024,397 +1377,105 @@ module ppe_tb;
   // Instruction set
   // ========================================================================
 
-  function automatic rv_program program_alu_register();
-    rv_program handler = new("alu register");
-    handler.put(rv_lw(1, 0, 4));
-    handler.put(rv_lw(2, 0, 8));
-    handler.put(rv_lw(3, 0, 12));
-    handler.put(rv_lw(4, 0, 16));
-    handler.put(rv_lw(8, 0, 20));
-    handler.put(rv_add(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sub(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sub(5, 2, 1));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_xor(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_or(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_and(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_slt(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_slt(5, 2, 1));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_slt(5, 1, 1));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sltu(5, 1, 2));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sltu(5, 2, 1));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sltu(5, 0, 1));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sll(5, 1, 3));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_srl(5, 1, 3));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_sra(5, 1, 3));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_sll(5, 2, 1));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_srl(5, 2, 1));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_sra(5, 2, 1));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_add(0, 1, 2));
-    handler.put(rv_add(5, 0, 0));
-    fold(handler, 8, 5, 6);
-    finish_program(handler, 4, 8);
-    return handler;
-  endfunction
+  localparam int ISA_DELAY = 100;
 
-  function automatic rv_program program_alu_immediate();
-    rv_program handler = new("alu immediate");
-    int immediates[7] = '{0, 1, -1, 2047, -2048, 'h555, -'h2AB};
-    int shifts[5] = '{0, 1, 13, 30, 31};
-    handler.put(rv_lw(1, 0, 4));
-    handler.put(rv_lw(2, 0, 8));
-    handler.put(rv_lw(4, 0, 16));
-    handler.put(rv_lw(8, 0, 20));
-    foreach (immediates[i]) begin
-      handler.put(rv_addi(5, 1, immediates[i]));
-      fold(handler, 4, 5, 6);
-      handler.put(rv_slti(5, 1, immediates[i]));
-      fold(handler, 4, 5, 6);
-      handler.put(rv_sltiu(5, 1, immediates[i]));
-      fold(handler, 4, 5, 6);
-      handler.put(rv_xori(5, 1, immediates[i]));
-      fold(handler, 4, 5, 6);
-      handler.put(rv_ori(5, 2, immediates[i]));
-      fold(handler, 4, 5, 6);
-      handler.put(rv_andi(5, 2, immediates[i]));
-      fold(handler, 4, 5, 6);
-    end
-    foreach (shifts[i]) begin
-      handler.put(rv_slli(5, 2, shifts[i]));
-      fold(handler, 8, 5, 6);
-      handler.put(rv_srli(5, 2, shifts[i]));
-      fold(handler, 8, 5, 6);
-      handler.put(rv_srai(5, 2, shifts[i]));
-      fold(handler, 8, 5, 6);
-    end
-    finish_program(handler, 4, 8);
-    return handler;
-  endfunction
+  // Every frame of a phase spins for about 1,200 cycles before its class
+  // test, so 32 frames fill every thread of every tile
+  task automatic expect_live(int count);
+    logic [31:0] status;
+    while (u_source.backlog() > 0)
+      @(negedge clk);
+    read_status(status);
+    if (status[21:16] != 6'(count))
+      fail($sformatf("%0d live entries with %0d spinning handlers sent", status[21:16], count));
+  endtask
 
-  function automatic rv_program program_jumps();
-    rv_program handler = new("upper and jumps");
-    int hole_a;
-    int hole_b;
-    int back;
-    int auipc_at;
-    handler.put(rv_lw(4, 0, 4));
-    handler.put(rv_lw(8, 0, 8));
-    handler.put(rv_lui(5, 'h12345));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lui(5, 'hFFFFF));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lui(5, 'h80000));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_auipc(5, 0));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_auipc(5, 'hFFFFF));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_auipc(5, 3));
-    fold(handler, 4, 5, 6);
-
-    // JAL over one word, with link
-    handler.put(rv_jal(2, 8));
-    handler.put(rv_addi(4, 4, 1));
-    fold(handler, 8, 2, 6);
-
-    // JALR forward, with bit 0 of the target set
-    handler.put(rv_auipc(3, 0));
-    handler.put(rv_jalr(2, 3, 17));
-    handler.put(rv_addi(4, 4, 3));
-    handler.put(rv_addi(4, 4, 5));
-    fold(handler, 8, 2, 6);
-
-    // JAL backward
-    hole_a = handler.hole();
-    back = handler.here();
-    handler.put(rv_xori(4, 4, 'h77));
-    hole_b = handler.hole();
-    handler.words[hole_a] = rv_jal(0, handler.offset_to(hole_a, handler.here()));
-    handler.put(rv_jal(2, handler.offset_to(handler.here(), back)));
-    handler.words[hole_b] = rv_jal(0, handler.offset_to(hole_b, handler.here()));
-    fold(handler, 8, 2, 6);
-
-    // Computed entry into a chain of four updates, chosen by window byte 12
-    handler.put(rv_lbu(5, 0, 12));
-    handler.put(rv_andi(5, 5, 3));
-    handler.put(rv_slli(5, 5, 2));
-    auipc_at = handler.here();
-    handler.put(rv_auipc(3, 0));
-    handler.put(rv_add(3, 3, 5));
-    handler.put(rv_jalr(2, 3, 12));
-    handler.put(rv_xori(4, 4, 'h101));
-    handler.put(rv_xori(4, 4, 'h202));
-    handler.put(rv_xori(4, 4, 'h404));
-    handler.put(rv_xori(4, 4, 'h008));
-    fold(handler, 8, 2, 6);
-    finish_program(handler, 4, 8);
-    return handler;
-  endfunction
-
-  function automatic rv_program program_branches();
-    rv_program handler = new("branches");
-    int loop_top;
-    handler.put(rv_lw(1, 0, 4));
-    handler.put(rv_lw(2, 0, 8));
-    handler.put(rv_lw(4, 0, 16));
-    for (int pair = 0; pair < 3; pair++) begin
-      int left = (pair == 1) ? 2 : 1;
-      int right = (pair == 0) ? 2 : 1;
-      for (int kind = 0; kind < 6; kind++) begin
-        handler.put(rv_slli(4, 4, 1));
-        case (kind)
-          0: handler.put(rv_beq(left, right, 8));
-          1: handler.put(rv_bne(left, right, 8));
-          2: handler.put(rv_blt(left, right, 8));
-          3: handler.put(rv_bge(left, right, 8));
-          4: handler.put(rv_bltu(left, right, 8));
-          default: handler.put(rv_bgeu(left, right, 8));
-        endcase
-        handler.put(rv_ori(4, 4, 1));
+  function automatic void set_isa_data(tb_frame frame, int i);
+    case (i % 8)
+      0: begin
+        set_window_word(frame, 4, 32'h0);
+        set_window_word(frame, 8, 32'h0);
       end
-    end
-
-    // Backward branch counting down from window byte 20
-    handler.put(rv_lbu(5, 0, 20));
-    handler.put(rv_andi(5, 5, 7));
-    handler.put(rv_addi(5, 5, 1));
-    handler.put(rv_addi(8, 0, 0));
-    loop_top = handler.here();
-    handler.put(rv_add(8, 8, 5));
-    handler.put(rv_addi(5, 5, -1));
-    handler.put(rv_blt(0, 5, handler.offset_to(handler.here(), loop_top)));
-    handler.put(rv_bgeu(5, 0, 8));
-    handler.put(rv_addi(8, 8, 100));
-    finish_program(handler, 4, 8);
-    return handler;
+      1: begin
+        set_window_word(frame, 4, 32'hFFFF_FFFF);
+        set_window_word(frame, 8, 32'h0000_0001);
+      end
+      2: begin
+        set_window_word(frame, 4, 32'h8000_0000);
+        set_window_word(frame, 8, 32'h7FFF_FFFF);
+      end
+      3: begin
+        set_window_word(frame, 4, 32'h1234_5678);
+        set_window_word(frame, 8, 32'h1234_5678);
+      end
+      4: begin
+        set_window_word(frame, 4, 32'h7FFF_FFFF);
+        set_window_word(frame, 8, 32'h8000_0000);
+      end
+      default: ;
+    endcase
+    if (i % 4 == 0)
+      set_window_word(frame, 12, 32'(i * 7));
   endfunction
 
-  function automatic rv_program program_loads();
-    rv_program handler = new("loads");
-    int byte_offsets[5] = '{4, 5, 6, 7, 31};
-    handler.put(rv_addi(4, 0, 0));
-    handler.put(rv_addi(8, 0, 0));
-    foreach (byte_offsets[i]) begin
-      handler.put(rv_lb(5, 0, byte_offsets[i]));
-      fold(handler, 4, 5, 6);
-      handler.put(rv_lbu(5, 0, byte_offsets[i] + 24 - 4 * i));
-      fold(handler, 4, 5, 6);
-    end
-    handler.put(rv_lh(5, 0, 4));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lh(5, 0, 6));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lh(5, 0, 5));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lh(5, 0, 7));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lhu(5, 0, 10));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lhu(5, 0, 30));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lhu(5, 0, 31));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lw(5, 0, 8));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lw(5, 0, 28));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lw(5, 0, 5));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lw(5, 0, 31));
-    fold(handler, 4, 5, 6);
-
-    // Descriptor words and state
-    handler.put(rv_lw(5, 0, 'h020));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lbu(5, 0, 'h021));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lhu(5, 0, 'h022));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, 'h024));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lh(5, 0, 'h024));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, 'h100));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lb(5, 0, 'h101));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lbu(5, 0, 'h103));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lh(5, 0, 'h102));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lhu(5, 0, 'h106));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, 'h104));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lb(5, 0, 'h107));
-    fold(handler, 8, 5, 6);
-
-    // Unmapped addresses read 0, and only the low 12 bits count
-    handler.put(rv_lw(5, 0, 'h028));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, 'h0FC));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, 'h108));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, 'h200));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lbu(5, 0, 'h1FF));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lw(5, 0, -4));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_lui(10, 1));
-    handler.put(rv_lw(5, 10, 'h100));
-    fold(handler, 8, 5, 6);
-    handler.put(rv_addi(10, 0, -4));
-    handler.put(rv_lw(5, 10, 'h024));
-    fold(handler, 8, 5, 6);
-    finish_program(handler, 4, 8);
-    return handler;
-  endfunction
-
-  function automatic rv_program program_stores();
-    rv_program handler = new("stores");
-    handler.put(rv_lw(1, 0, 4));
-    handler.put(rv_lw(2, 0, 8));
-    handler.put(rv_lw(4, 0, 12));
-    handler.put(rv_sb(1, 0, 'h101));
-    handler.put(rv_lw(5, 0, 'h100));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sh(2, 0, 'h106));
-    handler.put(rv_lw(5, 0, 'h104));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sw(1, 0, 'h010));
-    handler.put(rv_lw(5, 0, 'h010));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sw(2, 0, 'h020));
-    handler.put(rv_lw(5, 0, 'h020));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sw(2, 0, 'h300));
-    handler.put(rv_lw(5, 0, 'h300));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_lui(10, 1));
-    handler.put(rv_sw(2, 10, 'h100));
-    handler.put(rv_lw(5, 0, 'h100));
-    fold(handler, 4, 5, 6);
-    handler.put(rv_sw(4, 0, 'h100));
-    handler.put(rv_sw(1, 0, 'h104));
-    handler.put(rv_lw(5, 0, 'h100));
-    handler.put(rv_lw(8, 0, 'h104));
-    handler.put(rv_add(8, 8, 5));
-    fold(handler, 4, 8, 6);
-    handler.put(rv_sw(4, 0, 'h104));
-    handler.put(rv_andi(15, 4, 1));
-    handler.put(rv_sw(15, 0, 'h200));
-    return handler;
-  endfunction
-
-  // FENCE, the wrap from word 255 to 0, and branch targets modulo 1 KB
-  function automatic rv_program program_wrap();
-    rv_program handler = new("wrap");
-    handler.put(rv_fence());
-    handler.put(rv_lw(4, 0, 4));
-    handler.put(rv_jal(0, (250 - 2) * 4));
-    handler.skip_to(20);
-    handler.put(rv_xori(4, 4, 'h123));
-    handler.put(rv_beq(0, 0, 1024 + 30 * 4 - 21 * 4));
-    handler.skip_to(30);
-    handler.put(rv_addi(4, 4, 5));
-    handler.put(rv_jal(0, -1024 + 40 * 4 - 31 * 4));
-    handler.skip_to(40);
-    handler.put(rv_lw(8, 0, 'h104));
-    handler.put(rv_fence());
-    finish_program(handler, 4, 8);
-    handler.skip_to(250);
-    handler.put(rv_lw(5, 0, 'h104));
-    handler.put(rv_andi(6, 5, 1));
-    handler.put(rv_bne(6, 0, (20 - 252) * 4));
-    handler.put(rv_ori(5, 5, 1));
-    handler.put(rv_sw(5, 0, 'h104));
-    handler.put(rv_addi(4, 4, 7));
-    return handler;
-  endfunction
-
-  // Table entry k of a jump table, chosen by window byte 4
-  function automatic rv_program program_illegal(ref logic [31:0] table_words[$]);
-    rv_program handler = new("illegal");
-    handler.put(rv_lbu(1, 0, 4));
-    handler.put(rv_sw(1, 0, 'h100));
-    handler.put(rv_slli(1, 1, 2));
-    handler.put(rv_auipc(3, 0));
-    handler.put(rv_add(3, 3, 1));
-    handler.put(rv_jalr(0, 3, 12));
-    foreach (table_words[i])
-      handler.put(table_words[i]);
-    handler.put(rv_sw(0, 0, 'h200));
-    return handler;
-  endfunction
-
-  task automatic run_isa_phase(rv_program handler, int frames, int first_context);
-    load_program(handler);
-    prepare_contexts(first_context, frames);
-    for (int i = 0; i < frames; i++) begin
-      tb_frame frame = make_frame(60, id_for(first_context + i), OP_FORWARD);
-      case (i % 8)
-        0: begin
-          set_window_word(frame, 4, 32'h0);
-          set_window_word(frame, 8, 32'h0);
-        end
-        1: begin
-          set_window_word(frame, 4, 32'hFFFF_FFFF);
-          set_window_word(frame, 8, 32'h0000_0001);
-        end
-        2: begin
-          set_window_word(frame, 4, 32'h8000_0000);
-          set_window_word(frame, 8, 32'h7FFF_FFFF);
-        end
-        3: begin
-          set_window_word(frame, 4, 32'h1234_5678);
-          set_window_word(frame, 8, 32'h1234_5678);
-        end
-        4: begin
-          set_window_word(frame, 4, 32'h7FFF_FFFF);
-          set_window_word(frame, 8, 32'h8000_0000);
-        end
-        default: ;
-      endcase
-      if (i % 4 == 0)
-        set_window_word(frame, 12, 32'(i * 7));
-      send(frame);
-    end
+  task automatic finish_isa_phase(int frames);
+    expect_live(frames > 32 ? 32 : frames);
     drain();
     check_counters();
     check_states();
   endtask
 
+  task automatic run_isa_phase(rv_program handler, int first_context, int frames = 32);
+    load_program(handler);
+    prepare_contexts(first_context, frames);
+    for (int i = 0; i < frames; i++) begin
+      tb_frame frame = make_frame((i % 3 == 0) ? 60 : dice.range(46, 400), id_for(first_context + i), OP_FORWARD,
+                                  0, ISA_DELAY);
+      set_isa_data(frame, i);
+      send(frame);
+    end
+    finish_isa_phase(frames);
+  endtask
+
   task automatic test_isa();
     logic [31:0] table_words[$];
     rv_program   handler;
+    int          illegal_before;
+    int          table_hits;
 
     enable(1);
-    run_isa_phase(program_alu_register(), 24, 0);
-    run_isa_phase(program_alu_immediate(), 24, 32);
-    run_isa_phase(program_jumps(), 16, 64);
-    run_isa_phase(program_branches(), 24, 96);
-    run_isa_phase(program_loads(), 16, 128);
-    run_isa_phase(program_stores(), 16, 160);
-    run_isa_phase(program_wrap(), 8, 192);
+    run_isa_phase(handler_library::program_alu_register(), 0);
+    run_isa_phase(handler_library::program_alu_immediate(), 32);
+    run_isa_phase(handler_library::program_jumps(), 64);
+    run_isa_phase(handler_library::program_branches(), 96);
+    run_isa_phase(handler_library::program_loads(), 128);
+    run_isa_phase(handler_library::program_stores(), 160);
+    run_isa_phase(handler_library::program_wrap(), 192);
+    run_isa_phase(handler_library::program_registers(0), 256);
+    run_isa_phase(handler_library::program_registers(1), 288);
+
+    // Command stores of every width and offset, code 3 counted as illegal
+    load_program(handler_library::program_commands());
+    prepare_contexts(320, 36);
+    illegal_before = model.illegal_frames;
+    for (int i = 0; i < 36; i++) begin
+      tb_frame frame = make_frame(dice.range(46, 200), id_for(320 + i), OP_FORWARD, 0, ISA_DELAY);
+      logic [31:0] word = dice.next();
+      frame.data[HEADER_OFFSET + 4] = 8'(i % 12);
+      word[1:0] = 2'(i / 12 + (i % 3));
+      set_window_word(frame, 8, word);
+      send(frame);
+    end
+    finish_isa_phase(36);
+    if (model.illegal_frames - illegal_before < 6)
+      fail("command phase stored code 3 fewer than six times");
+
+    // Bursts of 21 state stores on even contexts while other tiles load bank 0
+    load_program(handler_library::program_probe());
+    prepare_contexts(360, 64);
+    for (int i = 0; i < 32; i++)
+      send(make_probe(360 + 2 * i, pick_op(50, 40, 10), ISA_DELAY - 2 * i, 2 + i % 3, 1));
+    finish_isa_phase(32);
 
     // Illegal encodings end the handler after its earlier stores
     table_words = '{rv_ecall(), rv_ebreak(), rv_addi(16, 0, 1), rv_add(1, 17, 2), rv_add(1, 2, 31),
@@ -1423,20 +1484,24 @@ module ppe_tb;
                     enc_b(8, 0, 0, 2), enc_i(0, 1, 1, 0, OPC_JALR), enc_r('h20, 1, 1, 1, 1, OPC_OPIMM),
                     enc_i('h300, 2, 1, 1, OPC_SYSTEM), rv_sw(16, 0, 'h100), rv_lw(20, 0, 0),
                     enc_r('h20, 2, 1, 1, 1, OPC_OP), rv_lui(18, 1), rv_auipc(31, 0),
-                    enc_r(0, 2, 1, 0, 16, OPC_OP)};
-    handler = program_illegal(table_words);
+                    enc_r(0, 2, 1, 0, 16, OPC_OP), rv_fence_i(), enc_i(0, 0, 5, 0, OPC_FENCE)};
+    handler = handler_library::program_illegal(table_words);
     load_program(handler);
-    prepare_contexts(224, 24);
-    for (int i = 0; i <= table_words.size(); i++) begin
-      tb_frame frame = make_frame(60, id_for(224 + i), OP_FORWARD);
-      frame.data[HEADER_OFFSET + 4] = 8'(i);
+    prepare_contexts(224, 32);
+    illegal_before = model.illegal_frames;
+    table_hits = 0;
+    for (int i = 0; i < 32; i++) begin
+      tb_frame frame = make_frame(60, id_for(224 + i), OP_FORWARD, 0, ISA_DELAY);
+      int entry = i % (table_words.size() + 1);
+      frame.data[HEADER_OFFSET + 4] = 8'(entry);
+      if (entry < table_words.size())
+        table_hits++;
       send(frame);
     end
-    drain();
-    check_counters();
-    check_states();
-    if (model.illegal_frames != table_words.size())
-      fail($sformatf("model counted %0d illegal handlers of %0d", model.illegal_frames, table_words.size()));
+    finish_isa_phase(32);
+    if (model.illegal_frames - illegal_before != table_hits)
+      fail($sformatf("model counted %0d illegal handlers of %0d", model.illegal_frames - illegal_before,
+                     table_hits));
   endtask
 
   // ========================================================================
@@ -1455,8 +1520,10 @@ module ppe_tb;
     int          free_cells;
     int          filler;
     longint      taken;
+    int          boundary_lengths[$] = '{16, 17, 31, 32, 33, 46, 47, 127, 128, 129, 255, 256, 257, 1023, 1024,
+                                          1025, 1407, 1408, 1409, 1520, 1521, 1535, 1536};
 
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 128);
     enable(1);
 
@@ -1500,7 +1567,7 @@ module ppe_tb;
       if (status[15:8] != 8'd0)
         fail($sformatf("%0d cells free after a 1,536-byte frame with 12 free, expected 0", status[15:8]));
 
-      // Fewer than 12 cells free: the next frame waits
+      // Next frame waits with fewer than 12 cells free
       taken = u_source.frames_taken;
       send(make_frame(60, id_for(82), OP_FORWARD));
       wait_cycles(300);
@@ -1510,6 +1577,11 @@ module ppe_tb;
     u_sink.blocked = 0;
     drain();
     check_counters();
+
+    // Lengths at beat and cell boundaries
+    foreach (boundary_lengths[i])
+      send(make_frame(boundary_lengths[i], id_for(dice.below(128)), pick_op(60, 40, 0)));
+    drain();
 
     // Oversize among ordinary traffic
     for (int i = 0; i < 30; i++) begin
@@ -1549,7 +1621,7 @@ module ppe_tb;
     logic [31:0] word;
 
     pool = (seed % 3 == 1) ? 8 : (seed % 3 == 2) ? 64 : 200;
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, pool);
     prepare_contexts(500, 12);
     enable(1);
@@ -1597,7 +1669,7 @@ module ppe_tb;
     bit          aborted;
     longint      start_cycle;
     longint      done_cycle;
-    u_host.transfer(is_write, !is_write, state_address(index, 0), model.state[index][0], state_address(index, 0),
+    u_host.access(is_write, !is_write, state_address(index, 0), model.state[index][0], state_address(index, 0),
                     0, write_resp, read_resp, value, aborted, start_cycle, done_cycle);
     length = int'(done_cycle - start_cycle);
     $display("NOTE host %0s takes %0d core cycles from valid to response", is_write ? "write" : "read", length);
@@ -1615,7 +1687,7 @@ module ppe_tb;
     endcase
   endtask
 
-  // A reset in cycle k of a host write: OKAY only for a write that landed
+  // Reset in cycle k of a host write, OKAY only when the write landed
   task automatic write_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
     logic [31:0] old0 = dice.next();
     logic [31:0] old1 = dice.next();
@@ -1631,7 +1703,7 @@ module ppe_tb;
 
     set_state(index, old0, old1);
     fork
-      u_host.transfer(1, 0, state_address(index, 0), fresh, 16'h0, 0, write_resp, read_resp, value, aborted,
+      u_host.access(1, 0, state_address(index, 0), fresh, 16'h0, 0, write_resp, read_resp, value, aborted,
                       start_cycle, done_cycle);
       begin
         wait (s_axil_awvalid === 1'b1);
@@ -1662,7 +1734,7 @@ module ppe_tb;
     model.write_state(index, 0, value0);
   endtask
 
-  // A reset in cycle k of a host read: OKAY only with the right data
+  // Reset in cycle k of a host read, OKAY only with the right data
   task automatic read_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
     logic [31:0] value;
     logic [1:0]  write_resp;
@@ -1673,7 +1745,7 @@ module ppe_tb;
 
     set_state(index, dice.next(), dice.next());
     fork
-      u_host.transfer(0, 1, 16'h0, 32'h0, state_address(index, 0), 0, write_resp, read_resp, value, aborted,
+      u_host.access(0, 1, 16'h0, 32'h0, state_address(index, 0), 0, write_resp, read_resp, value, aborted,
                       start_cycle, done_cycle);
       begin
         wait (s_axil_arvalid === 1'b1);
@@ -1709,7 +1781,7 @@ module ppe_tb;
     int okays;
     int errors_seen;
 
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 16);
     prepare_contexts(400, 64);
     enable(1);
@@ -1762,7 +1834,7 @@ module ppe_tb;
     logic [31:0] value;
     longint      start;
 
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 64);
     prepare_contexts(440, 64);
     enable(1);
@@ -1789,7 +1861,7 @@ module ppe_tb;
                        value, model.state[first + 16][0], model.state[first][0]));
     end
 
-    // axil_rst_n in each cycle of a STATE write: the word is old or new, never torn
+    // axil_rst_n in each cycle of a STATE write, leaving the old or the new word
     for (int k = 0; k <= write_length + 3; k++)
       write_under_reset(k, 1, 470 + 2 * (k % 8), okays, errors_seen);
 
@@ -1804,7 +1876,7 @@ module ppe_tb;
     int okays;
     int errors_seen;
 
-    load_program(program_main());
+    load_program(handler_library::program_main());
     prepare_contexts(0, 8);
     prepare_contexts(480, 32);
     enable(1);
@@ -1846,7 +1918,7 @@ module ppe_tb;
   initial begin
     errors = 0;
     first_error = "";
-    next_serial = 1;
+    run_over = 0;
     model_bypass = 0;
     foreach (recent[c])
       recent[c] = 0;
@@ -1859,6 +1931,7 @@ module ppe_tb;
     model = new();
     board = new();
     dice = new(32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15);
+    maker = new(dice);
     u_source.dice = new(32'(seed) * 32'h85EB_CA6B + 32'd17);
     u_sink.dice = new(32'(seed) * 32'hC2B2_AE35 + 32'd29);
     $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
