@@ -4,14 +4,15 @@
 # ==========================================================================
 
 LEVELS    := ppe_tile ppe_top
-STAGES    := synth floorplan pdn place
+STAGES    := synth floorplan pdn place cts grt route final gds
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 THREADS   ?=
 BUILD     ?= build
 
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
+KLAYOUT   ?= klayout
 SIGNOFF   ?= signoff
 
 export TMPDIR := /tmp
@@ -21,6 +22,14 @@ build_dir   = $(BUILD)/$(1)$(if $(THREADS),-threads$(THREADS))
 run_stage   = $($(1)_env) $(2) > $($(1)_dir)/logs/$(3).log 2>&1 || (tail -20 $($(1)_dir)/logs/$(3).log; exit 1)
 
 FLOW := flow/open.tcl flow/kit.tcl
+
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_GDS  := $(foreach flavour,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+kit_lefs  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(if $(filter ppe_tile,$(1)),$(KIT_DIR)/lef/fakeram7_256x32.lef, \
+              $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
+              $(abspath $(ppe_tile_dir)/views/ppe_tile.lef))
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: all model ci clean views $(LEVELS) \
@@ -38,6 +47,7 @@ $(1)_dir := $$(call build_dir,$(1))
 $(1)_env := LEVEL=$(1) BUILD_DIR=$$($(1)_dir) NUM_CORES=$$(NUM_CORES) THREADS=$$(THREADS) \
             DESIGN_JSON=$$(or $$(DESIGN_JSON),$$(call design_json,$(1)))
 $(1)_settings := flow/settings/$(1).tcl $$(wildcard constraints/$(1)*.sdc)
+$(1)_plan     := $$(if $$(filter ppe_top,$(1)),flow/top_plan.tcl flow/top_macros.tcl)
 $(1)_rtl := $$(call json_files,$$(or $$(DESIGN_JSON),$$(call design_json,$(1))))
 
 $(1): $(1)-place
@@ -45,25 +55,55 @@ $(1)-synth:     $$($(1)_dir)/1_synth.v
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
 $(1)-pdn:       $$($(1)_dir)/3_pdn.odb
 $(1)-place:     $$($(1)_dir)/4_place.odb
+$(1)-cts:       $$($(1)_dir)/5_cts.odb
+$(1)-grt:       $$($(1)_dir)/6_grt.odb
+$(1)-route:     $$($(1)_dir)/7_route.odb
+$(1)-final:     $$($(1)_dir)/8_final.odb
+$(1)-gds:       $$($(1)_dir)/8_final.gds
 $(1)-views:     $$($(1)_dir)/views/$(1).lef
+$(1)-image:     $$($(1)_dir)/$(1)_placed.png
 $(1)-check:     $$($(1)_dir)/4_place.odb
 	LEVEL=$(1) BUILD_DIR=$$($(1)_dir) DATABASE=$$< $$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-$$($(1)_dir)/1_synth.v: flow/synth.tcl flow/kit.tcl $$($(1)_settings) $$($(1)_rtl)
+$$($(1)_dir)/1_synth.v: flow/synth.tcl flow/kit.tcl flow/settings/$(1).tcl $$($(1)_rtl)
 	@mkdir -p $$(@D)/logs
 	$$(call run_stage,$(1),$$(YOSYS) -c flow/synth.tcl,1_synth)
 
-$$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/1_synth.v flow/floorplan.tcl flow/pins.tcl $$(FLOW) $$($(1)_settings)
+$$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/1_synth.v flow/floorplan.tcl flow/pins.tcl $$($(1)_plan) \
+                               $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/floorplan.tcl,2_floorplan)
 
 $$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/2_floorplan.odb flow/pdn.tcl $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/pdn.tcl,3_pdn)
 
-$$($(1)_dir)/4_place.odb: $$($(1)_dir)/3_pdn.odb flow/place.tcl flow/pins.tcl $$(FLOW) $$($(1)_settings)
+$$($(1)_dir)/4_place.odb: $$($(1)_dir)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_chains.tcl \
+                           $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/place.tcl,4_place)
 
+$$($(1)_dir)/5_cts.odb: $$($(1)_dir)/4_place.odb flow/cts.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/cts.tcl,5_cts)
+
+$$($(1)_dir)/6_grt.odb: $$($(1)_dir)/5_cts.odb flow/global_route.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/global_route.tcl,6_grt)
+
+$$($(1)_dir)/7_route.odb: $$($(1)_dir)/6_grt.odb flow/route.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/route.tcl,7_route)
+
+$$($(1)_dir)/8_final.odb: $$($(1)_dir)/7_route.odb flow/final.tcl $$(FLOW) $$($(1)_settings)
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/final.tcl,8_final)
+
+# The kit's cell layouts replace the abstracts of the final DEF.
+$$($(1)_dir)/8_final.gds: $$($(1)_dir)/8_final.odb flow/gds.py
+	$$(call run_stage,$(1),DESIGN_TOP=$(1) GDS_STAGE=8_final \
+	  GDS_LEFS="$$(call kit_lefs,$(1))" GDS_FILES="$$(KIT_GDS)" \
+	  $$(KLAYOUT) -b -r flow/gds.py,8_gds)
+
+$$($(1)_dir)/$(1)_placed.png: $$($(1)_dir)/4_place.odb scripts/layout_image.py
+	DEF_FILE=$$($(1)_dir)/4_place.def IMAGE_FILE=$$@ LEF_FILES="$$(call kit_lefs,$(1))" \
+	  $$(KLAYOUT) -b -r scripts/layout_image.py
+
 # Views come from the placed database until the block is routed.
-$$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/4_place.odb flow/views.tcl $$(FLOW)
+$$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/4_place.odb flow/views.tcl $$(FLOW) $$($(1)_settings)
 	@mkdir -p $$(@D)
 	for corner in slow fast typical; do \
 	  CORNER=$$$$corner VIEW_SOURCE=4_place.odb \
@@ -83,7 +123,7 @@ model:
 
 ci:
 	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench,mutants
 	$(MAKE) ppe_tile-views ppe_top-synth
 	$(MAKE) ppe_tile-check
 	$(SIGNOFF) run signoff/ppe_tile.toml --early $(ppe_tile_dir)/4_place.odb

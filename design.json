@@ -106,8 +106,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ppe_top.func.sdc",
-      "constraints/ppe_top.shift.sdc"
+      "constraints/ppe_top.func.sdc"
     ]
   },
   "goal": {

@@ -88,8 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ppe_tile.func.sdc",
-      "constraints/ppe_tile.shift.sdc"
+      "constraints/ppe_tile.func.sdc"
     ]
   },
   "goal": {

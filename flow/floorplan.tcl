@@ -143,6 +143,39 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+# Each DFFHQN is rebuilt as the SDFH of its drive and flavour under its own
+# name, because odb swaps only masters with the same pins. D, CLK and QN
+# keep their nets, and SI and SE stay open until the chains are stitched.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set plain_name [[$inst getMaster] getName]
+  if {![regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $plain_name {SDFH\1} scan_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  $inst rename ${name}_plain
+  set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+  foreach {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+if {$swapped != $flops} {
+  error "floorplan: swapped $swapped of $flops flops"
+}
+puts "Scan flops swapped: $swapped"
+
+# --------------------------------------------------------------------------
 # Checks and database
 # --------------------------------------------------------------------------
 report_design_area

@@ -73,8 +73,11 @@ set_dont_use $dont_use
 # --------------------------------------------------------------------------
 # Any warning while the SDC is read, such as a name that matches nothing,
 # stops the stage.
+if {![info exists stage_sdc]} {
+  set stage_sdc $design_sdc
+}
 utl::redirectStringBegin
-read_sdc $design_sdc
+read_sdc $stage_sdc
 set sdc_messages [utl::redirectStringEnd]
 puts -nonewline $sdc_messages
 if {[regexp -line {^\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_messages line]} {

@@ -7,17 +7,37 @@ set stage_input 3_pdn.odb
 source flow/open.tcl
 
 # --------------------------------------------------------------------------
-# Constraint checks
+# Macros
 # --------------------------------------------------------------------------
-# An unconstrained endpoint, an unclocked register, a loop or a bad
-# generated clock stops the stage. Inputs without an input delay are left
-# to sign-off, because the asynchronous resets have none.
-utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-set setup_messages [utl::redirectStringEnd]
-puts -nonewline $setup_messages
-if {[string trim $setup_messages] ne ""} {
-  error "constraints: check_setup is not clean"
+# Every macro must be fixed, inside the core, on the manufacturing grid and
+# clear of the others.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set grid  [[ord::get_db_tech] getManufacturingGrid]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    error "macros: $name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: $name lies outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    error "macros: $name is off the manufacturing grid"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+        && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+      error "macros: $name overlaps $other"
+    }
+  }
+  lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # --------------------------------------------------------------------------
@@ -37,6 +57,29 @@ foreach tie [list $tie_low $tie_high] {
 # the cells within their regions, and a second pass places for timing.
 global_placement -skip_io -density $place_density
 
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+source flow/scan_chains.tcl
+
+# --------------------------------------------------------------------------
+# Constraint checks
+# --------------------------------------------------------------------------
+# An unconstrained endpoint, an unclocked register, a loop or a bad
+# generated clock stops the stage. It runs once the chains are stitched, so
+# that the scan outputs have their paths. Inputs without an input delay are
+# left to sign-off, because the asynchronous resets have none.
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_messages [utl::redirectStringEnd]
+puts -nonewline $setup_messages
+if {[string trim $setup_messages] ne ""} {
+  error "constraints: check_setup is not clean"
+}
+
+# --------------------------------------------------------------------------
+# Timing-driven placement
+# --------------------------------------------------------------------------
 set pin_placement_args {}
 source flow/pins.tcl
 
@@ -60,6 +103,27 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------
+# Repair cells join the supply nets here, and any supply pin left open
+# stops the stage.
+global_connect
+set block [ord::get_db_block]
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies]} {
+  error "supplies: [llength $open_supplies] open pins, first [lrange $open_supplies 0 4]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # --------------------------------------------------------------------------
 # Reports
@@ -90,3 +154,4 @@ dict for {tag count} $flavour_counts {
 }
 
 write_db $build/4_place.odb
+write_def $build/4_place.def

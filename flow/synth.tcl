@@ -27,7 +27,7 @@ foreach lib $view_libs {
 }
 
 set dont_use_args {}
-foreach pattern $dont_use {
+foreach pattern $synth_dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 
@@ -80,7 +80,7 @@ puts "Inferred clock gates: $inferred_gates"
 # Flip-flops
 # --------------------------------------------------------------------------
 # DFFHQx4 is barred, so every flop maps to DFFHQN, whose scan twin SDFH
-# replaces it after placement.
+# replaces it in the floorplan.
 splitnets
 yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty [lindex [kit_cell_libs slow [lindex $map_flavours 0]] end] {*}$dont_use_args

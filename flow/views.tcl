@@ -4,6 +4,7 @@
 # ==========================================================================
 
 set stage_input $::env(VIEW_SOURCE)
+set stage_sdc   constraints/$::env(LEVEL).views.sdc
 source flow/open.tcl
 
 set views $build/views
@@ -13,10 +14,6 @@ set corner [lindex $corners 0]
 # --------------------------------------------------------------------------
 # Timing model
 # --------------------------------------------------------------------------
-# The clock port's driving cell would be counted into every arc of the
-# model (25 ps), so the clock is taken as ideally driven here.
-set_drive 0 [get_ports $clock_port]
-
 estimate_parasitics -placement
 write_timing_model -scene $corner -library_name ${design_top}_$corner \
   $views/${design_top}_$corner.lib

@@ -11,8 +11,8 @@ design  = "designs/ppe_tile.json"
 # --------------------------------------------------------------------------
 [files]
 synth = "build/ppe_tile/1_synth.v"
-odb   = "build/ppe_tile/6_final.odb"
-gds   = "build/ppe_tile/6_final.gds"
+odb   = "build/ppe_tile/8_final.odb"
+gds   = "build/ppe_tile/8_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -76,6 +76,16 @@ load_ff   = 10.0
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The tile is tested where it stands, in the top's testbench, which also
+# needs the top's memories.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
@@ -89,4 +99,4 @@ reason = "synthesis ties the test enable of every clock gate it infers to scan_e
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
-reason = "scan flops replace the plain ones and the chain is stitched after placement"
+reason = "scan flops replace the plain ones in the floorplan, and the chain is stitched after global placement"

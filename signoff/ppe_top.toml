@@ -11,8 +11,8 @@ design  = "design.json"
 # --------------------------------------------------------------------------
 [files]
 synth = "build/ppe_top/1_synth.v"
-odb   = "build/ppe_top/6_final.odb"
-gds   = "build/ppe_top/6_final.gds"
+odb   = "build/ppe_top/8_final.odb"
+gds   = "build/ppe_top/8_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -43,7 +43,7 @@ model = ["sim/fakeram7_256x32.sv"]
 [[macro]]
 name = "ppe_tile"
 lef  = "build/ppe_tile/views/ppe_tile.lef"
-gds  = "build/ppe_tile/6_final.gds"
+gds  = "build/ppe_tile/8_final.gds"
 lib  = { slow = "build/ppe_tile/views/ppe_tile_slow.lib", fast = "build/ppe_tile/views/ppe_tile_fast.lib", typical = "build/ppe_tile/views/ppe_tile_typical.lib" }
 
 # --------------------------------------------------------------------------
@@ -74,4 +74,4 @@ reason = "synthesis ties the test enable of every clock gate it infers to scan_e
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
-reason = "scan flops replace the plain ones and the chains are stitched after placement"
+reason = "scan flops replace the plain ones in the floorplan, and the chains are stitched after global placement"

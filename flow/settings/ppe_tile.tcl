@@ -23,7 +23,7 @@ set block_views    {}
 
 set dont_use {
   *x1p*_ASAP7*  *xp*_ASAP7*
-  SDF*  ICG*
+  ICG*
   DFFHQx4_*  DFFLQ*  DHL*  DLL*
 }
 
@@ -39,6 +39,10 @@ set tie_low               {TIELOx1_ASAP7_75t_L L}
 set min_buffer            {BUFx2_ASAP7_75t_L A Y}
 set abc_driver            BUFx2_ASAP7_75t_L
 set abc_load_ff           3.9
+
+# Synthesis maps every flop to DFFHQN, which the floorplan swaps for SDFH.
+# The scan flops stay free for sizing in layout.
+set synth_dont_use        [concat $dont_use {SDF*}]
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -77,6 +81,15 @@ set clock_routing_layers M4-M6
 set layer_adjustment    0.25
 
 # --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+# One chain through every flop of the tile
+set scan_enable_port   scan_en
+set scan_own_chain     {scan_in scan_out}
+set scan_chain_count   1
+set scan_excluded      {}
+
+# --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
 set pdn_pin_layer  M6
@@ -98,3 +111,32 @@ set pdn_macro_grids {
 # --------------------------------------------------------------------------
 set place_density      0.62
 set setup_margin       0
+
+# Port buffers and repair add about five points to the planned utilization.
+set placed_utilization_limit  0.62
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The tree stays shallow to keep the tile's insertion delay, which the top
+# must balance, low.
+set memory_clock_pin      clk
+set cts_root_buffer       BUFx16f_ASAP7_75t_L
+set cts_buffers           {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_max_sinks  40
+
+# Hold inside the tile reads a few ps worse in flat timing than alone, so
+# the tile keeps a margin for the top.
+set hold_margin        10
+set hold_cells {
+  */HB1xp67_ASAP7_75t_*  */HB2xp67_ASAP7_75t_*  */HB3xp67_ASAP7_75t_*  */HB4xp67_ASAP7_75t_*
+}
+
+# --------------------------------------------------------------------------
+# Routing and fill
+# --------------------------------------------------------------------------
+# Fill goes in after routing, so it holds no decap, whose metal could
+# break spacing to the wires.
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L  FILLER_ASAP7_75t_L
+}

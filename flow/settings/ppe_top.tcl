@@ -25,7 +25,7 @@ set block_views [list \
 
 set dont_use {
   *x1p*_ASAP7*  *xp*_ASAP7*
-  SDF*  ICG*
+  ICG*
   DFFHQx4_*  DFFLQ*  DHL*  DLL*
 }
 
@@ -40,6 +40,10 @@ set tie_low               {TIELOx1_ASAP7_75t_L L}
 set min_buffer            {BUFx2_ASAP7_75t_L A Y}
 set abc_driver            BUFx2_ASAP7_75t_L
 set abc_load_ff           3.9
+
+# Synthesis maps every flop to DFFHQN, which the floorplan swaps for SDFH.
+# The scan flops stay free for sizing in layout.
+set synth_dont_use        [concat $dont_use {SDF*}]
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -83,6 +87,22 @@ set clock_routing_layers M4-M7
 set layer_adjustment     0.25
 
 # --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+# Chains 0 to 7 pass through the tiles and chain 8 holds the top's own
+# flops. The two stages of each reset synchronizer have an asynchronous
+# clear, which no ASAP7 scan flop has. They stay off the chains, since
+# test_mode takes every reset past its synchronizer in shift.
+set scan_enable_port   scan_en
+set scan_own_chain     {scan_in[8] scan_out[8]}
+set scan_chain_count   9
+set scan_excluded {
+  u_clkrst.u_core_sync.stage1*       u_clkrst.u_core_sync.stage2*
+  u_clkrst.u_lite_sync.stage1*       u_clkrst.u_lite_sync.stage2*
+  u_clkrst.u_core_lite_sync.stage1*  u_clkrst.u_core_lite_sync.stage2*
+}
+
+# --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
 # M8 and M9 straps follow the 50 um bump array, one rail each 25 um.
@@ -112,3 +132,6 @@ set pdn_macro_grids {
 # --------------------------------------------------------------------------
 set place_density      0.60
 set setup_margin       0
+
+# Port buffers and repair add about five points to the planned utilization.
+set placed_utilization_limit  0.60

@@ -1,0 +1,220 @@
+# ==========================================================================
+# cts.tcl
+# Clock tree, then timing repair on the built tree
+# ==========================================================================
+
+set stage_input 4_place.odb
+source flow/open.tcl
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Clock gate split
+# --------------------------------------------------------------------------
+# A gate with a few hundred flops gets a subtree much deeper than the
+# others, and the tree builder does not balance gated branches against
+# each other. Such a gate is split by location into copies that share its
+# enable, so that every gated branch has about the same depth.
+set split_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set count [expr {int(ceil(double([llength $loads]) / $clock_gate_max_sinks))}]
+  if {$count < 2} {
+    continue
+  }
+
+  # Halve the largest group across its longer side until there are enough
+  set groups [list $loads]
+  while {[llength $groups] < $count} {
+    set largest 0
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+      if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
+        set largest $index
+      }
+    }
+    set group [lindex $groups $largest]
+    set xs {}
+    set ys {}
+    foreach load $group {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $group]
+    set half   [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $largest $largest \
+                  [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+
+  # The first group stays on the gate, each other one gets a copy
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set clone [odb::dbInst_create $block $master [$inst getName]_split$copy]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_split$copy]
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+  }
+  incr split_gates
+}
+puts "Clock gates split: $split_gates"
+detailed_placement
+global_connect
+
+# --------------------------------------------------------------------------
+# Memory clock pins
+# --------------------------------------------------------------------------
+# The tree builder would give the memories a macro tree of their own, which
+# clocks them well ahead of the flops. Their clock pins leave the net here
+# and join the register tree once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set iterm [$inst findITerm $memory_clock_pin]
+  lappend memory_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# Each memory takes the nearest leaf net that its own clock net reaches
+# through buffers alone, so that no clock gate can stop it.
+proc buffered_from {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          return 0
+        }
+        foreach pin [$driver getITerms] {
+          if {[$pin isInputSignal]} {
+            set input [$pin getNet]
+          }
+        }
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
+foreach {iterm root} $memory_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach net [$block getNets] {
+    set driver ""
+    set drives_flops 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      } elseif {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set drives_flops 1
+      }
+    }
+    if {$driver eq "" || !$drives_flops || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [buffered_from $net $root]} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net of [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "Memory [[$iterm getInst] getName] clocked from [$best getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+# The port delays count from the mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $stage_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_min_period
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# The kit's hold cells fall under the *xp* pattern of the dont-use list.
+# They are freed for hold repair alone, because the scan chains need a
+# delay on most links and plain buffers run out first.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set slow [lindex $corners 0]
+set fast [lindex $corners end]
+report_checks -path_delay max -corner $slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/5_cts_setup.txt
+report_checks -path_delay min -corner $fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/5_cts_hold.txt
+
+write_db $build/5_cts.odb

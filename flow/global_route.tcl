@@ -1,0 +1,58 @@
+# ==========================================================================
+# global_route.tcl
+# Global routing and timing repair on its parasitics
+# ==========================================================================
+
+set ::clock_tree_built 1
+set stage_input 5_cts.odb
+source flow/open.tcl
+
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# Any overflow stops the stage, and the congestion report keeps the
+# places where it arose.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+pin_access
+global_route -congestion_report_file $reports/6_congestion.rpt -verbose
+
+# --------------------------------------------------------------------------
+# Repair on routed parasitics
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set slow [lindex $corners 0]
+set fast [lindex $corners end]
+report_checks -path_delay max -corner $slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/6_grt_setup.txt
+report_checks -path_delay min -corner $fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/6_grt_hold.txt
+
+write_db $build/6_grt.odb

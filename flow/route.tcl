@@ -1,0 +1,41 @@
+# ==========================================================================
+# route.tcl
+# Detailed routing and antenna check
+# ==========================================================================
+
+set ::clock_tree_built 1
+set stage_input 6_grt.odb
+source flow/open.tcl
+
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+# The ASAP7 technology LEF states no antenna rules and the kit has no diode
+# cell, so a violation here can only be reported, and it stops the stage.
+if {[check_antennas -report_file $reports/7_route_antennas.txt] > 0} {
+  error "route: antenna violations, see $reports/7_route_antennas.txt"
+}
+
+# --------------------------------------------------------------------------
+# Checks and database
+# --------------------------------------------------------------------------
+set markers 0
+if {[file exists $reports/7_route_drc.rpt]} {
+  set handle [open $reports/7_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "Router violations: $markers"
+if {$markers > 0} {
+  write_db $build/7_route_violations.odb
+  error "route: $markers router violations, see $reports/7_route_drc.rpt"
+}
+
+write_db $build/7_route.odb
