@@ -339,9 +339,8 @@ stopped tile start its clock for the write.
 ============
 
 Table 8 lists the ports of ``ppe_tile`` at ``THREADS`` = 4. Outputs are
-driven from registers. West-edge inputs are captured in the tile's first
-register stage, except the state response, which is written straight into
-the register file.
+driven from registers. West-edge inputs, the state response included, are
+captured in the tile's first register stage.
 
 ==================  =====  ====  ====  =======================================================
 Port                Dir    Bits  Edge  Function

@@ -430,11 +430,11 @@ synchronizer asserts the internal reset at once. The tile gate enables are
 loaded with 1 at the first core edge, so the tile clocks pass from the
 second edge. The budget allows one register stage for the reset at each
 tile's west edge, so every tile register, header window and command queue
-is cleared by the third edge. The column registers of the dispatch, code
-and response buses hold no reset and are flushed one edge after the
-dispatcher and ppe_state are cleared. The ``cmpl_``, ``cmd_`` and state
-request slices are cleared at the first edge. The AXI4-Lite slave must see the core reset at a lite_clk
-edge to answer an outstanding access with SLVERR, which takes at most three
+is cleared by the third edge. The column registers of the dispatch and
+code buses hold no reset and are flushed one edge after the dispatcher and
+ppe_csr are cleared. The ``cmpl_``, ``cmd_`` and state request slices are
+cleared at the first edge. The AXI4-Lite slave must see the core reset at a
+lite_clk edge to answer an outstanding access with SLVERR, which takes at most three
 core cycles because a lite_clk period can be three core periods once. These
 give at most 4 core cycles, so 16 cycles leave a margin of four times.
 
@@ -650,8 +650,10 @@ stage.
 ---------------
 
 The state round trip, from a load's X stage to its register-file write, is
-6 cycles: tile output, column, bank, ppe_state output, column and tile
-input. A thread at ``THREADS`` = 4 issues in every fourth cycle. A load in X
+6 cycles: tile output, column, bank, ppe_state output, the crossing back
+into the tile's west-edge input register, and the register-file write. The
+response has no column register of its own. The tile captures it at its
+edge like every other input, so no tile logic follows the port. A thread at ``THREADS`` = 4 issues in every fourth cycle. A load in X
 at cycle 2 is written at cycle 8, so the thread's issue at cycle 4 is lost
 and the issue at cycle 8 reads the loaded value in D at cycle 9. The load
 costs its thread exactly one issue slot. A seventh cycle would cost a second

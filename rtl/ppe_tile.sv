@@ -70,6 +70,9 @@ module ppe_tile #(
   logic [31:0]         code_data_q;
   logic                ack_valid_q;
   logic [THREAD_W-1:0] ack_thread_q;
+  logic                rsp_valid_q;
+  logic [THREAD_W-1:0] rsp_thread_q;
+  logic [31:0]         rsp_data_q;
 
   // Code store
   logic                code_enable;
@@ -169,10 +172,19 @@ module ppe_tile #(
       disp_valid_q <= 1'b0;
       code_we_q    <= 1'b0;
       ack_valid_q  <= 1'b0;
+      rsp_valid_q  <= 1'b0;
     end else begin
       disp_valid_q <= disp_valid;
       code_we_q    <= code_we;
       ack_valid_q  <= state_ack_valid;
+      rsp_valid_q  <= state_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_rsp_valid) begin
+      rsp_thread_q <= state_rsp_thread;
+      rsp_data_q   <= state_rsp_data;
     end
   end
 
@@ -217,8 +229,8 @@ module ppe_tile #(
     .retire_pc          (retire_pc),
     .retire_end         (retire_end),
     .retire_wait        (retire_wait),
-    .response_valid     (state_rsp_valid),
-    .response_thread    (state_rsp_thread),
+    .response_valid     (rsp_valid_q),
+    .response_thread    (rsp_thread_q),
     .code_write         (code_we_q),
     .code_write_address (code_addr_q),
     .code_write_data    (code_data_q),
@@ -429,9 +441,9 @@ module ppe_tile #(
     .state_req_thread      (state_req_thread),
     .state_req_word        (state_req_word),
     .state_req_data        (state_req_data),
-    .state_rsp_valid       (state_rsp_valid),
-    .state_rsp_thread      (state_rsp_thread),
-    .state_rsp_data        (state_rsp_data)
+    .state_rsp_valid       (rsp_valid_q),
+    .state_rsp_thread      (rsp_thread_q),
+    .state_rsp_data        (rsp_data_q)
   );
 
   // --------------------------------------------------------------------------

@@ -436,7 +436,6 @@ module ppe_top
   // strobe.
   localparam int DISP_W = TILES + THREAD_W + INDEX_W + SEQ_W + CONTEXT_W + CELL_W + LENGTH_W + HEADER_W;
   localparam int CODE_W = TILES + 8 + 32;
-  localparam int RSP_W  = 2 * TILES + THREAD_W + WORD_W + TILES * THREAD_W;
 
   ppe_pipe #(
     .WIDTH (DISP_W),
@@ -461,20 +460,9 @@ module ppe_top
     .q   ({column_code_data, column_code_addr, column_code_we})
   );
 
-  logic [TILES-1:0]          column_rsp_valid;
-  logic [THREAD_W-1:0]       column_rsp_thread;
-  logic [WORD_W-1:0]         column_rsp_data;
-  logic [TILES-1:0]          column_ack_valid;
-  logic [TILES*THREAD_W-1:0] column_ack_thread;
-
-  ppe_pipe #(
-    .WIDTH (RSP_W),
-    .VALID (2 * TILES)
-  ) u_rsp_pipe (
-    .clk (clk),
-    .d   ({state_ack_thread, state_rsp_data, state_rsp_thread, state_ack_valid, state_rsp_valid}),
-    .q   ({column_ack_thread, column_rsp_data, column_rsp_thread, column_ack_valid, column_rsp_valid})
-  );
+  // State responses and store acknowledgements cross the column without a
+  // register here. The tile captures them at its west edge, so the crossing
+  // still takes one register stage of the round trip.
 
   // ========================================================================
   // Tiles
@@ -509,11 +497,11 @@ module ppe_top
       .state_req_thread (state_req_thread[t*THREAD_W +: THREAD_W]),
       .state_req_word   (state_req_word[t]),
       .state_req_data   (state_req_data[t*WORD_W +: WORD_W]),
-      .state_rsp_valid  (column_rsp_valid[t]),
-      .state_rsp_thread (column_rsp_thread),
-      .state_rsp_data   (column_rsp_data),
-      .state_ack_valid  (column_ack_valid[t]),
-      .state_ack_thread (column_ack_thread[t*THREAD_W +: THREAD_W]),
+      .state_rsp_valid  (state_rsp_valid[t]),
+      .state_rsp_thread (state_rsp_thread),
+      .state_rsp_data   (state_rsp_data),
+      .state_ack_valid  (state_ack_valid[t]),
+      .state_ack_thread (state_ack_thread[t*THREAD_W +: THREAD_W]),
       .cmd_valid        (cmd_valid[t]),
       .cmd_ready        (cmd_ready[t]),
       .cmd_op           (cmd_op[t*2 +: 2]),
