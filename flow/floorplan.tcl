@@ -66,11 +66,17 @@ proc round_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+proc round_nearest {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
 switch $design_top {
   ppe_tile {
     set core_area   [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
-    set core_height [round_up [expr {sqrt($core_area * $core_aspect)}] 0.54]
-    set core_width  [round_up [expr {$core_height / $core_aspect}] 0.432]
+    # Rounding to the nearest step keeps the utilization within a point of
+    # the plan, where rounding both sides up lost more than one.
+    set core_height [round_nearest [expr {sqrt($core_area * $core_aspect)}] 0.54]
+    set core_width  [round_nearest [expr {$core_height / $core_aspect}] 0.432]
   }
   ppe_top {
     source flow/top_plan.tcl
