@@ -55,3 +55,19 @@ so by this count the guard is never reached and the mutant changes no
 output. The count was not proven, so the survivor stays listed. The full
 mutant check on commit 6582a42 (run M2) confirmed the table: bench,
 coverage and mutants passed, and survivor 111 was the only one left.
+
+Run M3 repeated the check on commit dd3037b, which moved the state
+response register from the column into the tile. The mutants are drawn
+from each expression's own text, so removing the column register changed
+the draw. Survivor 111 remained and one new survivor appeared:
+
+.. code-block:: text
+
+   survivor 26 (all): rtl/ppe_pipe.sv:28: u_code_pipe.g_strobed.load inverted
+
+With the load enable inverted, the code bus's address and data register
+loads in every cycle without a write strobe and holds in the strobe cycle.
+ppe_csr holds address and data steady from the cycle before its strobe,
+and host writes are at least several core cycles apart, so the register
+still holds the right word when the strobe arrives. No sequence at the
+ports is known to show it, and it stays listed.

@@ -15,31 +15,43 @@ Every flow run used 8 threads (``NUM_CORES=8``).
 
 .. table:: Table 1. Runs
 
-   ===  ========  =========  ==============  ========  =========  =========  ========  ===  ==========  ==============================
-   Run  Level     Commit     Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)  Record
-   ===  ========  =========  ==============  ========  =========  =========  ========  ===  ==========  ==============================
-   P1   ppe_tile  none *     placement       +0.1      0          n/a        n/a       n/a  2,414
-   P2   ppe_top   none *     placement       -810.2    -93,611.6  n/a        n/a       n/a  54,185      2026-12-24-top-first-placement
-   P3   ppe_top   none *     placement       -14.9     -40.8      n/a        0 (1)     n/a  54,185      2026-12-24-top-first-placement
-   S1   ppe_tile  c912b79    synthesis       n/a       n/a        n/a        n/a       n/a  n/a         THREADS 3, 5, 6 (2)
-   P5   ppe_top   0f1e76d    placement       +4.1      0          n/a        n/a       n/a  55,972      2026-12-24-top-first-placement
-   P6   ppe_tile  0f1e76d    placement       -0.4      -3.9       n/a        n/a       n/a  2,823
-   C1   ppe_tile  0f1e76d    clock tree      -45.8     -53,990.8  +8.4       n/a       n/a  n/a         (3)
-   G1   ppe_tile  0f1e76d    global route    -69.0     -48,304.7  -37.6      n/a       n/a  n/a         (3)
-   M1   both      fd82e97    bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
-   M2   both      6582a42    bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
-   ===  ========  =========  ==============  ========  =========  =========  ========  ===  ==========  ==============================
+   ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
+   Run  Level     Commit   Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)  Record
+   ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
+   P1   ppe_tile  none *   placement       +0.1      0          n/a        n/a       n/a  2,414
+   P2   ppe_top   none *   placement       -810.2    -93,611.6  n/a        n/a       n/a  54,185      2026-12-24-top-first-placement
+   P3   ppe_top   none *   placement       -14.9     -40.8      n/a        0 (1)     n/a  54,185      2026-12-24-top-first-placement
+   S1   ppe_tile  c912b79  synthesis       n/a       n/a        n/a        n/a       n/a  n/a         THREADS 3, 5, 6 (2)
+   P5   ppe_top   0f1e76d  placement       +4.1      0          n/a        n/a       n/a  55,972      2026-12-24-top-first-placement
+   P6   ppe_tile  0f1e76d  placement       -0.4      -3.9       n/a        n/a       n/a  2,823       2026-12-25-tile-state-response
+   C1   ppe_tile  0f1e76d  clock tree      -45.8     -53,990.8  +8.4       n/a       n/a  n/a         2026-12-25-tile-state-response
+   G1   ppe_tile  0f1e76d  global route    -69.0     -48,304.7  -37.6      0         n/a  n/a         2026-12-25-tile-state-response
+   M1   both      fd82e97  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
+   M2   both      6582a42  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
+   M3   both      dd3037b  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
+   P7   ppe_tile  dd3037b  placement       +67.6     0          n/a        n/a       n/a  n/a         2026-12-25-tile-state-response
+   P7   ppe_top   dd3037b  placement       +2.1      0          n/a        n/a       n/a  n/a         2026-12-25-tile-state-response
+   P8   ppe_tile  7370e10  placement       +47.6     0          n/a        n/a       n/a  2,811
+   P8   ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a  55,845
+   CI1  both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a  n/a
+   ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
 in 19b4556 to 44b6793 and the flow in 0ef129f). The figures were read from
 the stage logs. P5 to G1 ran on the working tree that became commit
-0f1e76d.
+0f1e76d. P5 to P8 were placed with the scan flops
+stitched.
 
 (1) A trial global route of the placed top, outside the flow's stages.
 
 (2) Cell counts 11,683, 16,902 and 18,456 against 13,999 at THREADS 4
 (P6's synthesis). The choice is recorded in the specification, section 1.2.
 
-(3) The clock tree stage inserted 3,845 hold buffers, and setup moved to
--45.8 ps with most input-port paths failing by a few picoseconds. These
-runs are the start of the next phase and are not yet diagnosed.
+(3) ``.ci/run`` in a fresh clone with an empty ``HOME``: bench and mutants,
+the tile's flow through placement, both early sign-off runs and the
+floorplan and scan check all passed in 11 minutes 27 seconds.
+
+The clock tree and routing runs C1 and G1 were made before the state
+response was registered in the tile (commit dd3037b) and have not been
+repeated since. G1's overflow was 0 at 36% of routing capacity, and its
+detailed routing was stopped after 47 minutes.

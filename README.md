@@ -14,26 +14,26 @@ and the top (`ppe_top`) with its 14 SRAM macros.
 
 ![ppe_top after placement](doc/images/ppe_top_placed.png)
 
-The picture shows `ppe_top` after global placement (run P5): the column of
+The picture shows `ppe_top` after global placement (run P8): the column of
 eight tiles, with the payload and state SRAMs in a column to the west. It
 is drawn by scripts/layout_image.py (`make ppe_top-image`).
 
 ## Targets and results
 
 The runs are listed in runs/runs.rst, and the flow figures come from runs
-on commit `0f1e76d`.
+on commit `7370e10`. CI (`.ci/run`) passed on that commit in 11.5 minutes.
 The design is **not signed off**: no level has been routed and checked by
 `signoff run` in full yet.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, placed setup WNS ≥ -56 ps | tile -0.4 ps, top +4.1 ps                   | P6, P5 (runs/runs.rst) |
-| Throughput ≤ 600 cycles per 100 packets             | 569                                         | M2, workload run       |
-| Bench: twelve runs pass                             | 12 of 12 pass                               | M2                     |
-| Mutants: 26 of 30 and 14 of 20 caught               | passed, 1 survivor listed                   | M2                     |
+| Core clock 900 MHz at SS, placed setup WNS ≥ -56 ps | tile +47.6 ps, top +5.6 ps (scan flops in)  | P8                     |
+| Throughput ≤ 600 cycles per 100 packets             | 569                                         | M3, workload run       |
+| Bench: twelve runs pass                             | 12 of 12 pass                               | M3                     |
+| Mutants: 26 of 30 and 14 of 20 caught               | passed, 2 survivors listed                  | M3                     |
 | Coverage: 90% of lines and branches                 | passed                                      | M2                     |
-| Tile: 2:1 rectangle at 54% utilization              | core 99.4 x 49.7 um, 53.7% planned, 57.2% placed | P6                |
-| SLVT at most 32% of cells at each level             | tile 2.0%, top 0.2% (after placement)       | P6, P5                 |
+| Tile: 2:1 rectangle at 54% utilization              | core 99.4 x 49.7 um, 54.0% at floorplan, 57.0% placed | P8           |
+| SLVT at most 32% of cells at each level             | tile 0.0%, top 0.1% (after placement)       | P8                     |
 | Completion-to-header-window latency ≤ 8 cycles      | dispatcher's part held by an RTL assertion in every run; no measured figure yet | M2 |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | not measured yet                            |                        |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | not measured yet                            |                        |
