@@ -33,7 +33,7 @@ kit_lefs  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: all model ci clean views $(LEVELS) \
-        $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) views check))
+        $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) views check route-trial))
 .DELETE_ON_ERROR:
 
 all: $(LEVELS)
@@ -64,6 +64,8 @@ $(1)-views:     $$($(1)_dir)/views/$(1).lef
 $(1)-image:     $$($(1)_dir)/$(1)_placed.png
 $(1)-check:     $$($(1)_dir)/4_place.odb
 	LEVEL=$(1) BUILD_DIR=$$($(1)_dir) DATABASE=$$< $$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+$(1)-route-trial: $$($(1)_dir)/4_place.odb
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/route_trial.tcl,4_route_trial)
 
 $$($(1)_dir)/1_synth.v: flow/synth.tcl flow/kit.tcl flow/settings/$(1).tcl $$($(1)_rtl)
 	@mkdir -p $$(@D)/logs

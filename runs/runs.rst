@@ -34,6 +34,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P8   ppe_tile  7370e10  placement       +47.6     0          n/a        n/a       n/a  2,811
    P8   ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a  55,845
    CI1  both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a  n/a
+   T1   ppe_top   7370e10  global route    n/a       n/a        n/a        0         n/a  n/a         2026-12-25-top-route-trial
    ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
