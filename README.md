@@ -72,6 +72,7 @@ its Python module, the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ppe_tile-place`     | Tile from RTL to global placement (also -synth, -floorplan, -pdn) |
 | `make ppe_top-place`      | Top to global placement, after the tile's views            |
 | `make model`              | Both Murphi models (outside CI, under a minute)             |
+| `make ppe_top-route-trial` | Global route of the placed top, for congestion only         |
 
 Each stage writes its database to `build/LEVEL/` and starts from the one
 before it. `NUM_CORES` sets the tool threads (runs repeat exactly only at a
