@@ -74,7 +74,7 @@ switch $design_top {
   ppe_tile {
     set core_area   [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
     # Rounding to the nearest step keeps the utilization within a point of
-    # the plan, where rounding both sides up lost more than one.
+    # its target, where rounding both sides up lost more than one.
     set core_height [round_nearest [expr {sqrt($core_area * $core_aspect)}] 0.54]
     set core_width  [round_nearest [expr {$core_height / $core_aspect}] 0.432]
   }
