@@ -50,11 +50,25 @@ against the planned 54%, which the floorplan check caught.
    P8     ppe_top   outline to the nearest step  +5.6      0         n/a
    =====  ========  ===========================  ========  ========  ===========
 
-The clock tree stage also inserted 3,845 hold buffers, mostly on the scan
-links from QN to SI with a hold margin of 10 ps, which added 24% to the
-tile's area. That stage and the routing stages have not been rerun on the
-new RTL. Detailed routing of G1's database was stopped after 47 minutes in
-its third pass with 1,375 violations left after the second.
+The first clock tree stage (C1) also inserted 3,845 hold buffers, mostly on
+the scan links from QN to SI with a hold margin of 10 ps, which added 24%
+to the tile's area. Detailed routing of G1's database was stopped after 47
+minutes in its third pass with 1,375 violations left after the second.
+
+The clock tree and global route were run again on the registered response
+and the split clock gates (runs C2 and G2, commit e0d51f7). The tree stage
+met setup (+25.2 ps) and hold (+6.5 ps) with 31 hold buffers. After global
+route, setup fell to -64.7 ps (TNS -217.9 ps) on four paths from the
+command queue's thread register into the register file, and hold to
+-13.6 ps on register-file scan links, with 255 more hold buffers and no
+overflow (M2 and M3 at 53% usage). The tile's area grew from 2,811 um2 at
+placement to 3,486 um2 (71% of the core), most of it before the tree's
+hold repair, and the cause was not yet read.
+
+.. code-block:: text
+
+   -64.7  command_thread[0]$_DFF_P_ -> u_regfile.registers[1189]$_DFF_P_
+   -13.6  u_regfile.registers[1197]$_DFF_P_ -> u_regfile.registers[1581]$_DFF_P_ (hold, fast)
 
 After P8 the worst setup paths at the slow corner are these (slack in ps,
 from ``build/LEVEL/reports/4_place_setup.txt``):

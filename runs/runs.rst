@@ -35,6 +35,8 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P8   ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a  55,845
    CI1  both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a  n/a
    T1   ppe_top   7370e10  global route    n/a       n/a        n/a        0         n/a  n/a         2026-12-25-top-route-trial
+   C2   ppe_tile  e0d51f7  clock tree      +25.2     0          +6.5       n/a       n/a  3,454       2026-12-25-tile-state-response
+   G2   ppe_tile  e0d51f7  global route    -64.7     -217.9     -13.6      0         n/a  3,486       2026-12-25-tile-state-response
    ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
