@@ -142,7 +142,7 @@ model:
 	model/murphi/run_models.sh
 
 ci:
-	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench,mutants,coverage
 	scripts/completion_loop.sh
 	$(MAKE) ppe_tile-views ppe_top-synth VIEW_STAGE=4_place

@@ -87,6 +87,16 @@ name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # --------------------------------------------------------------------------
+# Benches
+# --------------------------------------------------------------------------
+# cmpl_idle only feeds the tile's clock gate at the top, so the top's bench
+# cannot see it. The tile's own bench checks it at the tile's ports.
+[[extra_bench]]
+top      = "ppe_tile_tb"
+files    = ["tb/ppe_tb_pkg.sv", "model/ppe_model.sv", "tb/ppe_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 [[inserted]]

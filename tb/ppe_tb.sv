@@ -1479,28 +1479,36 @@ module ppe_tb;
       send(make_probe(360 + 2 * i, pick_op(50, 40, 10), ISA_DELAY - 2 * i, 2 + i % 3, 1));
     finish_isa_phase(32);
 
-    // Illegal encodings end the handler after its earlier stores
+    // Illegal encodings end the handler after its earlier stores. Shifts by
+    // an immediate with a funct7 other than 0000000 (or 0100000 for SRAI),
+    // and register operations with funct7 0100000 other than SUB and SRA,
+    // are among them.
     table_words = '{rv_ecall(), rv_ebreak(), rv_addi(16, 0, 1), rv_add(1, 17, 2), rv_add(1, 2, 31),
                     32'h0000_007F, 32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0001,
                     enc_r(1, 3, 2, 0, 1, OPC_OP), enc_i(0, 0, 3, 1, OPC_LOAD), enc_s('h100, 1, 0, 3),
                     enc_b(8, 0, 0, 2), enc_i(0, 1, 1, 0, OPC_JALR), enc_r('h20, 1, 1, 1, 1, OPC_OPIMM),
                     enc_i('h300, 2, 1, 1, OPC_SYSTEM), rv_sw(16, 0, 'h100), rv_lw(20, 0, 0),
                     enc_r('h20, 2, 1, 1, 1, OPC_OP), rv_lui(18, 1), rv_auipc(31, 0),
-                    enc_r(0, 2, 1, 0, 16, OPC_OP), rv_fence_i(), enc_i(0, 0, 5, 0, OPC_FENCE)};
+                    enc_r(0, 2, 1, 0, 16, OPC_OP), rv_fence_i(), enc_i(0, 0, 5, 0, OPC_FENCE),
+                    enc_r(1, 1, 1, 1, 1, OPC_OPIMM), enc_r(1, 1, 1, 5, 1, OPC_OPIMM),
+                    enc_r('h21, 1, 1, 5, 1, OPC_OPIMM), enc_r('h10, 1, 1, 5, 1, OPC_OPIMM),
+                    enc_r('h20, 2, 1, 2, 1, OPC_OP), enc_r('h20, 2, 1, 3, 1, OPC_OP),
+                    enc_r('h20, 2, 1, 4, 1, OPC_OP), enc_r('h20, 2, 1, 6, 1, OPC_OP),
+                    enc_r('h20, 2, 1, 7, 1, OPC_OP)};
     handler = handler_library::program_illegal(table_words);
     load_program(handler);
-    prepare_contexts(224, 32);
+    prepare_contexts(224, table_words.size() + 1);
     illegal_before = model.illegal_frames;
     table_hits = 0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i <= table_words.size(); i++) begin
       tb_frame frame = make_frame(60, id_for(224 + i), OP_FORWARD, 0, ISA_DELAY);
-      int entry = i % (table_words.size() + 1);
+      int entry = i;
       frame.data[HEADER_OFFSET + 4] = 8'(entry);
       if (entry < table_words.size())
         table_hits++;
       send(frame);
     end
-    finish_isa_phase(32);
+    finish_isa_phase(table_words.size() + 1);
     if (model.illegal_frames - illegal_before != table_hits)
       fail($sformatf("model counted %0d illegal handlers of %0d", model.illegal_frames - illegal_before,
                      table_hits));

@@ -1045,18 +1045,25 @@ package ppe_tb_pkg;
       return handler;
     endfunction
 
-    // Table entry k of a jump table, chosen by window byte 4
+    // Table entry k of a jump table, chosen by window byte 4. Each entry is
+    // followed by a jump to the forward command, so an encoding taken as
+    // legal forwards its frame instead of running into the next entry.
     static function rv_program program_illegal(ref logic [31:0] table_words[$]);
       rv_program handler = new("illegal");
+      int exits[$];
       handler.delay();
       handler.put(rv_lbu(1, 0, 4));
       handler.put(rv_sw(1, 0, 'h100));
-      handler.put(rv_slli(1, 1, 2));
+      handler.put(rv_slli(1, 1, 3));
       handler.put(rv_auipc(3, 0));
       handler.put(rv_add(3, 3, 1));
       handler.put(rv_jalr(0, 3, 12));
-      foreach (table_words[i])
+      foreach (table_words[i]) begin
         handler.put(table_words[i]);
+        exits.push_back(handler.hole());
+      end
+      foreach (exits[i])
+        handler.words[exits[i]] = rv_jal(0, handler.offset_to(exits[i], handler.here()));
       handler.put(rv_sw(0, 0, 'h200));
       return handler;
     endfunction
