@@ -29,20 +29,120 @@ report_tns -digits 1
 # Cells that stay are locked, so that only new and resized cells move in
 # legalization.
 set before {}
+set eco_moved {}
 foreach inst [$block getInsts] {
   lappend before [$inst getName] [[$inst getMaster] getName]
 }
 array set master_before $before
 
-unset_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Clock leaf split
+# --------------------------------------------------------------------------
+# A leaf net whose sinks lie far apart has a slew set by its wire, which a
+# stronger driver does not shorten. Its driver gets a copy beside the half
+# of the sinks on the far side of the longer axis, and both copies share
+# the input net, so that the sinks keep their depth in the tree.
+set leaf_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set slew [get_property $pin slew_max]
+  if {![dict exists $leaf_slews $net] || $slew > [dict get $leaf_slews $net]} {
+    dict set leaf_slews $net $slew
+  }
+}
+set split_leaves {}
+dict for {net worst} $leaf_slews {
+  if {$worst <= $eco_clock_slew} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver ne "" && [llength $loads] >= 2} {
+    lappend split_leaves [list $net $driver $loads $worst]
+  }
+}
+
+foreach leaf $split_leaves {
+  lassign $leaf net driver loads worst
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+
+  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_leaf]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  set far [odb::dbNet_create $block [$net getName]_leaf]
+  $far setSigType CLOCK
+  [$clone findITerm $output] connect $far
+
+  set sum_x 0
+  set sum_y 0
+  foreach load [lrange $sorted $half end] {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $far
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {[llength $sorted] - $half}]
+  $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $clone setPlacementStatus PLACED
+
+  # The driver moves to the middle of the sinks that it keeps
+  set sum_x 0
+  set sum_y 0
+  foreach load [lrange $sorted 0 [expr {$half - 1}]] {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  $driver setLocation [expr {$sum_x / $half}] [expr {$sum_y / $half}]
+  lappend eco_moved [$driver getName]
+  puts [format "Clock leaf split: %s, %d sinks, %.1f ps" [$net getName] [llength $loads] $worst]
+}
+puts "Clock leaves split: [llength $split_leaves]"
+
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
+# Long nets with many loads (the scan enable among them) can miss the slew
+# limit once their wires are extracted.
+repair_design -verbose
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
+      || $name in $eco_moved} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -56,20 +156,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net that touches a changed cell are routed again
+# A router opened on a saved database routes every net again from its
+# guide while the old wires stay in place (over 400,000 markers in a trial),
+# so every signal wire goes and the guides stay.
 set touched 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "ECO nets rerouted: $touched"
 global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 {*}$route_options
 global_connect
 
 # --------------------------------------------------------------------------

@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
-detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  {*}$route_options
 
 # --------------------------------------------------------------------------
 # Antennas

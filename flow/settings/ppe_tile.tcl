@@ -79,6 +79,8 @@ set min_routing_layer   M2
 set max_routing_layer   M6
 set clock_routing_layers M4-M6
 
+set clear_clock_ndr  0
+
 # M2 and M3 carry the cells' pin access, so global routing leaves them the
 # most room and pushes long wires up to M4 to M6.
 set layer_adjustments {
@@ -120,6 +122,7 @@ set pdn_macro_grids {
 # --------------------------------------------------------------------------
 set place_density      0.62
 set setup_margin       0
+set repair_design_options  {}
 
 # Port buffers and repair add about five points to the planned utilization.
 set placed_utilization_limit  0.62
@@ -143,6 +146,8 @@ set hold_margin        10
 # routing takes up to 90 ps from the placement estimate and a delay cell
 # on a shared net slows every endpoint behind it.
 set cts_hold_setup_guard  60
+
+set fast_hold_session  0
 set grt_hold_setup_guard  30
 set hold_cells {
   */HB1xp67_ASAP7_75t_*  */HB2xp67_ASAP7_75t_*  */HB3xp67_ASAP7_75t_*  */HB4xp67_ASAP7_75t_*
@@ -156,9 +161,15 @@ set hold_cells {
 set eco_setup_margin  5
 set eco_hold_margin   10
 
+# A clock leaf whose slowest sink reads more than this at the slow corner
+# is split, which keeps every clock pin within sign-off's 60 ps at TT.
+set eco_clock_slew    50
+
 # --------------------------------------------------------------------------
 # Routing and fill
 # --------------------------------------------------------------------------
+set route_options  {}
+
 # Fill goes in after routing, so it holds no decap, whose metal could
 # break spacing to the wires.
 # The placer fills each gap with the flavour of its neighbours, so every

@@ -80,10 +80,18 @@ set pin_groups_north {
 set pin_groups_south {
   {scan_en test_mode scan_in* scan_out*}
 }
+# Each tile's chain ports sit on the west edge beside the tile, because a
+# chain port at the south edge is up to 450 um from the northern tiles.
+set pin_groups_beside_blocks {
+  left  {scan_in* scan_out*}
+}
 
 set min_routing_layer    M2
 set max_routing_layer    M7
 set clock_routing_layers M4-M7
+# Clock nets are globally routed without the tree's spacing rule (GRT-0183).
+set clear_clock_ndr  1
+
 set layer_adjustments {
   M2  0.50
   M3  0.40
@@ -152,6 +160,11 @@ set bump_feed_step  3.0
 # Placement
 # --------------------------------------------------------------------------
 set place_density      0.60
+
+# The dispatcher's broadcast nets run the height of the tile column. Placed
+# unbuffered, their estimate reads a few hundred ps and their global routes
+# over a ns, so repair buffers every net longer than 150 um.
+set repair_design_options  {-max_wire_length 150}
 set setup_margin       0
 
 # Port buffers and repair add about five points to the planned utilization.
@@ -180,6 +193,10 @@ set spine_repeater_distance  150
 # Flat hold across a tile reads a few ps worse than either level alone.
 set hold_margin        10
 set cts_hold_setup_guard  60
+
+# lite_clk is divided from core_clk, so the hold between them is repaired
+# in a session of the fast corner alone.
+set fast_hold_session  1
 set grt_hold_setup_guard  30
 set hold_cells {
   */HB1xp67_ASAP7_75t_*  */HB2xp67_ASAP7_75t_*  */HB3xp67_ASAP7_75t_*  */HB4xp67_ASAP7_75t_*
@@ -193,9 +210,18 @@ set hold_cells {
 set eco_setup_margin  5
 set eco_hold_margin   5
 
+# A clock leaf whose slowest sink reads more than this at the slow corner
+# is split, which keeps every clock pin within sign-off's 60 ps at TT.
+set eco_clock_slew    50
+
 # --------------------------------------------------------------------------
 # Routing and fill
 # --------------------------------------------------------------------------
+# Each of the router's early iterations takes about an hour on the top, so
+# it stops after the sixth and leaves the last markers to the ECO stage and
+# to sign-off's routing check.
+set route_options  {-droute_end_iter 6}
+
 # The placer fills each gap with the flavour of its neighbours, so every
 # flavour in use needs its own fillers.
 set fill_cells {
