@@ -52,6 +52,8 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    K1   ppe_tile  05a8c47  own checks      n/a       n/a        n/a        n/a       n/a  n/a         (9)
    CI2  both      05a8c47  CI (3)          n/a       n/a        n/a        n/a       n/a  n/a         (10)
    K2   both      fc7a67b  own checks      n/a       n/a        n/a        n/a       n/a  n/a         (11)
+   E1   ppe_tile  415c77f  ECO, route      +6.1      0          +9.0       n/a       0    3,479       2026-12-25-tile-eco
+   S4   ppe_tile  415c77f  sign-off        +6.3      0          +9.0       n/a       0    n/a         (13)
    ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -116,8 +118,15 @@ without repair (a script outside the flow, because the global-route
 stage's repair was stopped at -368 ps after 30 minutes; that unrepaired
 global route read -784.4 ps setup, TNS -451,677 ps, hold -160.7 ps). The
 router left 30,969 markers after iteration 0 (39 minutes) and 2,731 after
-iteration 1 (62 minutes), with a peak of 31 GB, and was still running when
-this table was last written.
+iteration 1 (62 minutes), with a peak of 31 GB, and stopped with the
+session. Run R3 repeated it to the end.
+
+(13) ``signoff run signoff/ppe_tile.toml`` in full, func and shift, on
+E1's final database, 4 jobs, 17 minutes: ``SIGNOFF PASS ppe_tile`` with 28
+checks passed. Setup +6.3 ps and hold +9.0 ps (FF), clock-pin slew 36.6 ps
+at TT (limit 60). The run before it (same database, with ``--record``)
+failed only on the four tile rows of signoff/pending, under which nothing
+failed any more, and they were removed.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been
