@@ -6,6 +6,10 @@
 include = ["signoff/ppe_top.limits.toml", "signoff/ppe_top.bumps.toml"]
 design  = "design.json"
 
+# The flat top holds about 208,000 instances, so every tool gets four times
+# its usual time-out.
+patience = 4
+
 # --------------------------------------------------------------------------
 # Files
 # --------------------------------------------------------------------------
@@ -75,3 +79,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops replace the plain ones in the floorplan, and the chains are stitched after global placement"
+
+# --------------------------------------------------------------------------
+# Ports held by the interface definition
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every AXI4-Lite write is a whole word, so the write strobes are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tkeep[0]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every egress beat carries its first byte, and the only responses are OKAY and SLVERR, which differ in bit 1 alone"

@@ -19,9 +19,11 @@ module ppe_tb;
   // Clock, resets and ports
   // ------------------------------------------------------------------------
 
-  logic         clk;
-  logic         rst_n;
-  logic         axil_rst_n;
+  // Initialised here, so a random start gives no clock edge at time 0, and the
+  // resets fall 100 ps later so that edge-triggered clear models see them.
+  logic         clk        = 1'b0;
+  logic         rst_n      = 1'b1;
+  logic         axil_rst_n = 1'b1;
   real          period_ns;
   longint       cycle;
 
@@ -220,7 +222,6 @@ module ppe_tb;
   // ------------------------------------------------------------------------
 
   initial begin
-    clk = 0;
     cycle = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
@@ -697,6 +698,7 @@ module ppe_tb;
   // ------------------------------------------------------------------------
 
   task automatic power_on();
+    #(DRIVE_DELAY);
     rst_n = 0;
     axil_rst_n = 0;
     wait_cycles(24);

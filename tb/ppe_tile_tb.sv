@@ -19,7 +19,8 @@ module ppe_tile_tb;
   // Clock, reset and ports
   // ------------------------------------------------------------------------
 
-  logic         clk;
+  // Initialised here, so a random start gives no clock edge at time 0
+  logic         clk = 1'b0;
   logic         rst_n;
   real          period_ns;
   longint       cycle;
@@ -244,7 +245,6 @@ module ppe_tile_tb;
   // ------------------------------------------------------------------------
 
   initial begin
-    clk = 0;
     cycle = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
