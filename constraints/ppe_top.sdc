@@ -23,3 +23,16 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # on the 10 ns scan clock and the functional mode bounds the second, so the
 # flow leaves their setup out.
 set_false_path -setup -from [get_ports {rst_n axil_rst_n}] -to [all_outputs]
+
+# --------------------------------------------------------------------------
+# Hold between core_clk and lite_clk
+# --------------------------------------------------------------------------
+# With both corners in one session, the fast view of lite_clk takes the
+# slow delays up to its gate. That shows hold misses of up to 360 ps between
+# the two clocks which a session of one corner, as in sign-off, does not
+# see. The flow leaves this hold out of its two-corner sessions and repairs
+# it in a session of the fast corner alone (flow/hold.tcl).
+if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lite_clk]
+  set_false_path -hold -from [get_clocks lite_clk] -to [get_clocks core_clk]
+}

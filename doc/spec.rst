@@ -479,6 +479,14 @@ OpenSTA passes no clock edge through a gate whose test enable is held at
 ``test_mode`` free, and only the sign-off constraints for each mode set
 them by case analysis.
 
+With both corners loaded in one session, OpenSTA gives lite_clk at the fast
+corner the slow delays up to its gate. In the top's two-corner sessions this
+showed core_clk to lite_clk hold misses of up to 364 ps that a session of
+the fast corner alone does not show, and hold repair spent its buffers on
+them. The flow's constraints therefore leave the hold between the two
+clocks out of its two-corner sessions, and the clock tree and global route
+stages repair it in a session of the fast corner alone (flow/hold.tcl).
+
 8 Ports
 =======
 
@@ -497,9 +505,16 @@ registers.
    ``s_axil_`` AXI4-Lite, 32-bit data         North  lite_clk  890 ps, 890 ps
    ``clk``, ``rst_n``, ``axil_rst_n``         North
    ``lite_phase``                             North  core_clk  500 ps output
-   ``scan_en``, ``test_mode``, ``scan_in``,   South  scan_clk  2 ns, 2 ns
-   ``scan_out``                                                in shift
+   ``scan_en``, ``test_mode``,                South  scan_clk  2 ns, 2 ns
+   ``scan_in[8]``, ``scan_out[8]``                             in shift
+   ``scan_in[k]``, ``scan_out[k]``, k = 0-7   West   scan_clk  2 ns, 2 ns
+                                                               in shift
    =========================================  =====  ========  ==============
+
+The chain ports of tile k lie on the west edge level with tile k. At the
+south edge the chain ports of tile 7 were about 450 um from it, and the
+func-mode budget of 500 ps at each end left no time for that wire (setup
+-191.2 ps at ``scan_in[6]`` after the clock tree, run C3).
 
 Other ports get 500 ps in func. Every input is driven by BUFx4_ASAP7_75t_L
 and every output is loaded with 10 fF.

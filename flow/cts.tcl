@@ -403,3 +403,13 @@ report_checks -path_delay min -corner $fast -group_path_count 10 -endpoint_path_
   -fields {slew cap fanout} -digits 1 > $reports/5_cts_hold.txt
 
 write_db $build/5_cts.odb
+
+# --------------------------------------------------------------------------
+# Hold at the fast corner alone
+# --------------------------------------------------------------------------
+# A level with a divided clock repairs the hold between it and its master
+# in a session of its own, where the divided clock's fast latency is right.
+if {$fast_hold_session} {
+  exec env CORNER=[lindex $corners end] HOLD_STAGE=5_cts \
+    openroad -no_init -exit flow/hold.tcl >@ stdout 2>@ stderr
+}

@@ -20,6 +20,16 @@ foreach {layer adjustment} $layer_adjustments {
 if {[info exists strip_adjustments]} {
   source flow/strip.tcl
 }
+# The incremental route after repair stopped with GRT-0183 (heap underflow)
+# on a clock net of the top's tree, which the tree builder gives a double
+# spacing rule. Clock nets lose that rule where the settings ask for it.
+if {$clear_clock_ndr} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 pin_access
 global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 
@@ -27,7 +37,7 @@ global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 # Repair on routed parasitics
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design {*}$repair_design_options -verbose
 
 global_route -start_incremental
 detailed_placement
@@ -63,3 +73,13 @@ report_checks -path_delay min -corner $fast -group_path_count 10 -endpoint_path_
   -fields {slew cap fanout} -digits 1 > $reports/6_grt_hold.txt
 
 write_db $build/6_grt.odb
+
+# --------------------------------------------------------------------------
+# Hold at the fast corner alone
+# --------------------------------------------------------------------------
+# A level with a divided clock repairs the hold between it and its master
+# in a session of its own, where the divided clock's fast latency is right.
+if {$fast_hold_session} {
+  exec env CORNER=[lindex $corners end] HOLD_STAGE=6_grt \
+    openroad -no_init -exit flow/hold.tcl >@ stdout 2>@ stderr
+}

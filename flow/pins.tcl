@@ -7,12 +7,15 @@
 # order that the settings list the groups from south to north or from west
 # to east.
 proc constrain_edge {edge groups length} {
+  global pins_beside_blocks
   set total 0
   set members {}
   foreach group $groups {
     set names {}
     foreach port [get_ports $group] {
-      lappend names [get_name $port]
+      if {[get_name $port] ni $pins_beside_blocks} {
+        lappend names [get_name $port]
+      }
     }
     lappend members $names
     incr total [llength $names]
@@ -33,6 +36,34 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+
+# A port that joins a hardened block's pin directly is placed level with
+# that block, so that the wire between them crosses the die only once.
+set pins_beside_blocks {}
+if {[info exists pin_groups_beside_blocks]} {
+  foreach {edge group} $pin_groups_beside_blocks {
+    foreach port [get_ports $group] {
+      set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+      set beside ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set beside [$iterm getInst]
+        }
+      }
+      if {$beside eq ""} {
+        continue
+      }
+      set box [$beside getBBox]
+      if {$edge in {left right}} {
+        set span [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      } else {
+        set span [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+      }
+      set_io_pin_constraint -region $edge:[join $span -] -pin_names [get_name $port]
+      lappend pins_beside_blocks [get_name $port]
+    }
+  }
+}
 
 constrain_edge left   $pin_groups_west  $die_height
 constrain_edge right  $pin_groups_east  $die_height

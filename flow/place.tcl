@@ -90,7 +90,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
-repair_design -verbose
+repair_design {*}$repair_design_options -verbose
 
 detailed_placement
 
