@@ -3,9 +3,9 @@
 .. ECO stage on the routed tile
 .. ==========================================================================
 
-==========================
+===========================
 Tile ECO on the routed tile
-==========================
+===========================
 
 Run E1 applied the ECO stage (flow/eco.tcl) to the tile's routed database
 of run R1 with 6 threads. The stage extracts the routed tile, repairs it on

@@ -15,51 +15,60 @@ Every flow run used 8 threads (``NUM_CORES=8``).
 
 .. table:: Table 1. Runs
 
-   ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
-   Run  Level     Commit   Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)  Record
-   ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
-   P1   ppe_tile  none *   placement       +0.1      0          n/a        n/a       n/a  2,414
-   P2   ppe_top   none *   placement       -810.2    -93,611.6  n/a        n/a       n/a  54,185      2026-12-24-top-first-placement
-   P3   ppe_top   none *   placement       -14.9     -40.8      n/a        0 (1)     n/a  54,185      2026-12-24-top-first-placement
-   S1   ppe_tile  c912b79  synthesis       n/a       n/a        n/a        n/a       n/a  n/a         THREADS 3, 5, 6 (2)
-   P5   ppe_top   0f1e76d  placement       +4.1      0          n/a        n/a       n/a  55,972      2026-12-24-top-first-placement
-   P6   ppe_tile  0f1e76d  placement       -0.4      -3.9       n/a        n/a       n/a  2,823       2026-12-25-tile-state-response
-   C1   ppe_tile  0f1e76d  clock tree      -45.8     -53,990.8  +8.4       n/a       n/a  n/a         2026-12-25-tile-state-response
-   G1   ppe_tile  0f1e76d  global route    -69.0     -48,304.7  -37.6      0         n/a  n/a         2026-12-25-tile-state-response
-   M1   both      fd82e97  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
-   M2   both      6582a42  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
-   M3   both      dd3037b  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         2026-12-24-bench-mutants
-   P7   ppe_tile  dd3037b  placement       +67.6     0          n/a        n/a       n/a  n/a         2026-12-25-tile-state-response
-   P7   ppe_top   dd3037b  placement       +2.1      0          n/a        n/a       n/a  n/a         2026-12-25-tile-state-response
-   P8   ppe_tile  7370e10  placement       +47.6     0          n/a        n/a       n/a  2,811
-   P8   ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a  55,845
-   CI1  both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a  n/a
-   T1   ppe_top   7370e10  global route    n/a       n/a        n/a        0         n/a  n/a         2026-12-25-top-route-trial
-   C2   ppe_tile  e0d51f7  clock tree      +25.2     0          +6.5       n/a       n/a  3,454       2026-12-25-tile-state-response
-   G2   ppe_tile  e0d51f7  global route    -64.7     -217.9     -13.6      0         n/a  3,486       2026-12-25-tile-state-response
-   G3   ppe_tile  b710acc  global route    -29.7     -46.9      -8.7       0         n/a  3,475       2026-12-25-tile-hold-guard
-   M4   both      7035968  bench, mutants  n/a       n/a        n/a        n/a       n/a  n/a         (4)
-   L1   ppe_top   ba96312  bench (5)       n/a       n/a        n/a        n/a       n/a  n/a
-   P9   ppe_top   7035968  placement       +3.0      0          n/a        n/a       n/a  55,858
-   T2   ppe_top   7035968  global route    n/a       n/a        n/a        0         n/a  n/a         (6)
-   G4a  ppe_tile  none *   global route    n/a       n/a        n/a        congested n/a  3,684       2026-12-25-tile-slew-trials
-   G4b  ppe_tile  none *   global route    -66.7     -189.1     -10.7      0         n/a  3,485       2026-12-25-tile-slew-trials
-   C3   ppe_top   ec4b757  clock tree      -191.2    -7,959.5   -128.2     n/a       n/a  57,554      2026-12-25-top-clock-tree
-   R2   ppe_top   2689a39  detailed route  n/a       n/a        n/a        0         2,731 57,554      (12)
-   R1   ppe_tile  312d7d0  detailed route  -58.0     -75.4      +2.4       0         0    3,475       2026-12-25-tile-first-route
-   S2   ppe_tile  312d7d0  sign-off        -58.0     -75.4      +7.7       n/a       0    3,098 (7)   2026-12-25-tile-first-route
-   S3   ppe_tile  05a8c47  sign-off        -58.0     -75.4      +7.7       n/a       0    3,098 (7)   (8)
-   K1   ppe_tile  05a8c47  own checks      n/a       n/a        n/a        n/a       n/a  n/a         (9)
-   CI2  both      05a8c47  CI (3)          n/a       n/a        n/a        n/a       n/a  n/a         (10)
-   K2   both      fc7a67b  own checks      n/a       n/a        n/a        n/a       n/a  n/a         (11)
-   E1   ppe_tile  415c77f  ECO, route      +6.1      0          +9.0       n/a       0    3,479       2026-12-25-tile-eco
-   S4   ppe_tile  415c77f  sign-off        +6.3      0          +9.0       n/a       0    n/a         (13)
-   ===  ========  =======  ==============  ========  =========  =========  ========  ===  ==========  ==============================
+   ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
+   Run  Level     Commit   Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)  Record
+   ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
+   P1   ppe_tile  none *   placement       +0.1      0          n/a        n/a       n/a     2,414
+   P2   ppe_top   none *   placement       -810.2    -93,611.6  n/a        n/a       n/a     54,185      2026-12-24-top-first-placement
+   P3   ppe_top   none *   placement       -14.9     -40.8      n/a        0 (1)     n/a     54,185      2026-12-24-top-first-placement
+   S1   ppe_tile  c912b79  synthesis       n/a       n/a        n/a        n/a       n/a     n/a         THREADS 3, 5, 6 (2)
+   P5   ppe_top   0f1e76d  placement       +4.1      0          n/a        n/a       n/a     55,972      2026-12-24-top-first-placement
+   P6   ppe_tile  0f1e76d  placement       -0.4      -3.9       n/a        n/a       n/a     2,823       2026-12-25-tile-state-response
+   C1   ppe_tile  0f1e76d  clock tree      -45.8     -53,990.8  +8.4       n/a       n/a     n/a         2026-12-25-tile-state-response
+   G1   ppe_tile  0f1e76d  global route    -69.0     -48,304.7  -37.6      0         n/a     n/a         2026-12-25-tile-state-response
+   M1   both      fd82e97  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   M2   both      6582a42  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   M3   both      dd3037b  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   P7   ppe_tile  dd3037b  placement       +67.6     0          n/a        n/a       n/a     n/a         2026-12-25-tile-state-response
+   P7   ppe_top   dd3037b  placement       +2.1      0          n/a        n/a       n/a     n/a         2026-12-25-tile-state-response
+   P8   ppe_tile  7370e10  placement       +47.6     0          n/a        n/a       n/a     2,811
+   P8   ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a     55,845
+   CI1  both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a
+   T1   ppe_top   7370e10  global route    n/a       n/a        n/a        0         n/a     n/a         2026-12-25-top-route-trial
+   C2   ppe_tile  e0d51f7  clock tree      +25.2     0          +6.5       n/a       n/a     3,454       2026-12-25-tile-state-response
+   G2   ppe_tile  e0d51f7  global route    -64.7     -217.9     -13.6      0         n/a     3,486       2026-12-25-tile-state-response
+   G3   ppe_tile  b710acc  global route    -29.7     -46.9      -8.7       0         n/a     3,475       2026-12-25-tile-hold-guard
+   M4   both      7035968  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (4)
+   L1   ppe_top   ba96312  bench (5)       n/a       n/a        n/a        n/a       n/a     n/a
+   P9   ppe_top   7035968  placement       +3.0      0          n/a        n/a       n/a     55,858
+   T2   ppe_top   7035968  global route    n/a       n/a        n/a        0         n/a     n/a         (6)
+   G4a  ppe_tile  none *   global route    n/a       n/a        n/a        yes       n/a     3,684       2026-12-25-tile-slew-trials
+   G4b  ppe_tile  none *   global route    -66.7     -189.1     -10.7      0         n/a     3,485       2026-12-25-tile-slew-trials
+   C3   ppe_top   ec4b757  clock tree      -191.2    -7,959.5   -128.2     n/a       n/a     57,554      2026-12-25-top-clock-tree
+   R2   ppe_top   2689a39  detailed route  n/a       n/a        n/a        0         2,731   57,554      (12)
+   R1   ppe_tile  312d7d0  detailed route  -58.0     -75.4      +2.4       0         0       3,475       2026-12-25-tile-first-route
+   S2   ppe_tile  312d7d0  sign-off        -58.0     -75.4      +7.7       n/a       0       3,098 (7)   2026-12-25-tile-first-route
+   S3   ppe_tile  05a8c47  sign-off        -58.0     -75.4      +7.7       n/a       0       3,098 (7)   (8)
+   K1   ppe_tile  05a8c47  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (9)
+   CI2  both      05a8c47  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (10)
+   K2   both      fc7a67b  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (11)
+   E1   ppe_tile  415c77f  ECO, route      +6.1      0          +9.0       n/a       0       3,479       2026-12-25-tile-eco
+   S4   ppe_tile  415c77f  sign-off        +6.3      0          +9.0       n/a       0       n/a         (13)
+   R3   ppe_top   415c77f  detailed route  -552.3    -405,306   -176.4     0         5       57,554      2026-12-25-top-first-route
+   S5   ppe_top   415c77f  sign-off        -552.3    n/a        -169.9     n/a       5       n/a         2026-12-25-top-first-route
+   K3   both      415c77f  own checks      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-first-route
+   K4   both      62562b4  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (14)
+   P10  ppe_top   none *   placement       +4.1      0          n/a        n/a       n/a     56,099      2026-12-25-top-chain-ports
+   C4   ppe_top   none *   clock tree      -14.3     -45.6      -242.6     n/a       n/a     57,695      2026-12-25-top-chain-ports
+   G5   ppe_top   none *   global route    -212.5    -95,843.7  +10.0      0         n/a     58,292      2026-12-25-top-chain-ports
+   ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
 in 19b4556 to 44b6793 and the flow in 0ef129f). The figures were read from
 the stage logs. P5 to G1 ran on the working tree that became commit
-0f1e76d. P5 to P8 were placed with the scan flops
+0f1e76d. P10 to G5 ran on the working tree that became commit c960a27,
+with 3 threads, and E1 with 6.
+P5 to P8 were placed with the scan flops
 stitched.
 
 (1) A trial global route of the placed top, outside the flow's stages.
@@ -127,6 +136,10 @@ checks passed. Setup +6.3 ps and hold +9.0 ps (FF), clock-pin slew 36.6 ps
 at TT (limit 60). The run before it (same database, with ``--record``)
 failed only on the four tile rows of signoff/pending, under which nothing
 failed any more, and they were removed.
+
+(14) The power-ratio script on a bad input: every tile clock gate and
+code store enable tied high. It failed with idle at 22.6% and quarter load
+at 41.6% of full load (record 2026-12-25-top-first-route, section 4).
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

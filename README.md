@@ -21,35 +21,38 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The tile has been routed and run through `signoff run`
-in full in both modes (runs S2 and S3, `SIGNOFF FAIL` on three timing
-checks, which now stand in signoff/pending); the top has its clock tree,
-and its first detailed route had not finished.
+**not signed off**. The tile passes sign-off in full in both modes
+(`SIGNOFF PASS ppe_tile`, run S4) after the ECO stage on its routed
+database (run E1). The top has been routed once (run R3, 5 router markers)
+from an unrepaired global route, so its timing is far from closed, and its
+first full sign-off run (S5) fails on timing, electrical, clock, LVS and
+LEF checks, which stand in signoff/pending.
 RTL freeze was declared at commit `7035968` (section "RTL freeze" below).
 CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
 `05a8c47` (run CI2).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile routed: setup -58.0 ps at one endpoint, hold +7.7 ps; top after its tree: -191.2 ps, hold -36.2 ps at the fast corner alone (-128.2 ps in the two-corner flow session) | S2, C3 |
-| Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (P8), top +3.0 ps              | P8, P9                 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: setup +6.3 ps, hold +9.0 ps; top, first route: setup -552.3 ps, hold -169.9 ps | S4, S5 |
+| Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (P8), top +4.1 ps (P10)        | P8, P10                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
-| Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.6%, branches 99.1%, survivors listed | M4             |
-| Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles over 1,402 releases | L1                  |
-| Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 53.3% of the area beside it; 71.1% routed | R1 |
+| Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.6%, branches 99.1%; top survivors 111 and 26 listed | M4, S5 |
+| Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3                 |
+| Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.9 um at the column ends | R1, C3 |
-| SLVT at most 32% of cells at each level             | tile 0.4% (routed), top 0.9% (clock tree)   | R1, C3                 |
-| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.2% and 33.8% on the routed tile under the top's clock tree; not yet on the top's final netlist | K2 |
-| No SRAM enable on idle tiles or in idle             | none, same databases                        | K2                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.33%, top 0.68% of 0.7 V (budgets 0.6% and 1.8%); sign-off's own IR check passed on the routed tile | K2, S2 |
-| Routing, LVS and DRC of the tile                    | no marker, LVS pass, kit deck pass          | S2                     |
-| Sign-off of both levels in both modes               | tile: fail on setup, scan-enable slew and clock-pin slew; top: not run | S2 |
+| SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K3                     |
+| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.7% and 34.1% on the final netlists of both levels | K3            |
+| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K3                     |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301%, top 0.610% and 0.681% of 0.7 V (budgets 0.6% and 1.8%); sign-off's IR check passes at both levels | K3, S4, S5 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts | S4, R3, S5 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS`; top: fails, see signoff/pending | S4, S5       |
 
-Note: the power ratios, SRAM-enable counts and IR estimates come from
-scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the routed
-tile and the top's clock-tree database, from the gate-level workload run
-at the typical corner; the IR figures rest on the specification's SRAM
-power and are estimates.
+The power ratios, SRAM-enable counts and IR estimates come from
+scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
+databases of both levels, from the gate-level workload run at the typical
+corner. The IR figures rest on the specification's SRAM power and are
+estimates. The top's figures come from its first route, whose timing is
+not closed, so they will move.
 
 The congestion map of the placed top (doc/images/ppe_top_congestion.png,
 run T2, drawn by scripts/congestion_image.py) has no cell over capacity,
