@@ -39,7 +39,8 @@ database. The final report reads setup -552.3 ps (TNS -405,306 ps) and hold
 ==========
 
 Run S5 is ``signoff run signoff/ppe_top.toml`` in full, func and shift, with
-4 jobs. Table 1 gives the result.
+4 jobs, in 1 hour 39 minutes. It ended ``SIGNOFF FAIL ppe_top`` with 18 checks
+passed. Table 1 gives the result.
 
 .. table:: Table 1. Top sign-off run S5
 
@@ -66,6 +67,9 @@ Run S5 is ``signoff run signoff/ppe_top.toml`` in full, func and shift, with
    rtl           fail    5 outputs and 575 registers on the AXI4-Lite side do
                          not match the RTL, whose slave state register has no
                          partner in the netlist
+   drc           fail    2 markers of V2.S.1 over tile 5 in 229 of 1,144 windows;
+                         144,707 markers in 20 rules that stock blocks break too
+   record        error   no row for the top in runs/signoff.csv (listed)
    structure     fail    ignored write strobes and constant outputs not yet
                          listed; now listed with their reasons
    gatesim       fail    0 of 24 on a bench fault at time 0, since mended (below)

@@ -61,6 +61,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P10  ppe_top   none *   placement       +4.1      0          n/a        n/a       n/a     56,099      2026-12-25-top-chain-ports
    C4   ppe_top   none *   clock tree      -14.3     -45.6      -242.6     n/a       n/a     57,695      2026-12-25-top-chain-ports
    G5   ppe_top   none *   global route    -212.5    -95,843.7  +10.0      0         n/a     58,292      2026-12-25-top-chain-ports
+   CI3  both      c960a27  CI (15)         n/a       n/a        n/a        n/a       n/a     n/a
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -140,6 +141,9 @@ failed any more, and they were removed.
 (14) The power-ratio script on a bad input: every tile clock gate and
 code store enable tied high. It failed with idle at 22.6% and quarter load
 at 41.6% of full load (record 2026-12-25-top-first-route, section 4).
+
+(15) ``.ci/run`` in a fresh clone with an empty ``HOME``, now with the
+tile's mutants: every step passed in 15 minutes 30 seconds.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

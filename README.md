@@ -28,8 +28,8 @@ from an unrepaired global route, so its timing is far from closed, and its
 first full sign-off run (S5) fails on timing, electrical, clock, LVS and
 LEF checks, which stand in signoff/pending.
 RTL freeze was declared at commit `7035968` (section "RTL freeze" below).
-CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
-`05a8c47` (run CI2).
+CI (`.ci/run`) passed from a fresh clone in 15.5 minutes on commit
+`c960a27` (run CI3).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
