@@ -8,7 +8,24 @@ set stage_input $::env(HOLD_STAGE).odb
 source flow/open.tcl
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# After global route the nets are routed again here, so that hold is judged
+# on the same parasitics as in the stage that called this session.
+set routed [expr {$::env(HOLD_STAGE) eq "6_grt"}]
+if {$routed} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[info exists strip_adjustments]} {
+    source flow/strip.tcl
+  }
+  pin_access
+  global_route -congestion_report_file $reports/6_congestion_hold.rpt
+  set parasitics -global_routing
+} else {
+  set parasitics -placement
+}
+estimate_parasitics $parasitics
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -16,9 +33,7 @@ report_tns -min -digits 1
 # Repair
 # --------------------------------------------------------------------------
 # Only the fast corner is loaded, so the setup guard reads fast delays. The
-# paths that this session alone repairs cross between core_clk and lite_clk,
-# whose setup is timed on the 2.222 ns lite_clk period.
-set routed [expr {$::env(HOLD_STAGE) eq "6_grt"}]
+# next stage times setup at the slow corner again.
 if {$routed} {
   global_route -start_incremental
 }
@@ -27,7 +42,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_hold_setup_guar
   -max_buffer_percent 30 -verbose
 detailed_placement
 if {$routed} {
-  global_route -end_incremental -congestion_report_file $reports/6_congestion_hold.rpt
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_hold_repair.rpt
 }
 check_placement -verbose
 global_connect
@@ -35,7 +50,7 @@ global_connect
 # --------------------------------------------------------------------------
 # Reports and database
 # --------------------------------------------------------------------------
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 report_design_area
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

@@ -58,8 +58,12 @@ feed their enables (``u_state.g_tile[6].u_slice.out_valid`` to
 ``_60623__split1``, -212.5 ps). That is the known risk of gates near the
 clock root, and it is the next work at the top.
 
-The fast-corner hold session estimates parasitics from placement. At global
-route it saw 105 endpoints under its margin, where the two-corner session
-on global-route parasitics had reported 1,370 (hold -72.1 ps), so its
-figure of +10.0 ps is optimistic until the session reads global-route
-parasitics too. No detailed route was made from G5 in this session.
+The fast-corner hold session first estimated parasitics from placement. At
+global route it saw 105 endpoints under its margin, where the two-corner
+session on global-route parasitics had reported 1,370 (hold -72.1 ps), so
+its figure of +10.0 ps was optimistic. The session now routes the design
+globally again after global route and reads those parasitics. Run on G5's
+database (run H1, 4 threads), it found 1,413 endpoints under the margin
+and the worst at -103.9 ps (TNS -17,359.5 ps), and left one endpoint at
+-3.9 ps, for 131 um2 of area (58,423 um2). No detailed route was made from
+G5 in this session.
