@@ -61,7 +61,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P10  ppe_top   none *   placement       +4.1      0          n/a        n/a       n/a     56,099      2026-12-25-top-chain-ports
    C4   ppe_top   none *   clock tree      -14.3     -45.6      -242.6     n/a       n/a     57,695      2026-12-25-top-chain-ports
    G5   ppe_top   none *   global route    -212.5    -95,843.7  +10.0      0         n/a     58,292      2026-12-25-top-chain-ports
-   H1   ppe_top   none *   global route    n/a       n/a        -3.9       0         n/a     58,423      2026-12-25-top-chain-ports
+   H1   ppe_top   89eda14  global route    n/a       n/a        -3.9       0         n/a     58,423      2026-12-25-top-chain-ports
    CI3  both      c960a27  CI (15)         n/a       n/a        n/a        n/a       n/a     n/a
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
@@ -69,8 +69,8 @@ Every flow run used 8 threads (``NUM_CORES=8``).
 in 19b4556 to 44b6793 and the flow in 0ef129f). The figures were read from
 the stage logs. P5 to G1 ran on the working tree that became commit
 0f1e76d. P10 to G5 ran on the working tree that became commit c960a27,
-with 3 threads, E1 with 6 and H1 with 4. H1 is flow/hold.tcl of the
-commit after 38ff00f.
+with 3 threads, E1 with 6 and H1 with 4. H1 ran flow/hold.tcl as
+committed in 89eda14.
 P5 to P8 were placed with the scan flops
 stitched.
 
