@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: 101.52 x 51.84 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5263

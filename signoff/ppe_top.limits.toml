@@ -75,3 +75,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_100_packets"
 max = 600
+
+# Outline at RTL freeze: 219.888 x 516.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 113520
