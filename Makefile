@@ -63,7 +63,7 @@ $(1)-route:     $$($(1)_dir)/7_route.odb
 $(1)-eco:       $$($(1)_dir)/7_eco.odb
 $(1)-final:     $$($(1)_dir)/8_final.odb
 $(1)-gds:       $$($(1)_dir)/8_final.gds
-$(1)-views:     $$($(1)_dir)/views/$(1).lef
+$(1)-views:     $$($(1)_dir)/views/$(1).done
 $(1)-image:     $$($(1)_dir)/$(1)_placed.png
 $(1)-check:     $$($(1)_dir)/4_place.odb
 	LEVEL=$(1) BUILD_DIR=$$($(1)_dir) DATABASE=$$< $$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -115,8 +115,11 @@ $$($(1)_dir)/$(1)_placed.png: $$($(1)_dir)/4_place.odb scripts/layout_image.py
 
 # The hand-off views come from the final database. CI writes them from the
 # placed one (VIEW_STAGE=4_place), for the top's synthesis and early check.
-# Each corner is written in a session of its own.
-$$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/$$(VIEW_STAGE).odb flow/views.tcl $$(FLOW) $$($(1)_settings)
+# Each corner is written in a session of its own. The abstract is rewritten
+# only when its content changes, so a level that reads it is rebuilt only
+# then.
+$$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/views/$(1).done ;
+$$($(1)_dir)/views/$(1).done: $$($(1)_dir)/$$(VIEW_STAGE).odb flow/views.tcl $$(FLOW) $$($(1)_settings)
 	@mkdir -p $$(@D)
 	for corner in slow fast typical; do \
 	  CORNER=$$$$corner VIEW_SOURCE=$$(VIEW_STAGE).odb \
@@ -128,6 +131,7 @@ $$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/$$(VIEW_STAGE).odb flow/views.tcl $$(F
 	  cp $$($(1)_dir)/8_final.gds $$(@D)/$(1).gds && \
 	  cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/; \
 	fi
+	touch $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
