@@ -87,6 +87,18 @@ set_input_delay  {*}$core -min 0   $scan_inputs
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
+# scan_en is 0 in this mode, so every scan flop of the top and the tiles
+# takes D and no path from a scan data input reaches a register. The tiles'
+# timing models keep their scan_in arcs for shift mode, which times these
+# paths on scan_clk, so they are cut here. The testbench drives scan_in with
+# random values in every functional run and asserts that scan_en stays 0.
+# The flow keeps their hold, so that the chain links from them are repaired
+# for shift.
+set_false_path -setup -from [get_ports scan_in*]
+if {![info exists flow_scan_hold]} {
+  set_false_path -hold -from [get_ports scan_in*]
+}
+
 # --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------

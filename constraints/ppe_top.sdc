@@ -3,6 +3,7 @@
 # Top-level flow constraints, scan controls free
 # ==========================================================================
 
+set flow_scan_hold 1
 source [file join [file dirname [info script]] ppe_top.func.sdc]
 
 # --------------------------------------------------------------------------
