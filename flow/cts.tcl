@@ -34,14 +34,17 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Halve the largest group across its longer side until there are enough
+  # Halve the largest group across its longer side until every group fits
   set groups [list $loads]
-  while {[llength $groups] < $count} {
+  while {1} {
     set largest 0
     for {set index 1} {$index < [llength $groups]} {incr index} {
       if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
         set largest $index
       }
+    }
+    if {[llength $groups] >= $count && [llength [lindex $groups $largest]] <= $clock_gate_max_sinks} {
+      break
     }
     set group [lindex $groups $largest]
     set xs {}

@@ -56,7 +56,13 @@ hierarchy -check -top $design_top
 # --------------------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------------------
-synth -flatten -top $design_top -noabc
+# Where the settings ask for it, state machines keep their RTL encoding, so
+# that every state register has a partner of the same name in the netlist.
+set synth_args {}
+if {$synth_keep_fsm_encoding} {
+  lappend synth_args -nofsm
+}
+synth -flatten -top $design_top -noabc {*}$synth_args
 opt_clean -purge
 
 # --------------------------------------------------------------------------

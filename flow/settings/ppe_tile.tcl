@@ -44,6 +44,8 @@ set abc_load_ff           3.9
 # The scan flops stay free for sizing in layout.
 set synth_dont_use        [concat $dont_use {SDF*}]
 
+set synth_keep_fsm_encoding 0
+
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
