@@ -1,6 +1,6 @@
 # ==========================================================================
 # floorplan_figures.tcl
-# Tile utilization, outlines and top channel widths
+# Tile utilization, outlines, top channels and regions
 # ==========================================================================
 
 source flow/settings/ppe_tile.tcl
@@ -227,6 +227,105 @@ dict for {left boxes} $memory_columns {
     stack_channels $boxes 0
   }
 }
+
+# --------------------------------------------------------------------------
+# Top utilization by region
+# --------------------------------------------------------------------------
+# The regions are rebuilt from the placed tiles and memories as the
+# floorplan laid them out. The top's settings are read in an interpreter of
+# their own, because they share names with the tile's.
+set top_settings [interp create]
+$top_settings eval [list set ::env(BUILD_DIR) [file dirname $top_database]]
+$top_settings eval {source flow/settings/ppe_top.tcl}
+set top_halo        [$top_settings eval {set macro_halo}]
+set bus_strip_width [$top_settings eval {set bus_strip_width}]
+interp delete $top_settings
+
+if {![llength $memories]} {
+  stop "$top_database holds no memory"
+}
+set memory_left  [tcl::mathfunc::min {*}[lmap box $memories {lindex $box 0}]]
+set memory_right [tcl::mathfunc::max {*}[lmap box $memories {lindex $box 2}]]
+set strip_left   [expr {$column_left - $bus_strip_width}]
+
+set regions [list \
+  ingress                             $core_left                           [expr {$memory_left - $top_halo}] \
+  "memory column"                     [expr {$memory_left - $top_halo}]    [expr {$memory_right + $top_halo}] \
+  "dispatcher and state arbiter"      [expr {$memory_right + $top_halo}]   $strip_left \
+  "bus strip"                         $strip_left                          $column_left \
+  "tile column"                       $column_left                         $column_right \
+  egress                              $column_right                        $core_right]
+
+# Hard instances and their halo, where the flow cuts the rows
+set keepouts {}
+foreach box [concat $tiles $memories] {
+  lassign $box left lower right upper
+  lappend keepouts [list [expr {$left - $top_halo}] [expr {$lower - $top_halo}] \
+                         [expr {$right + $top_halo}] [expr {$upper + $top_halo}]]
+}
+
+# Standard cells by the region of their lower-left corner, taps included
+# and fill left out
+set dbu [$block getDbUnitsPerMicron]
+set region_cells [lrepeat [expr {[llength $regions] / 3}] 0.0]
+set outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+  set index 0
+  set found 0
+  foreach {name left right} $regions {
+    if {$x >= $left && $x < $right} {
+      lset region_cells $index [expr {[lindex $region_cells $index] \
+        + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      set found 1
+      break
+    }
+    incr index
+  }
+  if {!$found} {
+    incr outside
+  }
+}
+if {$outside} {
+  stop "$outside standard cells of $top_database lie outside the regions"
+}
+
+set index 0
+set total_cells 0.0
+set total_free  0.0
+foreach {name left right} $regions {
+  if {$right <= $left} {
+    stop "region $name is empty ([format %.3f $left] to [format %.3f $right] um)"
+  }
+  set clipped {}
+  foreach box $keepouts {
+    lassign $box keepout_left keepout_lower keepout_right keepout_upper
+    set part [list [expr {max($left, $keepout_left)}] [expr {max($core_lower, $keepout_lower)}] \
+                   [expr {min($right, $keepout_right)}] [expr {min($core_upper, $keepout_upper)}]]
+    if {[area $part] > 0.0} {
+      lappend clipped $part
+    }
+  }
+  set free [expr {($right - $left) * ($core_upper - $core_lower) - [union_area $clipped]}]
+  set cells [lindex $region_cells $index]
+  if {$free <= 0.0} {
+    stop "region $name has no free area"
+  }
+  figure "$name, [format %.3f [expr {$right - $left}]] um wide" \
+    [format %.1f [expr {100.0 * $cells / $free}]] %
+  figure "  standard cells" [format %.1f $cells] um2
+  figure "  free area" [format %.1f $free] um2
+  set total_cells [expr {$total_cells + $cells}]
+  set total_free  [expr {$total_free + $free}]
+  incr index
+}
+figure "top own utilization, all regions" [format %.1f [expr {100.0 * $total_cells / $total_free}]] %
+figure "  standard cells" [format %.1f $total_cells] um2
+figure "  free area" [format %.1f $total_free] um2
 
 # --------------------------------------------------------------------------
 # Results

@@ -6,8 +6,9 @@
 include = ["signoff/ppe_top.limits.toml", "signoff/ppe_top.bumps.toml"]
 design  = "design.json"
 
-# The flat top holds about 208,000 instances, so every tool gets four times
-# its usual time-out.
+# The top's final database holds 1.62 million instances, 1.56 million of
+# them fill, and the engine about 205,000 standard cells flat, so every tool
+# gets four times its usual time-out.
 patience = 4
 
 # --------------------------------------------------------------------------
