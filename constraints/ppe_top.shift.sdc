@@ -50,3 +50,9 @@ set_input_delay  {*}$scan -max 2000 $inputs
 set_input_delay  {*}$scan -min 0    $inputs
 set_output_delay {*}$scan -max 2000 [all_outputs]
 set_output_delay {*}$scan -min 0    [all_outputs]
+
+# test_mode takes both resets past their synchronizers, so the stages'
+# outputs reach no register in shift and their removal is not timed. The
+# scan shift simulation changes both resets at random while it shifts.
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}] \
+  -to [get_pins {u_clkrst.u_*sync.stage*/RESETN}]

@@ -17,11 +17,23 @@ module scan_top_tb;
     .scan_out (scan_out)
   );
 
-  // Shift mode with both resets released, every functional input idle
+  // Both resets change at random during shift. test_mode takes them past
+  // their synchronizers, whose stages then reach no register, so the chains
+  // must shift the same. The shift constraints leave the stages' removal
+  // untimed on that ground.
+  logic rst_n      = 1'b1;
+  logic axil_rst_n = 1'b1;
+
+  always @(negedge clk) begin
+    rst_n      <= $urandom_range(1);
+    axil_rst_n <= $urandom_range(1);
+  end
+
+  // Shift mode, every functional input idle
   ppe_top u_dut (
     .clk            (clk),
-    .rst_n          (1'b1),
-    .axil_rst_n     (1'b1),
+    .rst_n          (rst_n),
+    .axil_rst_n     (axil_rst_n),
     .lite_phase     (),
     .s_axis_tdata   ('0),
     .s_axis_tkeep   ('0),
