@@ -126,14 +126,17 @@ set scan_excluded {
 # --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
-# M8 and M9 straps follow the 50 um bump array, one rail each 25 um.
+# M8 and M9 carry a strap pair every 12.5 um, so that each 16 um bump pad
+# lands on two straps of its rail. With a pair every 25 um no VSS pad
+# covered the strap over the memory column, and the memories' ground
+# current crossed 20 um of M8 to the next one (VSS 2.22% at u_state.u_ctx1).
 set pdn_pin_layer  M9
 set pdn_straps {
   {M5  0.120  0.072   5.40   0.300}
   {M6  0.288  0.096   5.40   0.513}
   {M7  0.544  0.128  10.80   1.000}
-  {M8  1.600  0.400  25.00   3.000}
-  {M9  1.600  0.400  25.00   3.000}
+  {M8  1.600  0.400  12.50   3.000}
+  {M9  1.600  0.400  12.50   3.000}
 }
 set pdn_connects {
   {M1 M2}

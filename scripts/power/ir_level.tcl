@@ -22,11 +22,10 @@ set_cmd_units -time ps -capacitance fF -resistance kohm -distance um
 source $kit_dir/setRC.tcl
 
 # The kit has no resistance for M8 and M9, and PSM stops on a zero
-# (PSM-0021). The sheet resistances are turned into the per-length units
-# of the kit's own table with each layer's width.
-foreach {layer ohms_per_square} {M8 8.4e-3 M9 8.9e-3} {
-  set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $units}]
-  set_layer_rc -layer $layer -resistance [expr {$ohms_per_square / $width / 1000.0}]
+# (PSM-0021). They get 10 ohm/um, which at their 0.04 um width is the
+# 0.40 ohm per square of M7, as sign-off takes them.
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance 0.01
 }
 
 set_pdnsim_net_voltage -net VDD -voltage $supply
@@ -62,7 +61,8 @@ foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   if {[info exists macro_power($master)]} {
-    set power  $macro_power($master)
+    # Sign-off adds the fixed figure to the SRAM's own Liberty power.
+    set power  [expr {$macro_power($master) + $scale * $cell_power($name)}]
     set macros [expr {$macros + $power}]
   } elseif {$master eq "ppe_tile"} {
     if {![regexp {g_tile\\?\[(\d+)\\?\]} $name match index] || ![info exists tile_power(tile$index)]} {
