@@ -50,12 +50,15 @@ write_timing_model -scene $corner -library_name ${design_top}_$corner \
 # --------------------------------------------------------------------------
 # Abstract
 # --------------------------------------------------------------------------
-# Every routing layer of the block is blocked over the whole outline but for
-# its pins and their spacing, so that the abstract depends only on the
-# outline and the pins. An abstract that covered only the occupied area
-# changed with each route of the block and left bands along its edges open
-# to the top's router. The file is replaced only when its content changes,
-# because the top's floorplan depends on it.
+# Every routing layer of the block is blocked over the whole outline, so
+# that the abstract depends only on the outline and the pins. The router
+# reaches a pin under its block's own obstruction. An abstract that covered
+# only the occupied area changed with each route of the block and left
+# bands along its edges open to the top's router, and one with the pins cut
+# out of the obstruction left the pins no access point (DRT-0073), because
+# the cut edges stood within the end-of-line spacing of the pins. The file
+# is replaced only when its content changes, because the top's floorplan
+# depends on it.
 set draft $views/$design_top.lef.draft
 write_abstract_lef -bloat_occupied_layers $draft
 
@@ -63,28 +66,7 @@ set handle [open $draft]
 set lines [split [read $handle] \n]
 close $handle
 
-# Pin shapes by layer, widened by the layer's spacing
-set tech [[ord::get_db] getTech]
-set holes [dict create]
-set section ""
-foreach line $lines {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    PIN   { set section pin }
-    OBS   { set section obs }
-    LAYER { set layer [lindex $words 1] }
-    RECT {
-      if {$section eq "pin"} {
-        set space [expr {[[$tech findLayer $layer] getSpacing] / 1000.0}]
-        lassign [lrange $words 1 4] x0 y0 x1 y1
-        dict lappend holes $layer [list [expr {$x0 - $space}] [expr {$y0 - $space}] \
-                                         [expr {$x1 + $space}] [expr {$y1 + $space}]]
-      }
-    }
-  }
-}
-
-# Outline less the holes, in horizontal slabs
+set tech   [[ord::get_db] getTech]
 set die    [[ord::get_db_block] getDieArea]
 set width  [expr {[$die xMax] / 1000.0}]
 set height [expr {[$die yMax] / 1000.0}]
@@ -95,36 +77,8 @@ foreach layer [$tech getLayers] {
   if {$level < 1 || $level > $top_level} {
     continue
   }
-  set layer [$layer getName]
-  lappend blocked "    LAYER $layer ;"
-  set boxes [expr {[dict exists $holes $layer] ? [dict get $holes $layer] : {}}]
-  set edges [list 0.0 $height]
-  foreach box $boxes {
-    lappend edges [expr {max(0.0, min($height, [lindex $box 1]))}]
-    lappend edges [expr {max(0.0, min($height, [lindex $box 3]))}]
-  }
-  set edges [lsort -real -unique $edges]
-  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
-    set bottom [lindex $edges $index]
-    set top    [lindex $edges [expr {$index + 1}]]
-    set cuts {}
-    foreach box $boxes {
-      if {[lindex $box 1] < $top && [lindex $box 3] > $bottom} {
-        lappend cuts [list [expr {max(0.0, [lindex $box 0])}] [expr {min($width, [lindex $box 2])}]]
-      }
-    }
-    set x 0.0
-    foreach cut [lsort -real -index 0 $cuts] {
-      lassign $cut left right
-      if {$left > $x} {
-        lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $bottom $left $top]
-      }
-      set x [expr {max($x, $right)}]
-    }
-    if {$x < $width} {
-      lappend blocked [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $bottom $width $top]
-    }
-  }
+  lappend blocked "    LAYER [$layer getName] ;"
+  lappend blocked [format "     RECT  0.000 0.000 %.3f %.3f ;" $width $height]
 }
 
 # Obstruction section replaced
