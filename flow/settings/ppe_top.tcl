@@ -228,10 +228,9 @@ set eco_clock_slew    50
 # --------------------------------------------------------------------------
 # Routing and fill
 # --------------------------------------------------------------------------
-# Each of the router's early iterations takes about an hour on the top, so
-# it stops after the sixth and leaves the last markers to the ECO stage and
-# to sign-off's routing check.
-set route_options  {-droute_end_iter 6}
+# The router runs to its own end, because a capped route left markers that
+# became shorts in the layout.
+set route_options  {}
 
 # The placer fills each gap with the flavour of its neighbours, so every
 # flavour in use needs its own fillers.
