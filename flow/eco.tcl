@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Extracted timing
 # --------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/7_route.spef
+# The route stage extracts the block after saving it, since the router
+# misreads the wires of a block extracted in its own session (444,456
+# markers in a trial).
 foreach corner $corners {
   read_spef -corner $corner $build/7_route.spef
 }
@@ -156,15 +156,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A router opened on a saved database routes every net again from its
-# guide while the old wires stay in place (over 400,000 markers in a trial),
-# so every signal wire goes and the guides stay.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+# Only the nets of new, resized and moved cells lose their wires and get
+# new guides from global routing. Every other net keeps its wires.
+set touched_nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
   }
+}
+set touched 0
+dict for {name net} $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
 }
 puts "ECO nets rerouted: $touched"
 global_route -end_incremental

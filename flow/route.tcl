@@ -12,6 +12,15 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
+# Clock nets are routed without the tree's double spacing rule. In the
+# tile's flop arrays, at up to 95% local utilization, that rule tripled
+# the router's time and left markers on the clock nets for its last
+# iterations.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
   {*}$route_options
 
@@ -37,3 +46,13 @@ if {[file exists $reports/7_route_drc.rpt]} {
 # counts them again, and the ECO stage routes once more.
 puts "Router violations: $markers"
 write_db $build/7_route.odb
+
+# --------------------------------------------------------------------------
+# Extraction for the ECO stage
+# --------------------------------------------------------------------------
+# A router started after extraction in the same session misreads the
+# wires and routes every net again over them, so the block is extracted
+# once its database is saved, and the ECO stage reads this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/7_route.spef
