@@ -145,6 +145,11 @@ $(ppe_top_dir)/8_final.gds: $(ppe_tile_dir)/8_final.gds
 model:
 	model/murphi/run_models.sh
 
+# Equivalence proofs of the top's surviving mutants, outside CI
+.PHONY: prove-mutants
+prove-mutants:
+	scripts/prove_mutants.sh
+
 ci:
 	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench,mutants,coverage
@@ -162,8 +167,8 @@ ci:
 signoff:
 	$(MAKE) ppe_top-gds ppe_tile-views
 	status=0; \
-	$(SIGNOFF) run signoff/ppe_tile.toml -j $(NUM_CORES) || status=1; \
-	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/ppe_tile.toml -j $(NUM_CORES) -D build=$(BUILD) || status=1; \
+	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) -D build=$(BUILD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

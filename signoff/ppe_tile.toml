@@ -9,10 +9,14 @@ design  = "designs/ppe_tile.json"
 # --------------------------------------------------------------------------
 # Files
 # --------------------------------------------------------------------------
+# The build folder can be moved for a run with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/ppe_tile/1_synth.v"
-odb   = "build/ppe_tile/8_final.odb"
-gds   = "build/ppe_tile/8_final.gds"
+synth = "$build/ppe_tile/1_synth.v"
+odb   = "$build/ppe_tile/8_final.odb"
+gds   = "$build/ppe_tile/8_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes

@@ -14,10 +14,14 @@ patience = 4
 # --------------------------------------------------------------------------
 # Files
 # --------------------------------------------------------------------------
+# The build folder can be moved for a run with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/ppe_top/1_synth.v"
-odb   = "build/ppe_top/8_final.odb"
-gds   = "build/ppe_top/8_final.gds"
+synth = "$build/ppe_top/1_synth.v"
+odb   = "$build/ppe_top/8_final.odb"
+gds   = "$build/ppe_top/8_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -47,9 +51,9 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "ppe_tile"
-lef  = "build/ppe_tile/views/ppe_tile.lef"
-gds  = "build/ppe_tile/8_final.gds"
-lib  = { slow = "build/ppe_tile/views/ppe_tile_slow.lib", fast = "build/ppe_tile/views/ppe_tile_fast.lib", typical = "build/ppe_tile/views/ppe_tile_typical.lib" }
+lef  = "$build/ppe_tile/views/ppe_tile.lef"
+gds  = "$build/ppe_tile/8_final.gds"
+lib  = { slow = "$build/ppe_tile/views/ppe_tile_slow.lib", fast = "$build/ppe_tile/views/ppe_tile_fast.lib", typical = "$build/ppe_tile/views/ppe_tile_typical.lib" }
 
 # --------------------------------------------------------------------------
 # Resets
