@@ -193,8 +193,12 @@ fixes. Table 2 lists the cases found and the rules chosen for them.
      - Holding the divider in reset with ``rst_n`` stops lite_clk or
        shortens one of its periods.
      - serious
-     - The divider toggles during reset and loads its no-pulse state after
-       release, so a period can only lengthen once to three core periods.
+     - The divider is held in its no-pulse state for the core reset only.
+       lite_clk stops during ``rst_n``, never shortens a period, and the
+       slave answers an outstanding access with SLVERR after the release,
+       while its own synchronizer of the core reset still holds it. A
+       divider that toggled through the reset was unknown after release in
+       the four-state reset simulation.
      - ``+test=reset_core`` assertion on the spacing of lite_clk edges and
        on ``lite_phase`` after every release
    * - C5

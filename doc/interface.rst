@@ -90,12 +90,12 @@ scan_clk    shift  Port ``clk``                                 10 ns
 one half core period and its rising edges coincide with core rising edges.
 The two clocks are synchronous and every path between them is timed.
 
-The divider toggles on every core cycle, also while ``rst_n`` is asserted.
-In the first core cycle after the internal core reset is released, the
-divider loads the no-pulse state. A ``lite_clk`` period can therefore
-lengthen once to three core periods, and it never shortens. The phase after
-every ``rst_n`` release is thus fixed: ``lite_clk`` rises at the end of the
-second core cycle after the release cycle, and every second cycle after that.
+The divider is held in its no-pulse state while the internal core reset is
+asserted, so ``lite_clk`` stops during ``rst_n``. That period lengthens, and
+no period ever shortens. The phase after every ``rst_n`` release is fixed:
+``lite_clk`` rises at the end of the second core cycle after the internal
+core reset is released (two core edges after ``rst_n`` rises), and every
+second cycle after that.
 ``lite_phase`` is high in exactly the core cycles that end on a ``lite_clk``
 rising edge, so a host master on ``clk`` can sample and drive AXI4-Lite on
 those edges.
@@ -117,8 +117,8 @@ rst_n        16 core cycles   Clears ingress, dispatcher, state arbiter, egress,
                               every tile clock on. Holds s_axis_tready,
                               m_axis_tvalid, m_axis_tlast and m_axis_tdest
                               low. The AXI4-Lite slave accepts no
-                              new transfer and answers an outstanding one with
-                              SLVERR.
+                              new transfer. lite_clk stops. An outstanding
+                              access ends with SLVERR, taken after the release.
 axil_rst_n   8 lite cycles    Clears the AXI4-Lite slave. An access already
              (16 core)        handed to the core domain completes there whole,
                               and its response is discarded. The slave keeps
@@ -127,8 +127,9 @@ axil_rst_n   8 lite cycles    Clears the AXI4-Lite slave. An access already
 ===========  ===============  =================================================
 
 The lengths cover the two synchronizer stages, one cycle of synchronous
-clear, the longest lite_clk period of three core cycles at reset entry and
-the core domain's reset of every tile (all tile clocks are forced on).
+clear and the core domain's reset of every tile (all tile clocks are forced
+on). Asserted together, both resets need 16 core cycles, because lite_clk
+stops during ``rst_n``.
 SRAM contents, the code stores and message state are not cleared by either
 reset. Neither reset cuts a frame cleanly on the stream ports, so
 ``rst_n`` must also reset both AXI4-Stream partners.
@@ -138,10 +139,9 @@ No port accepts a transfer while the logic behind it is in reset:
 reset is asserted, and ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low while either internal reset is asserted.
 
-``lite_phase`` comes from the divider, which has no reset, so it runs
-through ``rst_n``. Its value is undefined from power-up until the first
-cycle after the internal core reset is released, two core cycles after
-``rst_n`` rises. Every other valid, ready, last, destination and response
+``lite_phase`` is low from the first clock edge of ``rst_n`` and follows
+the divider from the release.
+Every other valid, ready, last, destination and response
 output is defined from the first clock edge of ``rst_n``. Data outputs
 are defined only while their valid is high.
 

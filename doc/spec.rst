@@ -31,18 +31,30 @@ structure behind that contract, its floorplan, clocking and budgets.
 
 The design is hardened in two levels. Their names are used for modules,
 sign-off configurations, design files and flow folders. Table 1 gives the
-planned size of each level.
+measured size of each level in its own standard cells after synthesis,
+placement and routing, with the run that gave each count (in brackets).
+Buffers, ties and the cells of the clock tree and of repair are counted,
+and tap and fill cells are not.
 
 .. table:: Table 1. Levels
 
-   ========  ======  =================  ===============================================
-   Level     Copies  Planned own cells  Macros
-   ========  ======  =================  ===============================================
-   ppe_tile  8       24,000             1 fakeram7_256x32
-   ppe_top   1       16,000             2 fakeram_256x64, 4 fakeram_256x128, 8 ppe_tile
-   ========  ======  =================  ===============================================
+   ========  ======  ===========  ===========  ===========  ===============================================
+   Level     Copies  Synthesized  Placed       Routed       Macros
+   ========  ======  ===========  ===========  ===========  ===============================================
+   ppe_tile  8       14,095 (S4)  14,052 (C2)  19,166 (E1)  1 fakeram7_256x32
+   ppe_top   1       36,588 (S5)  39,314 (P9)  51,452 (R3)  2 fakeram_256x64, 4 fakeram_256x128, 8 ppe_tile
+   ========  ======  ===========  ===========  ===========  ===============================================
 
-The whole engine holds about 208,000 instances and 14 SRAM macros.
+The synthesized counts are sign-off's figure for each netlist. The placed
+and routed counts were measured on the placed and final databases of the
+runs named. The tile's placement is the one under its runs C2 to E1, and
+the top's route R3 is a first route without repair. Besides these cells a
+tile holds 894 tap cells and, routed, 45,668 fill cells, and the top holds
+13,090 tap cells and, routed, 1,559,728 fill cells.
+
+Routed, the whole engine holds 204,780 standard cells (eight tiles of 19,166
+and the top's 51,452) and 14 SRAM macros. The first estimate was about
+208,000 instances, of which 24,000 were in each tile and 16,000 in the top.
 
 1.2 Threads per tile
 --------------------
@@ -77,6 +89,13 @@ planned, most of it in ppe_ingress (free list, link table, header queue and
 write buffer) and ppe_dispatch, so its planned size is corrected to
 37,000. The engine then holds about 149,000 cells before placement, clock
 tree and repair.
+
+The sign-off limits keep twice each first estimate as the ceiling on the
+level's planned size (48,000 cells for the tile and 32,000 for the top),
+because synthesis settings alone can move a count by half. It is not a
+target. Sign-off fails a level only when its synthesized cells, buffers and
+ties aside, exceed 1.5 times that ceiling, and neither level does (13,050
+of 72,000 in run S4 and 34,353 of 48,000 in run S5).
 
 2 Units and data flow
 =====================
@@ -361,17 +380,21 @@ clocks. lite_clk is declared on the gate output with edges 1, 2 and 5 of
 core_clk. Paths between the two clocks are synchronous and are timed, not
 excepted. The AXI4-Lite ports are timed against lite_clk at the boundary.
 
-The divider's toggle register runs on every core cycle, also while
-``rst_n`` is asserted, so lite_clk never stops. In the first core cycle
-after the internal core reset is released, the toggle register loads its
-no-pulse state. A lite_clk period can therefore lengthen once to three core
-periods, and it never shortens. The phase after every ``rst_n`` release is
-set by ``rst_n`` alone. The output ``lite_phase``, registered on core_clk,
-is high in each core cycle that ends on a lite_clk rising edge, so the
-host's AXI4-Lite master can run on the same phase. The testbench checks
-that two lite_clk rising edges are never less than two core cycles apart,
-that lite_clk keeps running during ``rst_n`` and that ``lite_phase``
-matches lite_clk after every release.
+The divider's toggle register is held in its no-pulse state while the
+internal core reset is asserted, so lite_clk stops for the length of
+``rst_n`` and that one period lengthens. A period never shortens, because
+the hold only keeps a pulse from coming. After the internal release the
+register toggles again from its no-pulse state, so the phase after every
+``rst_n`` release is set by ``rst_n`` alone, and it is known from the first
+cycle of the reset in a four-state simulation too. A divider that ran
+through the reset could not be, since no register takes a known value during
+a reset without being held. The output ``lite_phase``, registered on
+core_clk, is high in each core cycle that ends on a lite_clk rising edge,
+so the host's AXI4-Lite master can run on the same phase. It is low during
+``rst_n``. The testbench checks that two lite_clk rising edges are never less
+than two core cycles apart, that lite_clk stops during ``rst_n`` and
+resumes after it, and that ``lite_phase`` matches lite_clk after every
+release.
 
 Each tile clock passes through its own clock gate at the top, placed at the
 tile's west edge. The gate's enable register is loaded in every core cycle
@@ -390,6 +413,15 @@ first full pass the routed tile's insertion delay was 228.5 ps at the slow
 corner and 142.5 ps at the fast one (run R1). The top's tree of run C3 was
 balanced to the 212.9 ps of the tile's global-route views, and both parts
 met at about 635 ps at the slow corner.
+
+The tree builder clocks each clock gate ahead of its registers by the
+depth of the gated branch. The top's gates are therefore split by location
+into copies of at most 15 sinks, one leaf cluster of the tree builder, so
+that each gated branch is one buffer deep. The enables of the state request
+slices pass the bank arbiters and arrive late in the cycle, and with copies
+of up to 40 sinks they missed the gates' clock-gating check by up to
+212.5 ps at global route (run G5). The lite_clk gate is not split, because
+lite_clk is declared on its output.
 
 6 Resets
 ========
@@ -445,23 +477,31 @@ tile's west edge, so every tile register, header window and command queue
 is cleared by the third edge. The column registers of the dispatch and
 code buses hold no reset and are flushed one edge after the dispatcher and
 ppe_csr are cleared. The ``cmpl_``, ``cmd_`` and state request slices are
-cleared at the first edge. The AXI4-Lite slave must see the core reset at a
-lite_clk edge to answer an outstanding access with SLVERR, which takes at most three
-core cycles because a lite_clk period can be three core periods once. These
-give at most 4 core cycles, so 16 cycles leave a margin of four times.
+cleared at the first edge. These give at most 3 core cycles, so 16 cycles leave a margin of five
+times. lite_clk stops during ``rst_n``, so the AXI4-Lite slave ends an access
+that was outstanding at the core reset with SLVERR at the first lite_clk
+edges after the release, while its own synchronizer of the core reset
+still holds it. If ``rst_n`` falls in a core cycle that ends on a lite_clk
+edge, the slave raises the SLVERR response at that edge, and it stays valid
+through the reset until the host takes it after the release. The length of ``rst_n`` does not matter there.
 
 The need for ``axil_rst_n`` is one lite_clk edge to clear the slave and
-one more to settle its handshake outputs. lite_clk runs during either
-reset, so 8 lite_clk cycles (16 core cycles) leave a margin of four times.
+one more to settle its handshake outputs. lite_clk runs during
+``axil_rst_n`` alone, so 8 lite_clk cycles (16 core cycles) leave a margin
+of four times. With both resets asserted, lite_clk resumes after the core
+release, and the lite synchronizer holds its reset for two more lite_clk
+edges, which clear the slave.
 The access handed to the core domain does not depend on the length,
 because the release rule of section 6.1 holds the slave until that access
 has finished.
 
-Both resets can be asserted together or alone, in any order. The testbench
-applies each at its minimum length, alone and together, in mid-traffic,
-from a random start state and in each cycle of a host access that crosses
-between the clocks, and makes an access in the first cycle after each
-release.
+Both resets can be asserted together or alone, in any order. Asserted
+together, they need 16 core cycles, since lite_clk stops during ``rst_n``
+and the 8 lite_clk cycles of ``axil_rst_n`` cannot be counted then. The
+testbench applies each at its minimum length, alone and together, in
+mid-traffic, from a random start state and in each cycle of a host access
+that crosses between the clocks, and makes an access in the first cycle
+after each release.
 
 7 Modes
 =======
@@ -473,6 +513,16 @@ register runs on scan_clk and ``test_mode`` bypasses both reset
 synchronizers. Every register is scanned. There are nine chains. Chain k,
 for k from 0 to 7, passes through tile k, and chain 8 holds the top's own
 registers. The chains are stitched after placement.
+
+In func, ``scan_en`` at 0 keeps every scan input away from the registers,
+but the tile's timing model keeps its ``scan_in`` arcs for shift. The
+functional constraints therefore cut the paths from the ``scan_in`` ports,
+and shift mode times them on scan_clk. The testbench drives ``scan_in``
+with random values in every functional run and asserts that ``scan_en``
+stays 0. In shift, ``test_mode`` takes both resets past their
+synchronizers, so the removal of the synchronizer stages is not timed in
+that mode, and the scan shift simulation changes both resets at random
+while it shifts.
 
 OpenSTA passes no clock edge through a gate whose test enable is held at
 1. The flow's own constraints therefore leave ``scan_en`` and
@@ -516,14 +566,15 @@ south edge the chain ports of tile 7 were about 450 um from it, and the
 func-mode budget of 500 ps at each end left no time for that wire (setup
 -191.2 ps at ``scan_in[6]`` after the clock tree, run C3).
 
-Other ports get 500 ps in func. Every input is driven by BUFx4_ASAP7_75t_L
+Other ports get 500 ps in func, except the ``scan_in`` ports, which are
+not timed in func (section 7). Every input is driven by BUFx4_ASAP7_75t_L
 and every output is loaded with 10 fF.
 
 The tile's ports are listed in *Batture-PPE interface*, section 6. The
 dispatch bus and the code write bus are broadcast to all tiles with a
 per-tile select, so the top carries one copy of each along the column.
 State responses are broadcast with a tile tag. State requests, commands
-and completions are point to point. About 470 signal pins land on the west
+and completions are point to point. About 420 signal pins land on the west
 edge of each tile.
 
 9 Floorplan
@@ -548,22 +599,27 @@ cell areas.
    Outline at 2:1                        114 x 57 um
    ====================================  ===========
 
+The estimate took the first cell count, which proved high (Table 1). At
+RTL freeze the tile's outline is 101.52 x 51.84 um, with a core of
+99.36 x 49.68 um at 54.0% utilization at the floorplan.
+
 The code store sits in the western third of the tile, flush with the south
 core edge, and is mirrored so that its pins face the fetch logic. A strip
 along the west edge holds the port registers. Data flows from west to east
 through F, D, X and M to the command queue and the east-edge registers.
 
 Tile pins are on M4 and M6, spread over the whole edge and grouped by
-interface. The 57 um west edge has about 1,180 M4 tracks at 48 nm pitch and
-890 M6 tracks at 64 nm pitch. Its 470 pins, split between the two layers,
-use about one track in five on M4 and one in four on M6. The tile routes on
-M1 to M6, and its abstract blocks M1 to M6 over its whole area.
+interface. The 51.84 um west edge has 1,080 M4 tracks at 48 nm pitch and
+810 M6 tracks at 64 nm pitch. Its 422 pins in the abstract, 175 on M4 and
+247 on M6, use about one track in six on M4 and one in three on M6. The
+tile routes on M1 to M6, and its abstract blocks M1 to M6 over its whole
+outline.
 
 9.2 Top
 -------
 
 The eight tiles are stacked in one column with tile 0 at the south end and
-channels of at most 12 um. The column is 8 x 57 um + 7 x 12 um = 540 um
+channels of 10.8 um. The column is 8 x 51.84 um + 7 x 10.8 um = 490.32 um
 high. The dispatcher, ppe_state, ingress and the six SRAMs lie west of the
 column, and egress lies east of it. The AXI4-Lite slave lies at the north
 end of the west region, beside its pins. The six SRAMs (four 16.72 x 84 um
@@ -574,9 +630,9 @@ height, so that every tile's state and dispatch ports are within about
 The north-south buses to the tiles' west edges (about 525 wires at the
 middle of the column) cannot run over the tiles, because the tile abstract
 blocks M1 to M6 and no M7 wire could reach a tile pin. They run on M5 and M7
-in a strip about 25 um wide along the west side of the column, over the
-SRAMs and the top's logic, with rows for repeaters and retiming registers.
-The SRAMs block only M1 to M4, so the strip can pass over them. The strip
+in a strip 25 um wide along the west side of the column, between the
+dispatcher region and the tiles, with rows for repeaters and retiming
+registers. The strip
 offers about 520 M5 tracks and 390 M7 tracks, so the buses use about 58% of
 them and leave the rest for power straps. East-west buses (payload read
 data and completions) use the channels. Over the tiles, M7 carries only the
@@ -596,6 +652,49 @@ The layout below shows the arrangement.
     +-----------+---------------------+--------+
     west: s_axis_                      east: m_axis_
 
+9.3 Top regions
+---------------
+
+The flow builds six regions across the top's core, from west to east:
+ingress (21.6 um), the memory column with its halos (20.72 um), the
+dispatcher and state arbiter (14.328 um), the bus strip (25 um), the tile
+column (101.52 um) and egress (32.4 um). The west part is 81.648 um wide
+from the core edge to the tiles, and the east part 32.4 um.
+
+The west part is sized by routing and by the memories, not by cell area.
+The tiles take their dispatch, code-store and state ports on their west
+edges, 3,376 pins for the column of eight, and the tile abstract
+blocks M1 to M6, so every one of these wires must reach its pin from the
+west. The bus strip must keep its 25 um for the north-south buses and
+their repeater rows, and the six memories need a column of 20.72 um with
+their halos. The top's own standard cells therefore fill only about 16% of
+the free core area. The dispatcher region and the strip, which hold the
+logic and repeaters nearest the tile pins, are filled about twice as
+densely as the core on average.
+
+Table 10a gives the utilization of each region, measured by the
+floorplan-figure script on the final database of run R3 and the placed
+database of run P10. Utilization is the area of the standard cells whose
+lower-left corner lies in the region, taps included and fill left out,
+over the region's core area less the macros and their 2 um halos. The
+regions are not fenced, so the placer can spread a unit's cells into a
+neighbouring region.
+
+.. table:: Table 10a. Top utilization by region
+
+   ============================  ==========  ===============  ===========  ==============  ===========  ==============
+   Region                        Width (um)  Free area (um2)  Cells, R3    Utilization R3  Cells, P10   Utilization P10
+                                                              (um2)                        (um2)
+   ============================  ==========  ===============  ===========  ==============  ===========  ==============
+   Ingress                       21.600      11,057.5         741.4        6.7%            610.3        5.5%
+   Memory column                 20.720      1,407.3          9.3          0.7%            6.3          0.4%
+   Dispatcher and state arbiter  14.328      7,334.8          2,236.2      30.5%           1,671.0      22.8%
+   Bus strip                     25.000      11,904.6         4,150.0      34.9%           3,509.0      29.5%
+   Tile column                   101.520     6,619.1          610.6        9.2%            517.9        7.8%
+   Egress                        32.400      15,692.8         682.2        4.3%            659.4        4.2%
+   Whole core                    215.568     54,016.0         8,429.7      15.6%           6,973.7      12.9%
+   ============================  ==========  ===============  ===========  ==============  ===========  ==============
+
 10 Power
 ========
 
@@ -613,6 +712,8 @@ standard-cell power must be at most 15% of full load, and power at 25% load
 at most 40%.
 
 The supply comes from a 50 um bump array over the whole block on M9 and M8.
+Each rail has a bump every 50 um, and the M8 and M9 strap pairs repeat
+every 12.5 um, so that every 16 um pad lands on two straps of its rail.
 The top's grid reaches the tiles' M6 supply pins through M7. Static IR drop
 must be at most 3% per rail at 1.25 times full-load power, where full load
 means every thread on the longest handler with minimum-size frames at line
@@ -629,9 +730,11 @@ add. Table 11 gives the shares.
    ppe_top   1.8%
    ========  ======
 
-The SRAMs have no power view, so the IR analysis uses the figures of
-Table 12. These give 33 mW for the 14 macros, and IR results that rest on
-them are estimates.
+The SRAMs' typical-only views carry a small internal power (about 2.6 mW
+at the workload's activity for each top memory), which is not a measured
+figure. The IR analysis therefore adds the figures of Table 12 to it, as
+sign-off does. The figures give 33 mW for the 14 macros, and IR results
+that rest on them are estimates.
 
 .. table:: Table 12. SRAM power for IR analysis
 

@@ -112,9 +112,12 @@ module ppe_axil
         end
 
         // A core reset ends the access with SLVERR. The core drops the
-        // access in its reset, so no late answer can follow.
+        // access in its reset, so no late answer can follow. lite_clk stops
+        // during the core reset, so the reset is seen through the slave's
+        // own synchronizer, which asserts at once and releases two lite_clk
+        // edges after the core.
         WAIT: begin
-          if (!csr_active) begin
+          if (!core_rst_n) begin
             state          <= RESPOND;
             response_error <= 1'b1;
           end else if (access_ack) begin
@@ -158,11 +161,11 @@ module ppe_axil
   logic        read_done;
   logic [31:0] read_data;
 
-  assign read_done = (state == WAIT) && !access_write && (access_ack || !csr_active);
+  assign read_done = (state == WAIT) && !access_write && (access_ack || !core_rst_n);
 
   always_ff @(posedge clk) begin
     if (read_done) begin
-      read_data <= csr_active ? access_rdata : 32'd0;
+      read_data <= core_rst_n ? access_rdata : 32'd0;
     end
   end
 

@@ -30,33 +30,26 @@ module ppe_clkrst (
     .rst_n_out (core_rst_n)
   );
 
-  logic core_rst_n_late;
-
-  always_ff @(posedge clk) begin
-    core_rst_n_late <= core_rst_n;
-  end
-
   // ------------------------------------------------------------------------
   // Lite clock divider
   // ------------------------------------------------------------------------
 
-  // The divider has no reset and toggles through rst_n, so lite_clk keeps
-  // running. In the first cycle after the core reset releases it loads the
-  // no-pulse state, which can stretch one lite period to three core periods
-  // but never shortens one.
+  // The divider is held in its no-pulse state while the core is in reset,
+  // so lite_clk stops for the reset and its period lengthens once but never
+  // shortens. It starts from a known phase at every release, also in a
+  // four-state simulation, where a free-running divider would stay unknown.
   logic divider;
   logic divider_next;
 
-  assign divider_next = (core_rst_n && !core_rst_n_late) ? 1'b0 : !divider;
+  assign divider_next = core_rst_n && !divider;
 
   always_ff @(posedge clk) begin
     divider <= divider_next;
   end
 
-  // Port copy of the divider
-  always_ff @(posedge clk) begin
-    lite_phase <= divider_next;
-  end
+  // The port takes the divider itself, because a second register with the
+  // same input would be merged with it in synthesis.
+  assign lite_phase = divider;
 
   ppe_clkgate u_lite_gate (
     .clk         (clk),
@@ -113,10 +106,11 @@ module ppe_clkrst (
 
   // lite_clk pulse spacing
   assert property (@(posedge clk) disable iff (test_mode) !(divider && $past(divider)));
-  assert property (@(posedge clk) disable iff (test_mode || !core_rst_n) divider || $past(divider) || $past(divider, 2));
+  assert property (@(posedge clk) disable iff (test_mode || !core_rst_n || !$past(core_rst_n))
+                   divider || $past(divider));
+  assert property (@(posedge clk) disable iff (test_mode) !core_rst_n |=> !divider);
 
-  // lite_phase against the divider and the clock
-  assert property (@(posedge clk) disable iff (test_mode || !core_rst_n) lite_phase == divider);
+  // lite_phase against the clock
   assert property (@(posedge lite_clk) disable iff (test_mode || !core_rst_n) lite_phase);
 
 endmodule

@@ -398,12 +398,20 @@ module ppe_egress
     end
   end
 
+  // Every beat holds at least its first byte, so that keep bit is constant
+  logic [KEEP_W-1:0] keep_mask;
+  logic [KEEP_W-1:1] keep_upper;
+
+  assign keep_mask = {KEEP_W{1'b1}} >> (BYTES_W'(KEEP_W - 1) - head_bytes);
+
   always_ff @(posedge clk) begin
     if (output_load) begin
       m_axis_tdata <= fifo_head[BEAT_W-1:0];
-      m_axis_tkeep <= {KEEP_W{1'b1}} >> (BYTES_W'(KEEP_W - 1) - head_bytes);
+      keep_upper   <= keep_mask[KEEP_W-1:1];
     end
   end
+
+  assign m_axis_tkeep = {keep_upper, 1'b1};
 
   // Frame controls are reset, so that no control output is unknown after rst_n
   always_ff @(posedge clk) begin

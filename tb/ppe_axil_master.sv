@@ -39,6 +39,8 @@ module ppe_axil_master (
   logic [3:0] write_strobe;
   bit     write_outstanding;
   bit     read_outstanding;
+  bit     start_at_once;
+  bit     reset_seen;
 
   // Sampled slave outputs at the last lite edge
   logic        seen_awready;
@@ -58,6 +60,8 @@ module ppe_axil_master (
     tick_seen = 0;
     write_outstanding = 0;
     read_outstanding = 0;
+    start_at_once = 0;
+    reset_seen = 0;
     awaddr = 0;
     awvalid = 0;
     wdata = 0;
@@ -110,6 +114,11 @@ module ppe_axil_master (
     end
   end
 
+  // lite_clk stops while rst_n is asserted, so a reset that covers both
+  // domains may pass with no lite edge, and an access it cut is noted here.
+  always @(negedge rst_n)
+    reset_seen = 1;
+
   always @(posedge clk) begin
     #(DRIVE_DELAY);
     if (!rst_n) begin
@@ -155,8 +164,14 @@ module ppe_axil_master (
     aborted = 0;
     waited = 0;
 
-    @(lite_drive);
+    // A master outside reset may raise valid in any cycle. The bench does
+    // so just after a rst_n release, while lite_clk is still stopped.
+    if (start_at_once)
+      start_at_once = 0;
+    else
+      @(lite_drive);
     start_cycle = cycle;
+    reset_seen = 0;
     if (!rst_n) begin
       aborted = 1;
       done_cycle = cycle;
@@ -175,7 +190,7 @@ module ppe_axil_master (
     while (!(write_answered && read_answered)) begin
       @(lite_tick);
       waited++;
-      if (!rst_n) begin
+      if (!rst_n || reset_seen) begin
         aborted = 1;
         break;
       end
@@ -211,7 +226,7 @@ module ppe_axil_master (
       end
 
       @(lite_drive);
-      if (!rst_n) begin
+      if (!rst_n || reset_seen) begin
         aborted = 1;
         break;
       end

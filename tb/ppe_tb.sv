@@ -56,6 +56,9 @@ module ppe_tb;
   logic [1:0]   s_axil_rresp;
   logic         s_axil_rvalid;
   logic         s_axil_rready;
+  logic         scan_en    = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic [8:0]   scan_in    = 9'h000;
   logic [8:0]   scan_out;
 
   ppe_top dut (
@@ -91,9 +94,9 @@ module ppe_tb;
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (9'h000),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -187,6 +190,7 @@ module ppe_tb;
   task automatic finish_run();
     if (run_over)
       return;
+    check_test_ports();
     $display("NOTE %0d frames taken, %0d checked at egress (%0d delivered), %0d cycles", accept_cycles.size(),
              board.matched, board.matched_deliver, cycle);
     run_over = 1;
@@ -293,77 +297,138 @@ module ppe_tb;
   // Port checks around resets and lite_phase
   // ------------------------------------------------------------------------
 
-  int      core_reset_low;
-  int      lite_reset_low;
-  int      lite_zero_run;
-  logic    lite_phase_last;
-  longint  core_release_cycle;
-  bit      release_pending;
-  int      release_parity;
-  int      long_periods_since_release;
-  int      lite_pulses_in_reset;
+  int          core_reset_low;
+  int          core_reset_edges;
+  int          lite_reset_low;
+  int          lite_pulses_in_reset;
+  logic        rst_n_last;
+  logic        axil_rst_n_last;
+  logic        lite_phase_last;
+  bit          core_released;
+  longint      core_release_cycle;
+  logic        awready_last;
+  logic        wready_last;
+  logic        arready_last;
+  logic        bvalid_last;
+  logic [1:0]  bresp_last;
+  logic        rvalid_last;
+  logic [1:0]  rresp_last;
+  logic [31:0] rdata_last;
 
   initial begin
     core_reset_low = 0;
+    core_reset_edges = 0;
     lite_reset_low = 0;
-    lite_zero_run = 0;
-    lite_phase_last = 0;
-    core_release_cycle = -100;
-    release_pending = 0;
-    release_parity = -1;
-    long_periods_since_release = 0;
     lite_pulses_in_reset = 0;
+    rst_n_last = 1;
+    axil_rst_n_last = 1;
+    lite_phase_last = 0;
+    core_released = 0;
+    core_release_cycle = -100;
   end
+
+  always @(posedge clk)
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+
+  // The release cycle is the one in which rst_n rose, counted from 0.
+  // lite_clk next rises at the end of cycle 3, so lite_phase is high in
+  // cycles 3, 5, 7 and so on until rst_n is asserted again.
+  function automatic logic lite_phase_due();
+    longint since;
+    if (!rst_n && core_reset_edges > 0)
+      return 1'b0;
+    since = cycle - core_release_cycle;
+    return since >= 3 && since % 2 == 1;
+  endfunction
 
   always @(negedge clk) begin
     core_reset_low = rst_n ? 0 : core_reset_low + 1;
     lite_reset_low = axil_rst_n ? 0 : lite_reset_low + 1;
     if (!axil_rst_n && lite_phase === 1'b1)
       lite_pulses_in_reset++;
+    if (rst_n && !rst_n_last) begin
+      core_released = 1;
+      core_release_cycle = cycle;
+    end
 
     // Ports closed while in reset
     if (core_reset_low >= 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail("s_axis_tready or m_axis_tvalid not low while rst_n is asserted");
-    // The lite synchronizer asserts at once, so the readies fall in the cycle
-    // in which axil_rst_n falls. The core reset reaches the slave only at a
-    // lite_clk edge, up to three core cycles later.
+    // Both synchronizers assert at once, so the readies fall in the cycle
+    // in which either reset falls.
     if (lite_reset_low >= 1
         && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
       fail($sformatf("AXI4-Lite ready high in cycle %0d of axil_rst_n", lite_reset_low));
-    if (core_reset_low >= 4
+    if (core_reset_low >= 1
         && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-      fail("AXI4-Lite ready high while rst_n is asserted");
+      fail($sformatf("AXI4-Lite ready high in cycle %0d of rst_n", core_reset_low));
 
-    // lite_clk keeps a period of 2, lengthened to 3 once after a core release
-    if (cycle > 6) begin
-      if (lite_phase === 1'b1) begin
-        if (lite_phase_last === 1'b1)
-          fail("lite_phase high in two consecutive cycles");
-        if (lite_zero_run > 2)
-          fail($sformatf("lite_clk period of %0d core cycles", lite_zero_run + 1));
-        if (lite_zero_run == 2) begin
-          long_periods_since_release++;
-          if (cycle - core_release_cycle > 12 || long_periods_since_release > 1)
-            fail("lite_clk period lengthened away from a rst_n release");
-        end
-        if (release_pending && cycle >= core_release_cycle + 12) begin
-          release_pending = 0;
-          if (release_parity < 0) begin
-            release_parity = int'((cycle - core_release_cycle) % 2);
-            $display("NOTE lite_phase is high %0s cycles after a rst_n release", release_parity ? "odd" : "even");
-          end else if (release_parity != int'((cycle - core_release_cycle) % 2)) begin
-            fail("lite_phase after a rst_n release differs from the previous release");
-          end
-        end
-        lite_zero_run = 0;
-      end else begin
-        lite_zero_run++;
-        if (lite_phase !== 1'b0)
-          fail("lite_phase unknown");
-      end
+    // lite_phase low from the first edge of rst_n, then on its schedule
+    if (!rst_n && core_reset_edges > 0) begin
+      if (lite_phase !== 1'b0)
+        fail($sformatf("lite_phase %b in cycle %0d of rst_n", lite_phase, core_reset_low));
+    end else if (core_released) begin
+      if (lite_phase === 1'b1 && lite_phase_last === 1'b1)
+        fail("lite_phase high in two consecutive cycles");
+      if (lite_phase !== lite_phase_due())
+        fail($sformatf("lite_phase %b in cycle %0d after the rst_n release, expected %b", lite_phase,
+                       cycle - core_release_cycle, lite_phase_due()));
     end
+
+    // Slave outputs move only at lite_clk edges. Readies may also fall at a
+    // reset, and the responses are not judged in axil_rst_n.
+    if (core_released && lite_phase_last !== 1'b1) begin
+      if ((s_axil_awready === 1'b1 && awready_last !== 1'b1) || (s_axil_wready === 1'b1 && wready_last !== 1'b1)
+          || (s_axil_arready === 1'b1 && arready_last !== 1'b1))
+        fail("AXI4-Lite ready rose at a core edge that ends no lite_phase cycle");
+      if (axil_rst_n && axil_rst_n_last
+          && (s_axil_bvalid !== bvalid_last || s_axil_rvalid !== rvalid_last
+              || (s_axil_bvalid === 1'b1 && s_axil_bresp !== bresp_last)
+              || (s_axil_rvalid === 1'b1 && (s_axil_rresp !== rresp_last || s_axil_rdata !== rdata_last))))
+        fail("AXI4-Lite response changed at a core edge that ends no lite_phase cycle");
+    end
+
+    rst_n_last = rst_n;
+    axil_rst_n_last = axil_rst_n;
     lite_phase_last = lite_phase;
+    awready_last = s_axil_awready;
+    wready_last = s_axil_wready;
+    arready_last = s_axil_arready;
+    bvalid_last = s_axil_bvalid;
+    bresp_last = s_axil_bresp;
+    rvalid_last = s_axil_rvalid;
+    rresp_last = s_axil_rresp;
+    rdata_last = s_axil_rdata;
   end
+
+  // ------------------------------------------------------------------------
+  // Test ports in functional mode
+  // ------------------------------------------------------------------------
+
+  // scan_in changes in every cycle while scan_en and test_mode stay 0. The
+  // functional constraints cut the paths from scan_in, so any effect that it
+  // has on a netlist must show as a mismatch at the scoreboard.
+  tb_random   scan_dice;
+  logic [8:0] scan_in_last = 9'h000;
+  logic [8:0] scan_toggled = 9'h000;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    if (scan_dice != null)
+      scan_in = 9'(scan_dice.next());
+  end
+
+  always @(negedge clk) begin
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      fail($sformatf("scan_en %b and test_mode %b in a functional run", scan_en, test_mode));
+    scan_toggled = scan_toggled | (scan_in ^ scan_in_last);
+    scan_in_last = scan_in;
+  end
+
+  function automatic void check_test_ports();
+    if (scan_toggled !== 9'h1FF)
+      fail($sformatf("scan_in bits %b never changed in the run", ~scan_toggled));
+  endfunction
 
   // ------------------------------------------------------------------------
   // Cycle helpers
@@ -406,9 +471,6 @@ module ppe_tb;
     repeat (16) @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1;
-    core_release_cycle = cycle;
-    release_pending = 1;
-    long_periods_since_release = 0;
   endtask
 
   // axil_rst_n alone, for 8 lite cycles and at least 16 core cycles
@@ -425,25 +487,21 @@ module ppe_tb;
     axil_rst_n = 1;
   endtask
 
-  // Both resets asserted and released in the same cycle
+  // Both resets asserted and released in the same cycle, for 16 core
+  // cycles. lite_clk stops with rst_n, so no lite cycle can be counted, and
+  // the lite synchronizer clears the slave at the first two lite_clk edges
+  // after the release.
   task automatic both_reset(bit align = 1);
-    longint start;
     if (align)
       drive_slot();
     rst_n = 0;
     axil_rst_n = 0;
-    lite_pulses_in_reset = 0;
     forget_recent();
     model.core_reset();
-    start = cycle;
-    while (cycle - start < 16 || lite_pulses_in_reset < 8)
-      @(posedge clk);
+    repeat (16) @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1;
     axil_rst_n = 1;
-    core_release_cycle = cycle;
-    release_pending = 1;
-    long_periods_since_release = 0;
   endtask
 
   // ------------------------------------------------------------------------
@@ -697,17 +755,11 @@ module ppe_tb;
   // Start-up
   // ------------------------------------------------------------------------
 
+  // Both resets at minimum length from the unknown start state, and the
+  // run's first access at the first lite_clk edge after the release
   task automatic power_on();
     #(DRIVE_DELAY);
-    rst_n = 0;
-    axil_rst_n = 0;
-    wait_cycles(24);
-    drive_slot();
-    rst_n = 1;
-    axil_rst_n = 1;
-    core_release_cycle = cycle;
-    release_pending = 1;
-    wait_cycles(8);
+    both_reset(0);
   endtask
 
   // ========================================================================
@@ -1699,6 +1751,18 @@ module ppe_tb;
     endcase
   endtask
 
+  // An access caught outstanding by rst_n is answered with SLVERR while the
+  // slave's own copy of the core reset still holds, which lasts two lite_clk
+  // edges after the release. The first edge after the release ends cycle 3,
+  // so the master takes the answer at the edge that ends cycle 3, 5 or 7 and
+  // is done 4 to 8 cycles after the release cycle.
+  function automatic void check_answer_time(int k, string kind, logic [1:0] resp, longint done_cycle);
+    longint after = done_cycle - core_release_cycle;
+    if (resp === RESP_SLVERR && (after < 4 || after > 8))
+      fail($sformatf("%s with rst_n in its cycle %0d answered SLVERR %0d cycles after the release", kind, k,
+                     after));
+  endfunction
+
   // Reset in cycle k of a host write, OKAY only when the write landed
   task automatic write_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
     logic [31:0] old0 = dice.next();
@@ -1727,6 +1791,8 @@ module ppe_tb;
     host_read(state_address(index, 1), value1);
     if (value1 !== old1)
       fail($sformatf("reset in cycle %0d of a write to context %0d word 0 changed word 1", k, index));
+    if (which == 0 && !aborted)
+      check_answer_time(k, "write", write_resp, done_cycle);
     if (aborted) begin
       if (which == 0)
         fail($sformatf("write with rst_n in its cycle %0d never answered", k));
@@ -1764,6 +1830,8 @@ module ppe_tb;
         reset_after(k, which);
       end
     join
+    if (which == 0 && !aborted)
+      check_answer_time(k, "read", read_resp, done_cycle);
     if (aborted) begin
       if (which == 0)
         fail($sformatf("read with rst_n in its cycle %0d never answered", k));
@@ -1779,7 +1847,11 @@ module ppe_tb;
     end
   endtask
 
-  task automatic restart_after_core_reset();
+  // The host master stays out of reset with rst_n alone, so its first
+  // access starts in the release cycle. After both resets it waits for the
+  // first lite_clk edge.
+  task automatic restart_after_core_reset(bit at_once = 1);
+    u_host.start_at_once = at_once;
     expect_register(REG_ID, ID_VALUE, "ID in the first access after rst_n");
     expect_register(REG_CTRL, 0, "CTRL after rst_n");
     check_counters();
@@ -1831,7 +1903,7 @@ module ppe_tb;
       fail("no host read was caught outstanding by rst_n");
 
     // Clean traffic afterwards
-    restart_after_core_reset();
+    restart_after_core_reset(0);
     for (int i = 0; i < 60; i++)
       send(make_frame(dice.range(22, 300), id_for(dice.below(16)), pick_op(50, 30, 10), 0, dice.below(3)));
     settle_and_check();
@@ -1909,7 +1981,7 @@ module ppe_tb;
 
       // Both resets in cycle k of a read crossing from the core to the lite domain
       read_under_reset(k, 2, 500 + k % 8, okays, errors_seen);
-      restart_after_core_reset();
+      restart_after_core_reset(0);
       if (k % 4 == 3) begin
         u_sink.ready_percent = 100;
         u_source.gap_percent = 0;
@@ -1946,6 +2018,7 @@ module ppe_tb;
     maker = new(dice);
     u_source.dice = new(32'(seed) * 32'h85EB_CA6B + 32'd17);
     u_sink.dice = new(32'(seed) * 32'hC2B2_AE35 + 32'd29);
+    scan_dice = new(32'(seed) * 32'h27D4_EB2F + 32'd41);
     $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     power_on();

@@ -58,14 +58,17 @@ module ppe_tile_tb;
   logic [4:0]   cmpl_index;
   logic [1:0]   cmpl_thread;
   logic         cmpl_idle;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_in   = 1'b0;
   logic         scan_out;
 
   ppe_tile dut (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (1'b0),
-    .test_mode        (1'b0),
-    .scan_in          (1'b0),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
     .scan_out         (scan_out),
     .disp_valid       (disp_valid),
     .disp_thread      (disp_thread),
@@ -218,6 +221,8 @@ module ppe_tile_tb;
   task automatic finish_run();
     if (run_over)
       return;
+    if (scan_in_changes == 0)
+      fail("scan_in never changed in the run");
     $display("NOTE %0d handlers dispatched, %0d commands, %0d completions, %0d stores, %0d loads, %0d cycles",
              dispatched, commands_taken, completions_taken, stores_seen, loads_seen, cycle);
     $display("NOTE %0d cycles with a store request refused, cmpl_idle rose %0d times", store_stalls, idle_rises);
@@ -256,6 +261,30 @@ module ppe_tile_tb;
 
   always @(posedge clk)
     cycle = cycle + 1;
+
+  // ------------------------------------------------------------------------
+  // Test ports in functional mode
+  // ------------------------------------------------------------------------
+
+  // scan_in takes a random value in every cycle while scan_en and test_mode
+  // stay 0, so it must have no effect on any result
+  tb_random scan_dice;
+  logic     scan_in_last = 1'b0;
+  int       scan_in_changes = 0;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    if (scan_dice != null)
+      scan_in = 1'(scan_dice.next() >> 31);
+  end
+
+  always @(negedge clk) begin
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      fail($sformatf("scan_en %b and test_mode %b in a functional run", scan_en, test_mode));
+    if (scan_in !== scan_in_last)
+      scan_in_changes++;
+    scan_in_last = scan_in;
+  end
 
   // ------------------------------------------------------------------------
   // Driving
@@ -800,6 +829,7 @@ module ppe_tile_tb;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       watchdog_cycles = 200000;
     dice = new(32'(seed) * 32'h9E37_79B9);
+    scan_dice = new(32'(seed) * 32'h27D4_EB2F + 32'd41);
     maker = new(dice);
     model = new();
     errors = 0;
