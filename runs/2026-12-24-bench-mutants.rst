@@ -50,11 +50,10 @@ against 90).
 Survivor 111 removes the guard that stops a thread from issuing an eighth
 unacknowledged state store. A thread issues at most once every four cycles,
 and its stores wait only in the tile's two-entry request queue, the
-arbiter's two-entry input slice and the three-cycle acknowledgement return,
-so by this count the guard is never reached and the mutant changes no
-output. The count was not proven, so the survivor stays listed. The full
-mutant check on commit 6582a42 (run M2) confirmed the table: bench,
-coverage and mutants passed, and survivor 111 was the only one left.
+arbiter's two-entry input slice and the acknowledgement return, so the
+guard is never reached and the mutant changes no output. The full mutant
+check on commit 6582a42 (run M2) confirmed the table: bench, coverage and
+mutants passed, and survivor 111 was the only one left.
 
 Run M3 repeated the check on commit dd3037b, which moved the state
 response register from the column into the tile. The mutants are drawn
@@ -67,7 +66,112 @@ the draw. Survivor 111 remained and one new survivor appeared:
 
 With the load enable inverted, the code bus's address and data register
 loads in every cycle without a write strobe and holds in the strobe cycle.
-ppe_csr holds address and data steady from the cycle before its strobe,
-and host writes are at least several core cycles apart, so the register
-still holds the right word when the strobe arrives. No sequence at the
-ports is known to show it, and it stays listed.
+ppe_csr holds address and data steady from the cycle before its strobe, so
+the register still holds the right word when the strobe arrives.
+
+Proofs of survivors 26 and 111
+==============================
+
+Neither survivor can be shown at the ports, so each was answered with a
+proof against the original design instead of a test. The sign-off's own
+equivalence attempt on the flat top ran out of time for both
+(``proofs/proof26.log`` and ``proof111.log`` of its work folder are empty).
+The mutants were taken from the sign-off's mutated netlist: survivor 26 is
+an XOR of ``on[26]`` into the reduction OR that loads the 40-bit payload
+register behind ``code_we``, and survivor 111 ANDs ``memory_store`` of
+tile 2 with ``~on[111]`` inside ``memory_store && store_full[memory_thread]``
+only. ``make prove-mutants`` runs ``scripts/prove_mutants.sh`` with the
+inputs in ``tests/cases/mutant_proof``. Table 2 gives the three parts and
+their results on commit 5841f96.
+
+.. table:: Table 2. Mutant proofs
+
+   ============  ========  =====================================  ==================  ======  ====
+   Part          Survivor  Design under proof                     Engine              Result  Time
+   ============  ========  =====================================  ==================  ======  ====
+   code_bus      26        ppe_csr with the original and the      SBY abc pdr         PASS    1 s
+                           mutant code bus register side by side
+   code_readers  26        readers of the column code payload in  Yosys selections    PASS    4 s
+                           ppe_top and every ppe_tile
+   store_limit   111       ppe_top, cut as below, tile 2 probed   SBY smtbmc z3,      PASS    14 s
+                                                                  k-induction depth 25
+   ============  ========  =====================================  ==================  ======  ====
+
+Survivor 26. The mutant register differs from the original only in cycles
+without a strobe. ``code_bus`` holds ppe_csr with every input free and
+proves that, from the second cycle after its first reset, the column
+strobes of the two registers are equal in every cycle and their address and
+data are equal in every cycle with any strobe. ``code_readers`` shows that
+nothing in the top reads the column address and data except the eight
+tiles' ``code_addr`` and ``code_data`` inputs, and that inside each tile
+these feed only ``code_addr_q`` and ``code_data_q``, flops enabled by the
+tile's own ``code_we``. Every tile register therefore takes the same values
+in both designs, and so does every output. Before the first reset ppe_csr
+holds whatever ``code_we`` it powered up with, and a strobe from it carries
+an undefined payload in either design. No reset clears the code stores, so
+only code words that the host never wrote can differ.
+
+Survivor 111. The mutant changes ``state_accept`` of tile 2 only in a cycle
+in which ``memory_store && store_full[memory_thread]`` is high. The proof
+shows that this term is never high, so in every reachable state the mutant
+has the original's next state and both designs give the same outputs for
+every input sequence. k-induction needed invariants, which the harness
+asserts and the same run proves: each store counter equals the number of
+its thread's stores in the six stages of the path (queue head and spare,
+slice main and skid entry, acknowledgement register, tile input register),
+and a thread with work in the tile keeps its dispatcher entry, its clock
+enable and its gate enable high, together with the rules that tie the
+pipeline, completion and dispatch registers to those entries.
+
+The ``store_limit`` model keeps tile 2 from fetch to its command and store
+counters, the arbiter's slice, grant and acknowledgement path of tile 2,
+both bank arbiters, the dispatcher's thread table, completion pick and
+dispatch registers for tile 2, the column registers, and ppe_clkrst with the
+clock gate. Cut points replace these with free inputs: the other tiles'
+slices and completion slices, the host slice, the ordering table's match,
+free-entry and deferred outputs, the sequence window, ingress headers,
+ppe_csr's code and host ports, egress's ``cmd_ready``, the state responses,
+tile 2's register file and header window reads, and its ALU sum, result and
+branch outcome. The SRAM macros are pins only. A cut can only add
+behaviour, so the proof holds for every value that the cut logic could give.
+The dispatcher's ``tile_free`` is cut as well and bit 2 gets back its
+definition from the thread table.
+
+The model assumes ``scan_en`` and ``test_mode`` low, as the sign-off's
+[[inserted]] tables hold them, and one assertion of ``rst_n`` for the
+specified 16 cycles from any power-up state. A later reset of that length
+ends in a state that this one reaches, because the power-up state is free,
+and while a reset is asserted no store counter rises. With ``scan_en`` low
+the gate passes an edge exactly when ``tile_enable[2]`` is high, so the
+script moves the 63 flops on tile 2's clock to ``clk`` with that enable and
+the proof runs on one clock. The model has no adder wider than 8 bits, and
+z3 was used rather than Yices all the same.
+
+The checks fail on bad inputs. With ``code_pipe_load_stuck.patch``, a
+payload that never loads, ``code_bus`` failed at step 4 on the payload
+check. With ``store_limit_one.patch``, which lowers the limit to one store,
+a bounded check (abc bmc3) of the ``store_limit`` model reached the guard at
+step 44, with every invariant still holding, so the harness does drive
+stores through tile 2. The k-induction run on that input gave no verdict
+within its time limit, which the script reports as a failure, because its
+25-step base case ends nine cycles after the reset. ``abc pdr`` alone did
+not converge on the model without the invariants in 30 minutes.
+
+The sign-off's mutant check still lists both survivors, since its own
+proof times out and it does not read these. Table 3 gives the last run.
+
+.. table:: Table 3. Last mutant check (run M5, commit 5841f96)
+
+   ==========================  ===============  ========================================
+   Figure                      Value            Note
+   ==========================  ===============  ========================================
+   Mutants caught, all         96.7%            bar 26 of 30
+   Mutants caught, control     95.0%            bar 14 of 20
+   Survivors                   27, 111          27 is survivor 26 under a new number
+   Wall time                   916 s            ``-j 2``, run beside other jobs
+   ==========================  ===============  ========================================
+
+The survivor of ``u_code_pipe`` is numbered 27 in run M5 because the draw
+moved with the RTL of commit 5841f96. Its place and change are the same, and
+the proof covers it.
+
