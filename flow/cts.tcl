@@ -15,10 +15,18 @@ set block [ord::get_db_block]
 # others, and the tree builder does not balance gated branches against
 # each other. Such a gate is split by location into copies that share its
 # enable, so that every gated branch has about the same depth.
+# A gate whose output carries a declared clock keeps all its sinks, since
+# its copies would carry the master clock instead.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set split_gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match ICG* [$master getName]]} {
+  if {![string match ICG* [$master getName]] || "[$inst getName]/GCLK" in $clock_sources} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
