@@ -156,23 +156,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Only the nets of new, resized and moved cells lose their wires and get
-# new guides from global routing. Every other net keeps its wires.
-set touched_nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] $net
-    }
-  }
-}
+# Every signal net loses its wires and is routed again from its guide. An
+# incremental route of only the changed nets and their neighbours stopped
+# with DRT-1231 on an unchanged flop's pin, and a second route in the same
+# session then stood at 141 markers. A full route takes about a quarter of
+# an hour once the clock nets have no spacing rule.
 set touched 0
-dict for {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr touched
   }
-  incr touched
 }
 puts "ECO nets rerouted: $touched"
 global_route -end_incremental
