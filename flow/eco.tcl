@@ -128,8 +128,10 @@ puts "Clock leaves split: [llength $split_leaves]"
 # Electrical repair
 # --------------------------------------------------------------------------
 # Long nets with many loads (the scan enable among them) can miss the slew
-# limit once their wires are extracted.
-repair_design -verbose
+# limit once their wires are extracted. The whole route that follows moves
+# wires, so repair keeps a margin (22 pins of the scan enable and of hold
+# cells' inputs read up to 367 ps against 320 after it in a clean build).
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
 # --------------------------------------------------------------------------
 # Timing repair
@@ -137,6 +139,9 @@ repair_design -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+
+# Hold cells are weak drivers on long chain links
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
 set changed {}
 foreach inst [$block getInsts] {

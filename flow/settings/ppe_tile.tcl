@@ -166,6 +166,7 @@ set eco_hold_margin   10
 # A clock leaf whose slowest sink reads more than this at the slow corner
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
 set eco_clock_slew    50
+set eco_slew_margin   20
 
 # --------------------------------------------------------------------------
 # Routing and fill
