@@ -64,8 +64,8 @@ wires and routed every net again over them. With nothing changed but
 279,430 markers at 40% and 444,456 at 60% and was stopped, as in E1's
 first attempt. The route stage therefore extracts the tile once its
 database is saved and writes ``7_route.spef``. The ECO stage reads that
-SPEF, destroys only the wires of the nets on new, resized and moved cells
-(76 nets in E2, 70 in E3), and routes incrementally.
+SPEF. In runs E2 and E3 it destroyed only the wires of the nets on new,
+resized and moved cells (76 nets in E2, 70 in E3) and routed incrementally.
 
 .. code-block:: text
 
@@ -138,3 +138,42 @@ sign-off. The top was not routed with the new stages. Its ECO stage now
 also reroutes only the nets that repair touched, and its route stage now
 extracts in place of its ECO stage. Clearing the rule before global
 routing instead (the top's setting) was not tried.
+
+Clean build
+===========
+
+Run B1 built the tile from a clean folder with make (6 threads) on the
+committed flow. Its incremental ECO route stopped on a pin of an unchanged
+flop:
+
+.. code-block:: text
+
+   ECO cells new or resized: 47
+   [ERROR DRT-1231] Pin execute_load$_DFF_P_/D does not have access point
+
+Removing the wires of the nets of every cell within 0.5 um of a changed
+cell as well (1,370 nets) stopped on the same pin. A second
+``detailed_route`` in the same session, after every signal wire had been
+removed, stood at 141 markers from iteration 4 to 64. The ECO stage
+therefore removes every signal wire again and routes from the guides, as
+in E1 (commit 5c2bcc8). Without the clock spacing rule and without an
+extraction in the session, that route took 13.4 minutes to 0 markers.
+Table 4 gives the clean build.
+
+.. table:: Table 4. Clean build of the tile (B1)
+
+   ===========================  ==========  ==========  =========  ========
+   Stage                        Wall time   Setup (ps)  Hold (ps)  Markers
+   ===========================  ==========  ==========  =========  ========
+   Synthesis to placement       2 min       +47.6       n/a        n/a
+   Clock tree                   1.3 min     +24.1       +7.5       n/a
+   Global route                 4.4 min     -58.1       -3.1       n/a
+   Detailed route               11.5 min    n/a         n/a        0
+   ECO (full route)             13.4 min    n/a         n/a        0
+   Final, GDS and views         1.3 min     +11.7       +3.7       n/a
+   ===========================  ==========  ==========  =========  ========
+
+The ECO line gives the router's time; the stage took about 16 minutes.
+The setup and hold of the final stage come from its own extraction. Its
+sign-off run is S6 in the table of runs.
+

@@ -63,6 +63,20 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    G5   ppe_top   none *   global route    -212.5    -95,843.7  +10.0      0         n/a     58,292      2026-12-25-top-chain-ports
    H1   ppe_top   89eda14  global route    n/a       n/a        -3.9       0         n/a     58,423      2026-12-25-top-chain-ports
    CI3  both      c960a27  CI (15)         n/a       n/a        n/a        n/a       n/a     n/a
+   R4   ppe_tile  none *   detailed route  -53.3     -71.4      +4.9       0         0       3,475       2026-12-25-tile-route-time
+   E2   ppe_tile  none *   ECO, route      +5.4      0          +7.2       n/a       0       3,479       2026-12-25-tile-route-time
+   E3   ppe_tile  none *   ECO, route      +3.1      0          +8.5       n/a       0       3,478       2026-12-25-tile-route-time
+   I1   ppe_top   none *   IR study        n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-ir-drop
+   M5   ppe_top   5841f96  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (16)
+   F1   ppe_top   5841f96  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   CI4  both      6bfecba  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (17)
+   P11  ppe_top   none *   placement       +7.6      0          n/a        n/a       n/a     56,212      2026-12-25-top-clock-gates
+   C5   ppe_top   none *   clock tree      +0.7      0          +9.5       n/a       n/a     58,249      2026-12-25-top-clock-gates
+   P12  ppe_top   none *   placement       +2.6      0          n/a        n/a       n/a     56,199      2026-12-25-top-clock-gates
+   C6   ppe_top   none *   clock tree      -15.3     -24.0      +8.9       n/a       n/a     58,247      2026-12-25-top-clock-gates
+   G6   ppe_top   none *   global route    -168.7    -20,392.4  -151.1     0         n/a     n/a         2026-12-25-top-clock-gates
+   B1   ppe_tile  5c2bcc8  final, views    +11.7     0          +3.7       0         0       3,482       2026-12-25-tile-route-time
+   S6   ppe_tile  5c2bcc8  sign-off        +10.9     0          +9.3       n/a       0       n/a         (18)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -70,7 +84,14 @@ in 19b4556 to 44b6793 and the flow in 0ef129f). The figures were read from
 the stage logs. P5 to G1 ran on the working tree that became commit
 0f1e76d. P10 to G5 ran on the working tree that became commit c960a27,
 with 3 threads, E1 with 6 and H1 with 4. H1 ran flow/hold.tcl as
-committed in 89eda14.
+committed in 89eda14. R4 to E3 ran with 6 threads on the working tree that
+became commit 289cc99 (route stage with extraction after it, ECO of the
+changed nets only, since replaced by a full route in 5c2bcc8). I1 was an
+analysis on copies of the top's final database with 1 to 3 threads. P11 to
+G6 ran on working trees that became commits 9b0ca90 to d1dfcb8, P11 and C5
+with the earlier tile abstract and grid, and C5 with the lite_clk gate fix
+of d1dfcb8. B1 built the tile in a clean folder with make and 6 threads, and
+S6 signed it off with 4 jobs.
 P5 to P8 were placed with the scan flops
 stitched.
 
@@ -146,6 +167,21 @@ at 41.6% of full load (record 2026-12-25-top-first-route, section 4).
 
 (15) ``.ci/run`` in a fresh clone with an empty ``HOME``, now with the
 tile's mutants: every step passed in 15 minutes 30 seconds.
+
+(16) ``signoff run signoff/ppe_top.toml --only bench,coverage,mutants``
+with 3 jobs on the RTL of commit 5841f96 (divider held during the core
+reset): bench 15 of 15, lines 99.64% and branches 99.06%, mutants pass with
+survivors 111 and 26 listed, both proven equivalent in run F1.
+
+(17) ``.ci/run`` in a fresh clone with an empty ``HOME``: every step
+passed in 14 minutes.
+
+(18) ``signoff run signoff/ppe_tile.toml`` in full on B1's final database,
+4 jobs, with ``--record``: ``SIGNOFF FAIL ppe_tile``, 27 checks
+passed and electrical failed alone (22 pins over the 320 ps slew limit at
+SS, worst ``u_regfile.registers[406]$_DFF_P_/SI`` at 367 ps, on the scan
+enable and behind hold cells). The ECO stage then keeps a slew margin
+(commit 9488da4).
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

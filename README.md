@@ -21,31 +21,37 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The tile passes sign-off in full in both modes
-(`SIGNOFF PASS ppe_tile`, run S4) after the ECO stage on its routed
-database (run E1). The top has been routed once (run R3, 5 router markers)
-from an unrepaired global route, so its timing is far from closed, and its
-first full sign-off run (S5) fails on timing, electrical, clock, LVS and
-LEF checks, which stand in signoff/pending.
-RTL freeze was declared at commit `7035968` (section "RTL freeze" below).
-CI (`.ci/run`) passed from a fresh clone in 15.5 minutes on commit
-`c960a27` (run CI3).
+**not signed off**. The tile passes sign-off in full in both modes: first
+after the ECO stage on its routed database (`SIGNOFF PASS ppe_tile`, run
+S4), and a clean build of the committed flow, which now routes the tile and its
+ECO in about 25 minutes (run B1), passes every check but electrical (22
+pins over the slew limit, run S6), which the ECO stage now repairs with a
+margin. The top has been
+routed once (run R3) from an unrepaired global route, and its full sign-off
+run S5 fails. The causes of its LEF, LVS, rtl and IR failures are fixed in
+the flow and the RTL but not yet signed off on a rebuilt top, and its
+timing is still open at the clock-gating checks of its own gates (-168.7
+ps at global route, run G6). Every miss stands in signoff/pending.
+The RTL was frozen at commit `7035968` and changed once after it, with a
+reason, at `5841f96` (section "RTL freeze" below).
+CI (`.ci/run`) passed from a fresh clone in 14 minutes on commit
+`6bfecba` (run CI4).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: setup +6.3 ps, hold +9.0 ps; top, first route: setup -552.3 ps, hold -169.9 ps | S4, S5 |
-| Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (P8), top +4.1 ps (P10)        | P8, P10                |
+| Core clock 900 MHz at SS, setup and hold met        | tile: setup +10.9 ps, hold +9.3 ps (clean build); top, first route: setup -552.3 ps, hold -169.9 ps; top trial at global route: setup -168.7 ps | S6, S5, G6 |
+| Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +2.6 ps (P12)        | B1, P12                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
-| Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.6%, branches 99.1%; top survivors 111 and 26 listed | M4, S5 |
+| Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.64%, branches 99.06%; top survivors 111 and 26 proven equivalent (`make prove-mutants`) | M5, F1 |
 | Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3                 |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.9 um at the column ends | R1, C3 |
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K3                     |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.7% and 34.1% on the final netlists of both levels | K3            |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K3                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301%, top 0.610% and 0.681% of 0.7 V (budgets 0.6% and 1.8%); sign-off's IR check passes at both levels | K3, S4, S5 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts | S4, R3, S5 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS`; top: fails, see signoff/pending | S4, S5       |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301% (budget 0.6%, sign-off passes, S6); top: sign-off failed VSS at 2.22% on R3 (budget 1.8%), the new grid reads 0.94% and 0.76% in a study at sign-off's power | K3, S6, S5, I1 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts on R3 | S6, R3, S5 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the ECO database (S4), clean build fails electrical alone (22 pins of slew, S6); top: fails, see signoff/pending | S6, S5       |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
@@ -63,7 +69,11 @@ in the bus strip west of the tile column or elsewhere.
 The RTL was frozen at commit `7035968`, after the egress frame controls
 were given a reset that the four-state reset simulation called for. From
 then on an RTL change needs a reason from a report, a review or a failing
-test.
+test. The one change since, commit `5841f96`, holds the lite_clk divider during
+the core reset, because the top's four-state reset simulation found
+`lite_phase` unknown after release, and removes two registers that
+synthesis merged or tied off, which left sign-off's rtl check without a
+partner for them.
 
 ## Layout of the repository
 
