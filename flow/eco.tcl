@@ -130,11 +130,8 @@ puts "Clock leaves split: [llength $split_leaves]"
 # Long nets with many loads (the scan enable among them) can miss the slew
 # limit once their wires are extracted. The whole route that follows moves
 # wires, so repair keeps a margin (22 pins of the scan enable and of hold
-# cells' inputs read up to 367 ps against 320 after it in a clean build),
-# and it splits long wires, since a BUFx16f already drove the worst branch
-# of the scan enable across 60 um.
-repair_design {*}$eco_repair_design_options -slew_margin $eco_slew_margin \
-  -cap_margin $eco_slew_margin -verbose
+# cells' inputs read up to 367 ps against 320 after it in a clean build).
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
 # --------------------------------------------------------------------------
 # Timing repair
@@ -144,8 +141,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_s
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 
 # Hold cells are weak drivers on long chain links
-repair_design {*}$eco_repair_design_options -slew_margin $eco_slew_margin \
-  -cap_margin $eco_slew_margin -verbose
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -167,7 +167,6 @@ set eco_hold_margin   10
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
 set eco_clock_slew    50
 set eco_slew_margin   20
-set eco_repair_design_options  {-max_wire_length 40}
 
 # --------------------------------------------------------------------------
 # Routing and fill

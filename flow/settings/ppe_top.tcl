@@ -225,7 +225,6 @@ set eco_hold_margin   5
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
 set eco_clock_slew    50
 set eco_slew_margin   20
-set eco_repair_design_options  {-max_wire_length 150}
 
 # --------------------------------------------------------------------------
 # Routing and fill
