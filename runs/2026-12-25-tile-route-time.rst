@@ -175,5 +175,13 @@ Table 4 gives the clean build.
 
 The ECO line gives the router's time; the stage took about 16 minutes.
 The setup and hold of the final stage come from its own extraction. Its
-sign-off run is S6 in the table of runs.
+full sign-off run S6 failed electrical alone: 22 pins of the scan enable
+and of hold cells' inputs over the 320 ps slew limit, up to 367 ps, since
+the ECO's route moves every wire after repair. With a 20% margin in the
+ECO's repair, and a second repair after hold repair, run S7 left 16 such
+pins (up to 354 ps, on a branch that a BUFx16f drives across 60 um) and
+missed setup by 4.9 ps at one clock-gate enable. A wire-length limit of
+40 um in that repair inserted 541 buffers and stopped the ECO's global
+route with GRT-0232, so it was taken back. The tile's clean build is
+therefore not signed off yet.
 

@@ -77,6 +77,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    G6   ppe_top   none *   global route    -168.7    -20,392.4  -151.1     0         n/a     n/a         2026-12-25-top-clock-gates
    B1   ppe_tile  5c2bcc8  final, views    +11.7     0          +3.7       0         0       3,482       2026-12-25-tile-route-time
    S6   ppe_tile  5c2bcc8  sign-off        +10.9     0          +9.3       n/a       0       n/a         (18)
+   S7   ppe_tile  9488da4  sign-off        -4.9      -4.9       n/a        n/a       0       n/a         (19)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -182,6 +183,15 @@ passed and electrical failed alone (22 pins over the 320 ps slew limit at
 SS, worst ``u_regfile.registers[406]$_DFF_P_/SI`` at 367 ps, on the scan
 enable and behind hold cells). The ECO stage then keeps a slew margin
 (commit 9488da4).
+
+(19) The ECO, final, GDS and views of B1 run again on commit 9488da4 by
+stage commands, then ``signoff run signoff/ppe_tile.toml`` in full with 6
+jobs and ``--record``: ``SIGNOFF FAIL ppe_tile``, 26 checks passed, slack
+failed on one endpoint (-4.9 ps at SS, ``code_we`` to the clock gate
+``_23372_``) and electrical on 16 scan-enable pins (up to 354 ps). A
+further trial with a wire-length limit of 40 um in the ECO's repair
+inserted 541 buffers and stopped in the ECO's global route with GRT-0232,
+and was taken back (commit 60b7dc4). runs/signoff.csv holds S7's figures.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

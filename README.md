@@ -24,9 +24,9 @@ The runs are listed in runs/runs.rst with the commit of each. The design is
 **not signed off**. The tile passes sign-off in full in both modes: first
 after the ECO stage on its routed database (`SIGNOFF PASS ppe_tile`, run
 S4), and a clean build of the committed flow, which now routes the tile and its
-ECO in about 25 minutes (run B1), passes every check but electrical (22
-pins over the slew limit, run S6), which the ECO stage now repairs with a
-margin. The top has been
+ECO in about 25 minutes (run B1), which passes every check but two (run
+S7: setup -4.9 ps at one clock-gate enable, and 16 scan-enable pins over
+the slew limit). The top has been
 routed once (run R3) from an unrepaired global route, and its full sign-off
 run S5 fails. The causes of its LEF, LVS, rtl and IR failures are fixed in
 the flow and the RTL but not yet signed off on a rebuilt top, and its
@@ -39,7 +39,7 @@ CI (`.ci/run`) passed from a fresh clone in 14 minutes on commit
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: setup +10.9 ps, hold +9.3 ps (clean build); top, first route: setup -552.3 ps, hold -169.9 ps; top trial at global route: setup -168.7 ps | S6, S5, G6 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +6.3 ps and +9.0 ps on the ECO database (S4), clean build setup -4.9 ps (S7); top, first route: setup -552.3 ps, hold -169.9 ps; top trial at global route: setup -168.7 ps | S4, S7, S5, G6 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +2.6 ps (P12)        | B1, P12                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
 | Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.64%, branches 99.06%; top survivors 111 and 26 proven equivalent (`make prove-mutants`) | M5, F1 |
@@ -49,9 +49,9 @@ CI (`.ci/run`) passed from a fresh clone in 14 minutes on commit
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K3                     |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.7% and 34.1% on the final netlists of both levels | K3            |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K3                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301% (budget 0.6%, sign-off passes, S6); top: sign-off failed VSS at 2.22% on R3 (budget 1.8%), the new grid reads 0.94% and 0.76% in a study at sign-off's power | K3, S6, S5, I1 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts on R3 | S6, R3, S5 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the ECO database (S4), clean build fails electrical alone (22 pins of slew, S6); top: fails, see signoff/pending | S6, S5       |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301% (budget 0.6%, sign-off passes, S7); top: sign-off failed VSS at 2.22% on R3 (budget 1.8%), the new grid reads 0.94% and 0.76% in a study at sign-off's power | K3, S7, S5, I1 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts on R3 | S7, R3, S5 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the ECO database (S4), clean build fails slack and electrical (S7); top: fails, see signoff/pending | S4, S7, S5   |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
