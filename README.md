@@ -21,14 +21,13 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The tile passes sign-off in full in both modes: first
-after the ECO stage on its routed database (`SIGNOFF PASS ppe_tile`, run
-S4), and a clean build of the committed flow, which now routes the tile and its
-ECO in about 25 minutes (run B1), which passes every check but two (run
-S7: setup -4.9 ps at one clock-gate enable, and 16 scan-enable pins over
-the slew limit). The top has been
-routed once (run R3) from an unrepaired global route, and its full sign-off
-run S5 fails. The causes of its LEF, LVS, rtl and IR failures are fixed in
+**not signed off**. The tile passed sign-off in full in both modes after
+the ECO stage on its routed database (`SIGNOFF PASS ppe_tile`, run S4).
+The committed flow now routes the tile and its ECO in about 25 minutes,
+and a clean build with it (run B1) passes every check but two (run S7:
+setup -4.9 ps at one clock-gate enable, and 16 scan-enable pins over the
+slew limit). The top has been routed once (run R3) from an unrepaired
+global route, and its full sign-off run S5 fails. The causes of its LEF, LVS, rtl and IR failures are fixed in
 the flow and the RTL but not yet signed off on a rebuilt top, and its
 timing is still open at the clock-gating checks of its own gates (-168.7
 ps at global route, run G6). Every miss stands in signoff/pending.
