@@ -78,6 +78,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    B1   ppe_tile  5c2bcc8  final, views    +11.7     0          +3.7       0         0       3,482       2026-12-25-tile-route-time
    S6   ppe_tile  5c2bcc8  sign-off        +10.9     0          +9.3       n/a       0       n/a         (18)
    S7   ppe_tile  9488da4  sign-off        -4.9      -4.9       n/a        n/a       0       n/a         (19)
+   CI5  both      648c821  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (20)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -192,6 +193,9 @@ failed on one endpoint (-4.9 ps at SS, ``code_we`` to the clock gate
 further trial with a wire-length limit of 40 um in the ECO's repair
 inserted 541 buffers and stopped in the ECO's global route with GRT-0232,
 and was taken back (commit 60b7dc4). runs/signoff.csv holds S7's figures.
+
+(20) ``.ci/run`` in a fresh clone with an empty ``HOME``: every step
+passed in 12 minutes.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

@@ -33,8 +33,8 @@ timing is still open at the clock-gating checks of its own gates (-168.7
 ps at global route, run G6). Every miss stands in signoff/pending.
 The RTL was frozen at commit `7035968` and changed once after it, with a
 reason, at `5841f96` (section "RTL freeze" below).
-CI (`.ci/run`) passed from a fresh clone in 14 minutes on commit
-`6bfecba` (run CI4).
+CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
+`648c821` (run CI5).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
