@@ -143,6 +143,73 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 # Hold cells are weak drivers on long chain links
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
+# --------------------------------------------------------------------------
+# Signal nets still over the slew limit
+# --------------------------------------------------------------------------
+# Repair leaves a net whose extracted wire, not its driver, sets the slew
+# (16 scan-enable pins at 354 to 359 ps, 60 um from a BUFx16f). The half of
+# such a net's loads farthest from its driver gets a buffer of its own
+# beside them.
+set report_file $reports/7_eco_slew.txt
+report_check_types -max_slew -violators > $report_file
+set handle [open $report_file]
+set slow_nets [dict create]
+set split_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
+    if {$net ne ""} {
+      dict set slow_nets [string map {[ \\[ ] \\]} [get_full_name $net]] 1
+    }
+  }
+}
+close $handle
+foreach net_name [dict keys $slow_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    continue
+  }
+  lassign $driver driver_x driver_y
+  set ranked [lsort -integer -index 3 [lmap load $loads {
+    lassign $load name x y
+    list $name $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set pins {}
+  foreach load $far {
+    lappend pins [get_pins [lindex $load 0]]
+  }
+  incr split_count
+  insert_buffer -buffer_cell $eco_split_buffer -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
+    -buffer_name eco_split$split_count -net_name eco_split_net$split_count
+  puts "Slew split: $net_name, [llength $far] of [llength $loads] loads"
+}
+puts "Signal nets split: $split_count"
+
+# The buffers of both repairs and of the split can take setup again
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -45,10 +45,17 @@ global_route -end_incremental -congestion_report_file $reports/6_congestion_repa
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_hold_setup_guard \
-  -max_buffer_percent 30 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# A level with a session of the fast corner alone repairs hold only there.
+# In this session the top's hold repair ran 420 iterations at the tiles'
+# inputs and was still at -151 ps, with a slow-corner setup guard that the
+# fast session repeats on its own timing.
+if {!$fast_hold_session} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_hold_setup_guard \
+    -max_buffer_percent 30 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
 
 global_route -start_incremental
 detailed_placement

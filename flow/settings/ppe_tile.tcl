@@ -158,15 +158,17 @@ set hold_cells {
 # --------------------------------------------------------------------------
 # ECO on the routed database
 # --------------------------------------------------------------------------
-# The last misses are repaired on extracted parasitics with small margins,
-# since each round reroutes the touched nets.
-set eco_setup_margin  5
+# The last misses are repaired on extracted parasitics. The full route
+# that follows moved the worst setup path by 11 ps in a clean build, so
+# setup keeps a margin of 15 ps.
+set eco_setup_margin  15
 set eco_hold_margin   10
 
 # A clock leaf whose slowest sink reads more than this at the slow corner
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
 set eco_clock_slew    50
 set eco_slew_margin   20
+set eco_split_buffer  BUFx8_ASAP7_75t_L
 
 # --------------------------------------------------------------------------
 # Routing and fill

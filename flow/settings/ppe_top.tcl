@@ -225,6 +225,7 @@ set eco_hold_margin   5
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
 set eco_clock_slew    50
 set eco_slew_margin   20
+set eco_split_buffer  BUFx8_ASAP7_75t_L
 
 # --------------------------------------------------------------------------
 # Routing and fill
