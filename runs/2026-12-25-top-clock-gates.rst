@@ -166,3 +166,68 @@ shorter tree to the tile gates are the first steps to shorten it.
 
 No detailed route, final stage, sign-off or own check was run on P11 to
 G6. G6 has no database, and the top's last routed database is still R3's.
+
+6 Gates at the leaves
+=====================
+
+The trial of section 3 was run as C7, C8 and T3 to T6, and it failed. In
+each, a gate whose sinks fit one leaf drove them itself, sized by its
+sinks (ICGx2 to ICGx4), and took its clock from the register tree, so
+that the gating check would lose no gated branch.
+
+C7 and C8 ran on P12's placement and gave the tree builder only the clock
+roots (``-clk_nets``), so that no gated net got a tree. The builder then
+takes every gate for a macro and builds the gates a tree of their own
+beside the register tree:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 1065 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 850 sinks.
+   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 203.0 um.
+
+      836.6 source latency u_egress.g_tile[7].slice_out[21]$_DFF_P_/CLK ^
+     -411.9 target latency u_egress.g_tile[7].u_slice.out_valid$_SDFFE_PN0P_/CLK ^
+      437.5 setup skew
+
+The gated registers came 400 ps after the free ones, with macro clusters
+of 4 gates over 203 um (C7) and of 10 gates over 30 um (C8). The root
+balance, which delays the builder's root buffer, then delayed the gates'
+tree alone. Both runs were stopped in their repair.
+
+T3 to T6 kept the stock tree and rebuilt it afterwards: each gated branch
+was removed and its gate took its clock from the nearest tree net of its
+root that arrived at the branch's old sink latency, less a lead. These
+runs stopped after the tree and the balance, before any repair, and were
+read on the placement estimate of run P13's placement (table 3).
+
+.. table:: Table 3. Register latency and gating checks after the tree, slow corner
+
+   ====  ====================================  =====  =========  =======  ========  ==========  =========
+   Run   Gates moved                           Gates  Mean (ps)  SD (ps)  Max (ps)  Worst (ps)  Gates < 0
+   ====  ====================================  =====  =========  =======  ========  ==========  =========
+   T3    none (stock tree, the script of C9)   964    705.6      24.5     895.9     -427.1      278
+   T4    908, lead 0, up to 6 on a net         n/a    703.3      89.0     1,197.0   n/a         n/a
+   T5    347, lead 40 ps, up to 3 on a net     n/a    705.4      39.0     949.5     n/a         n/a
+   T6    225 whose gate missed by 60 ps        1,107  716.3      43.1     957.5     -448.6      375
+   ====  ====================================  =====  =========  =======  ========  ==========  =========
+
+Gates is the count of clock gates after the split (30 um extent from T4
+on), and Worst the worst clock-gating check.
+
+Every variant widened the register latency and none improved the worst
+gating check. A likely cause, not traced path by path, is that gated
+registers launch most of the late enables, so that registers behind a
+moved gate launch later by what a later gate clock gains. The stock tree
+is kept, and the script of these trials was not committed.
+
+The gates that miss at C9 (run P13's placement, after the tree's repair)
+are those of the request slices (``u_state.g_tile[*].u_slice``, 31 of
+the 95 gates within 30 ps), the column dispatch header, the egress slices
+and the AXI4-Stream master's output registers, whose enable follows
+``m_axis_tready`` after its 500 ps input delay. A slice's skid register is
+loaded on ``~main_free & take_in``, and ``main_free`` comes from the bank
+arbiters' grant, late in the cycle. Loading the skid register on every
+``take_in`` gives the same outputs, since its content is read only while
+``skid_valid`` is set, and takes the arbiters out of half the slices'
+enables. That RTL change was not made in this session.

@@ -79,6 +79,22 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    S6   ppe_tile  5c2bcc8  sign-off        +10.9     0          +9.3       n/a       0       n/a         (18)
    S7   ppe_tile  9488da4  sign-off        -4.9      -4.9       n/a        n/a       0       n/a         (19)
    CI5  both      648c821  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (20)
+   C7   ppe_top   none *   clock tree      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   C8   ppe_top   none *   clock tree      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   P13  ppe_top   af88932  placement       +0.8      0          n/a        n/a       n/a     56,123      (21)
+   T3   ppe_top   none *   tree trial      -427.1    -40,869.4  n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   T4   ppe_top   none *   tree trial      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   T5   ppe_top   none *   tree trial      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   T6   ppe_top   none *   tree trial      -448.6    -82,261.5  n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   C9   ppe_top   af88932  clock tree      -28.8     -53.5      +9.9       n/a       n/a     58,151      (21)
+   G7   ppe_top   d886879  global route    -238.5    -17,573.3  -59.8      0         n/a     58,771      (21)
+   E4   ppe_tile  none *   ECO, final      -193.9    -48,421.5  +2.0       n/a       0       n/a         2026-12-25-tile-clean-eco
+   E5   ppe_tile  none *   ECO             n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-tile-clean-eco
+   E6   ppe_tile  none *   ECO, final      +14.4     0          +2.3       n/a       0       3,484       2026-12-25-tile-clean-eco
+   E7   ppe_tile  d886879  ECO, final      +10.3     0          +2.2       n/a       0       3,484       2026-12-25-tile-clean-eco
+   S8   ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         2026-12-25-tile-clean-eco
+   S9   ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         (22)
+   K5   ppe_tile  d886879  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (22)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -196,6 +212,22 @@ and was taken back (commit 60b7dc4). runs/signoff.csv holds S7's figures.
 
 (20) ``.ci/run`` in a fresh clone with an empty ``HOME``: every step
 passed in 12 minutes.
+
+(21) The top built again from synthesis in the clean build folder
+(``build/clean``, 6 threads, stage by stage), with the tile of B1: P13 in
+16 minutes, C9 in 15 minutes with the tree script of af88932, G7 in 53
+minutes with the global-route stage of d886879. C9's hold is that of the
+fast-corner session and G7's that of the fast-corner session after global
+route; C7, C8 and T3 to T6 were trials of the clock tree on P12's and
+P13's placements, with 2 to 4 threads, and T3 to T6 stopped after the
+tree and its balance, before any repair.
+
+(22) E7's database in the clean build folder, ``signoff run
+signoff/ppe_tile.toml`` in full with 4 jobs and ``--record``: ``SIGNOFF
+PASS ppe_tile``, 28 checks passed. K5: ``make check-scan-tile
+check-reset-tile`` on the same database, both passed. E4 to E7 ran with 4
+threads on copies of B1's route; E7 ran on the working tree that became
+commit d886879, which differs from it in comments.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

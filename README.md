@@ -21,12 +21,10 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The tile passed sign-off in full in both modes after
-the ECO stage on its routed database (`SIGNOFF PASS ppe_tile`, run S4).
-The committed flow now routes the tile and its ECO in about 25 minutes,
-and a clean build with it (run B1) passes every check but two (run S7:
-setup -4.9 ps at one clock-gate enable, and 16 scan-enable pins over the
-slew limit). The top has been routed once (run R3) from an unrepaired
+**not signed off**. The tile, built from a clean folder with the committed
+flow (runs B1 and E7), passes sign-off in full in both modes
+(`SIGNOFF PASS ppe_tile`, run S9), and the committed flow routes it and
+its ECO in about 30 minutes. The top has been routed once (run R3) from an unrepaired
 global route, and its full sign-off run S5 fails. The causes of its LEF, LVS, rtl and IR failures are fixed in
 the flow and the RTL but not yet signed off on a rebuilt top, and its
 timing is still open at the clock-gating checks of its own gates (-168.7
@@ -38,7 +36,7 @@ CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +6.3 ps and +9.0 ps on the ECO database (S4), clean build setup -4.9 ps (S7); top, first route: setup -552.3 ps, hold -169.9 ps; top trial at global route: setup -168.7 ps | S4, S7, S5, G6 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps on the clean build (S9); top, first route: setup -552.3 ps, hold -169.9 ps; top trial at global route: setup -168.7 ps | S9, S5, G6 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +2.6 ps (P12)        | B1, P12                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
 | Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.64%, branches 99.06%; top survivors 111 and 26 proven equivalent (`make prove-mutants`) | M5, F1 |
@@ -48,9 +46,9 @@ CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K3                     |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.7% and 34.1% on the final netlists of both levels | K3            |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K3                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301% (budget 0.6%, sign-off passes, S7); top: sign-off failed VSS at 2.22% on R3 (budget 1.8%), the new grid reads 0.94% and 0.76% in a study at sign-off's power | K3, S7, S5, I1 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts on R3 | S7, R3, S5 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the ECO database (S4), clean build fails slack and electrical (S7); top: fails, see signoff/pending | S4, S7, S5   |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301% (budget 0.6%, sign-off passes, S9); top: sign-off failed VSS at 2.22% on R3 (budget 1.8%), the new grid reads 0.94% and 0.76% in a study at sign-off's power | K3, S9, S5, I1 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts on R3 | S9, R3, S5 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the clean build (S9); top: fails, see signoff/pending | S9, S5   |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
