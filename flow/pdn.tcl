@@ -40,10 +40,13 @@ foreach connect $pdn_connects {
 # Macro grids
 # --------------------------------------------------------------------------
 # Each macro joins the straps that cross it above its own supply pins.
+# The macro grid's halo is narrower than the rows' cut around the macro.
+# With both at 2.0 um the core grid lost its rail vias on the first row
+# beside two tiles (PDN-0195), and that row's ground drop read 17.6%.
 foreach {masters connects} $pdn_macro_grids {
   set name [lindex $masters 0]_grid
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $pdn_macro_halo]
   foreach connect $connects {
     lassign $connect lower upper cut_pitch
     if {$cut_pitch eq ""} {

@@ -56,6 +56,7 @@ set scan_flop_cell    SDFHx1_ASAP7_75t_L
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set macro_halo        2.0
+set pdn_macro_halo    2.0
 
 # Code store in the western third, south edge, pins facing east
 set code_store_west_strip  14.0

@@ -57,6 +57,7 @@ set scan_flop_cell    SDFHx1_ASAP7_75t_L
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
 set macro_halo        2.0
+set pdn_macro_halo    1.0
 
 # Regions from west to east: ingress, memory column, dispatcher and state
 # arbiter, bus strip, tile column, egress
