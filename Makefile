@@ -164,11 +164,12 @@ ci:
 # --------------------------------------------------------------------------
 # Every level to GDS, the sign-off command at each level, then the
 # project's own checks. make -k runs every check and fails if one failed.
+# The top's levels check reads the tile's report from the build folder.
 signoff:
 	$(MAKE) ppe_top-gds ppe_tile-views
 	status=0; \
-	$(SIGNOFF) run signoff/ppe_tile.toml -j $(NUM_CORES) -D build=$(BUILD) || status=1; \
-	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) -D build=$(BUILD) || status=1; \
+	$(SIGNOFF) run signoff/ppe_tile.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_tile || status=1; \
+	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -54,6 +54,7 @@ name = "ppe_tile"
 lef  = "$build/ppe_tile/views/ppe_tile.lef"
 gds  = "$build/ppe_tile/8_final.gds"
 lib  = { slow = "$build/ppe_tile/views/ppe_tile_slow.lib", fast = "$build/ppe_tile/views/ppe_tile_fast.lib", typical = "$build/ppe_tile/views/ppe_tile_typical.lib" }
+report = "$build/signoff/ppe_tile/report.json"
 
 # --------------------------------------------------------------------------
 # Resets
@@ -84,6 +85,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops replace the plain ones in the floorplan, and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_tile[*].u_tile.scan_in"]
+modes  = ["func"]
+reason = "the functional constraints leave the scan data ports untimed, and with scan_en held at 0 every scan flop takes its functional input, so no scan_in value is ever captured in this mode"
 
 # --------------------------------------------------------------------------
 # Ports held by the interface definition
