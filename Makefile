@@ -150,6 +150,11 @@ model:
 prove-mutants:
 	scripts/prove_mutants.sh
 
+# Port equivalence of the register slice with its earlier skid buffer
+.PHONY: prove-slice
+prove-slice:
+	tests/cases/slice_equivalence/run.sh
+
 ci:
 	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench,mutants,coverage

@@ -415,13 +415,19 @@ balanced to the 212.9 ps of the tile's global-route views, and both parts
 met at about 635 ps at the slow corner.
 
 The tree builder clocks each clock gate ahead of its registers by the
-depth of the gated branch. The top's gates are therefore split by location
-into copies of at most 15 sinks, one leaf cluster of the tree builder, so
-that each gated branch is one buffer deep. The enables of the state request
-slices pass the bank arbiters and arrive late in the cycle, and with copies
-of up to 40 sinks they missed the gates' clock-gating check by up to
-212.5 ps at global route (run G5). The lite_clk gate is not split, because
-lite_clk is declared on its output.
+depth of the gated branch, about 90 ps at the slow corner. The top's gates
+are split by location into copies of at most 15 sinks, one leaf cluster of
+the tree builder, which keeps that depth the same for every gate. The
+lite_clk gate is not split, because lite_clk is declared on its output.
+
+A gate's enable must therefore be early in the cycle. The register slices
+(ppe_slice) hold two entries, written alternately on each accepted input,
+and select the output word with a read pointer, so that the load enables
+depend on registered signals and ``in_valid`` alone, never on
+``out_ready``. The state request slices take ``out_ready`` from the bank
+arbiters' grant, late in the cycle, and with a skid buffer that loaded its
+output register on ``out_ready`` their gates missed the clock-gating check
+by up to 238.5 ps at global route (run G7).
 
 6 Resets
 ========

@@ -17,17 +17,18 @@ module ppe_slice #(
 );
 
   logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
+  logic             read_pointer;
+  logic             write_pointer;
+  logic [WIDTH-1:0] entry0_data;
+  logic [WIDTH-1:0] entry1_data;
   logic             take_in;
+  logic             take_out;
   logic             main_free;
-  logic             main_load;
-  logic             skid_load;
   logic             skid_valid_next;
 
   assign take_in   = in_valid & in_ready;
+  assign take_out  = out_valid & out_ready;
   assign main_free = ~out_valid | out_ready;
-  assign main_load = main_free & (skid_valid | take_in);
-  assign skid_load = ~main_free & take_in;
 
   always_comb begin
     skid_valid_next = skid_valid;
@@ -51,13 +52,33 @@ module ppe_slice #(
     end
   end
 
-  // Data
+  // Entry pointers
+  // The read pointer stays on the last word when the buffer drains, so
+  // out_data holds that word until the next input arrives.
   always_ff @(posedge clk) begin
-    if (main_load) out_data <= skid_valid ? skid_data : in_data;
+    if (!rst_n) begin
+      read_pointer <= 1'b0;
+    end else if (take_out & (skid_valid | take_in)) begin
+      read_pointer <= ~read_pointer;
+    end
+  end
+
+  // With one word held the next input goes to the other entry, and with
+  // none or two to the entry under the read pointer.
+  assign write_pointer = read_pointer ^ out_valid ^ skid_valid;
+
+  // Data
+  // The entries load on accepted inputs alone, never on out_ready. Each
+  // load enable drives a clock gate that is clocked ahead of its registers,
+  // and out_ready can arrive late (the state bank arbiters' grant).
+  always_ff @(posedge clk) begin
+    if (take_in & ~write_pointer) entry0_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
-    if (skid_load) skid_data <= in_data;
+    if (take_in & write_pointer) entry1_data <= in_data;
   end
+
+  assign out_data = read_pointer ? entry1_data : entry0_data;
 
 endmodule

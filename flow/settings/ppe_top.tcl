@@ -191,10 +191,8 @@ set block_latency_file    $tile_views/ppe_tile_slow.latency
 set cts_root_buffer       BUFx16f_ASAP7_75t_L
 set cts_buffers           {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A gate's copies keep to one leaf cluster of the tree builder (15 sinks),
-# so that the gated branch is one buffer deep. The builder clocks a gate
-# ahead of its registers by the depth of its branch, and the enables of the
-# state request slices, which pass the bank arbiters, missed the gates'
-# clock-gating check by up to 212 ps with branches two buffers deep.
+# so that every gated branch has the same depth. The builder clocks a gate
+# ahead of its registers by that depth.
 set clock_gate_max_sinks  15
 set unbalanced_gates      {u_clkrst.u_lite_gate.u_icg}
 set balance_buffer        BUFx4f_ASAP7_75t_L

@@ -56,7 +56,9 @@ module store_limit_proof (
   wire         slice_main;
   wire [44:0]  slice_main_data;
   wire         slice_skid;
-  wire [44:0]  slice_skid_data;
+  wire         slice_read_pointer;
+  wire [44:0]  slice_entry0_data;
+  wire [44:0]  slice_entry1_data;
   wire         slice_ready;
   wire [7:0]   ack;
   wire [15:0]  ack_thread;
@@ -73,7 +75,9 @@ module store_limit_proof (
   wire         taken_main;
   wire [6:0]   taken_main_data;
   wire         taken_skid;
-  wire [6:0]   taken_skid_data;
+  wire         taken_read_pointer;
+  wire [6:0]   taken_entry0_data;
+  wire [6:0]   taken_entry1_data;
   wire [305:0] column;
   wire [7:0]   clock_enable;
   wire [7:0]   gate_enable;
@@ -144,7 +148,9 @@ module store_limit_proof (
     .probe_slice_main          (slice_main),
     .probe_slice_main_data     (slice_main_data),
     .probe_slice_skid          (slice_skid),
-    .probe_slice_skid_data     (slice_skid_data),
+    .probe_slice_read_pointer  (slice_read_pointer),
+    .probe_slice_entry0_data   (slice_entry0_data),
+    .probe_slice_entry1_data   (slice_entry1_data),
     .probe_slice_ready         (slice_ready),
     .probe_ack                 (ack),
     .probe_ack_thread          (ack_thread),
@@ -161,13 +167,24 @@ module store_limit_proof (
     .probe_taken_main          (taken_main),
     .probe_taken_main_data     (taken_main_data),
     .probe_taken_skid          (taken_skid),
-    .probe_taken_skid_data     (taken_skid_data),
+    .probe_taken_read_pointer  (taken_read_pointer),
+    .probe_taken_entry0_data   (taken_entry0_data),
+    .probe_taken_entry1_data   (taken_entry1_data),
     .probe_column              (column),
     .probe_clock_enable        (clock_enable),
     .probe_gate_enable         (gate_enable),
     .probe_core_rst_n          (core_rst_n),
     .probe_core_sync           (core_sync)
   );
+
+  // Skid words
+  // A slice drives out_data from the entry at its read pointer, so while
+  // skid_valid is set the skid word is the other entry.
+  wire [44:0] slice_skid_data;
+  wire [6:0]  taken_skid_data;
+
+  assign slice_skid_data = slice_read_pointer ? slice_entry0_data : slice_entry1_data;
+  assign taken_skid_data = taken_read_pointer ? taken_entry0_data : taken_entry1_data;
 
   always @* begin
     assume (!scan_en);

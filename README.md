@@ -29,8 +29,8 @@ global route, and its full sign-off run S5 fails. The causes of its LEF, LVS, rt
 the flow and the RTL but not yet signed off on a rebuilt top, and its
 timing is still open at the clock-gating checks of its own gates (-168.7
 ps at global route, run G6). Every miss stands in signoff/pending.
-The RTL was frozen at commit `7035968` and changed once after it, with a
-reason, at `5841f96` (section "RTL freeze" below).
+The RTL was frozen at commit `7035968` and changed twice after it, each
+time with a reason (section "RTL freeze" below).
 CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
 `648c821` (run CI5).
 
@@ -66,11 +66,16 @@ in the bus strip west of the tile column or elsewhere.
 The RTL was frozen at commit `7035968`, after the egress frame controls
 were given a reset that the four-state reset simulation called for. From
 then on an RTL change needs a reason from a report, a review or a failing
-test. The one change since, commit `5841f96`, holds the lite_clk divider during
+test. The first change since, commit `5841f96`, holds the lite_clk divider during
 the core reset, because the top's four-state reset simulation found
 `lite_phase` unknown after release, and removes two registers that
 synthesis merged or tied off, which left sign-off's rtl check without a
-partner for them.
+partner for them. The second rewrites the register slice (ppe_slice) as
+two entries behind a read pointer, so that no clock gate's enable depends
+on `out_ready`, because the state request slices' gates missed their
+clock-gating check by up to 238.5 ps at global route (run G7). Its ports
+behave exactly as before, which `make prove-slice` proves, and the bench,
+coverage and mutants pass on it (runs Q1 and M6).
 
 ## Layout of the repository
 
