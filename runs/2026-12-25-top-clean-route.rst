@@ -112,6 +112,8 @@ Table 1 gives the top's figures by stage.
    C9     clock tree                    -28.8      -53.5       +9.9       58,151
    G7     global route                  -238.5     -17,573.3   -59.8      58,771
    F3     final, from the route         -594.8     -67,244.1   -64.0      58,771
+   F4     final, after the ECO (E9)     -516.8     -19,695.5   -46.4      58,899
+   S11    sign-off of F4                -432.4     n/a         -46.4      n/a
    =====  ============================  =========  ==========  =========  ==========
 
 Hold is that of the fast-corner sessions for C9 and G7 and of the final
@@ -125,3 +127,73 @@ F3's worst setup path runs from a completion slice to a payload memory's
 address through six HB4 hold cells (about 110 ps each at the slow
 corner), which the fast-corner hold session of G7 had inserted. That
 session guards setup only with fast-corner delays.
+
+5 ECO and sign-off
+==================
+
+The ECO stage split 39 clock leaves and 10 signal nets, repaired setup
+from -594.8 to -330.6 ps on R5's extraction, inserted 492 hold cells and
+routed every net again in 37 minutes with no marker (run E9; its first
+run E8 was killed for memory while S10 ran beside it, at 26.7 GB). On the
+final extraction, setup read -516.8 ps: the full reroute left the net
+from a BUFx24 to ``rebuffer14989`` at 916 ps of slew, on the egress
+gate's enable path. Sign-off's own extraction gave S11's figures:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.43239 ns (at least 0), m_axis_tready to _61279__split15/ENA; 202 of 23592 endpoints miss
+   fail hold/func/FF: -0.046377 ns (at least 0), column_disp_context[5]$_DFF_P_/QN to g_tile[4].u_tile/disp_context[5]; 45 of 23590 endpoints miss
+   fail hold/shift/SS: -0.22741 ns (at least 0), s_axil_araddr[13] to access_address[13]$_DFF_P_/D; 61 of 23599 endpoints miss
+   fail slew/func/TT: 136.15 ps (at most 60), column_disp_header[202]$_DFF_P_/CLK; 2 of 9440 pins over
+   fail drop/VSS: 18.435 % (at most 1.8), 129 mV at clkbuf_4_13_0_clk (135.54, 317.52)
+   SIGNOFF FAIL ppe_top (not signed off): 23 passed; failed: rtl, drc; open: ir, slack, clocks, electrical, record
+
+DRC failed only because no V2.S.1 marker was left under its pending row,
+on 229 of the die's 1,144 windows. The clock-pin slew fell from 335 pins
+(S5) to 2, and the port-register skew passed. The rtl check, which passed
+on F3, found 265 registers whose next states differ in random simulation,
+all through 46 registers that synthesis removed (for example
+``u_ingress.entry_header[1][8]``). The equiv check proved F4's netlist
+equal to the synthesized one, as S10 had proved F3's, so the two final
+netlists are equal. S11 ran beside the own checks. Run again alone on
+F4 (run S12, ``--only rtl``), the check passed in 98 s, and its pending
+row was removed:
+
+.. code-block:: text
+
+   fail pending/registers: nothing fails under the pending row ppe_top:rtl:registers: remove the row
+
+Table 2 gives the own checks on F4 and the tile of E7 (run K6).
+
+.. table:: Table 2. Own checks on the clean build
+
+   ===================  ======  ================================================
+   Check                Result  Figure
+   ===================  ======  ================================================
+   Scan shift           pass    tile 1 chain of 4,022 flops, top 9 chains
+   Four-state reset     pass    tile 4 and top 11 control outputs known
+   Flat timing          fail    func SS -546.4 ps, func FF -61.7 ps, shift FF
+                                -130.8 ps; shift SS passes
+   Clock trees          pass    top registers 693.6 ps mean, 250.6 ps skew at
+                                SS; tile pins 151.2 ps skew, 396.3 ps slew
+   SLVT share           pass    both levels
+   Floorplan figures    pass    both levels
+   Completion loop      pass    8 cycles
+   SRAM enables         pass    none on an idle tile or in idle, 14 SRAMs
+   Power ratios         fail    idle 15.6% (limit 15%), 25% load 36.1%
+   IR drop (estimate)   fail    top VSS 15.7%, VDD 0.85%; tile 0.30%
+   ===================  ======  ================================================
+
+The idle ratio rose from 12.7% on the first route (run K3) to 15.6%. The
+top's own power in idle is 6.68 of 6.95 mW, and the top now has 964 clock
+gates of at most 15 sinks against 441 before the split, whose clock pins
+and branches above them toggle in idle. Once the slices' enables are
+early (commit e37fda4), larger gates can serve again.
+
+6 Not run
+=========
+
+The top has not been placed on the grid of commit 65c2cda, nor built on
+the register slice of commit e37fda4. The tile ran its sign-off on its own
+level only (S9).
+

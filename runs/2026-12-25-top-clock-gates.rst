@@ -230,4 +230,9 @@ loaded on ``~main_free & take_in``, and ``main_free`` comes from the bank
 arbiters' grant, late in the cycle. Loading the skid register on every
 ``take_in`` gives the same outputs, since its content is read only while
 ``skid_valid`` is set, and takes the arbiters out of half the slices'
-enables. That RTL change was not made in this session.
+enables. Commit e37fda4 goes further: the slice holds two entries written
+alternately on each accepted input and selects its output with a read
+pointer, so that no load enable depends on ``out_ready``. Its ports are
+proved equal to the skid buffer's (run Q1), and the bench, coverage and
+mutants pass on it (M6). In synthesis no clock gate's enable reaches the
+bank arbiters (18 did before). The top has not been built on it.

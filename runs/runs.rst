@@ -95,6 +95,20 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    S8   ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         2026-12-25-tile-clean-eco
    S9   ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         (22)
    K5   ppe_tile  d886879  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (22)
+   R5   ppe_top   d886879  detailed route  n/a       n/a        n/a        n/a       0       58,771      2026-12-25-top-clean-route
+   F3   ppe_top   d886879  final (no ECO)  -594.8    -67,244.1  -64.0      n/a       0       58,771      2026-12-25-top-clean-route
+   S10  ppe_top   362113b  sign-off, part  -594.8    n/a        -228.9     n/a       0       n/a         (23)
+   CI6  both      362113b  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (24)
+   E8   ppe_top   d886879  ECO             n/a       n/a        n/a        n/a       n/a     n/a         (25)
+   E9   ppe_top   d886879  ECO, route      -330.6    -13,198.4  -21.9      n/a       0       n/a         2026-12-25-top-clean-route
+   F4   ppe_top   d886879  final           -516.8    -19,695.5  -46.4      n/a       0       58,899      2026-12-25-top-clean-route
+   S11  ppe_top   362113b  sign-off        -516.8    n/a        n/a        n/a       n/a     n/a         (26)
+   K6   both      362113b  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (26)
+   S12  ppe_top   362113b  sign-off, rtl   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clean-route
+   Q1   ppe_top   e37fda4  slice proof     n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   M6   both      e37fda4  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   F2   ppe_top   e37fda4  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   CI7  both      e37fda4  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (27)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -228,6 +242,36 @@ PASS ppe_tile``, 28 checks passed. K5: ``make check-scan-tile
 check-reset-tile`` on the same database, both passed. E4 to E7 ran with 4
 threads on copies of B1's route; E7 ran on the working tree that became
 commit d886879, which differs from it in comments.
+
+(23) ``signoff run signoff/ppe_top.toml`` with 3 jobs on F3's database,
+without the bench, coverage, mutants, gate-level and DRC checks (they
+shared the memory with the ECO stage): rtl, lvs, macros and routing passed
+and asked for their pending rows to be removed; crossings failed on the
+scan data inputs (since listed) and levels on the place of the tile's
+report (since named); slack, clocks, electrical and ir failed. Hold is the
+worst of both modes (shift, SS, ``s_axil_araddr[13]``). It ran on the
+configuration of the working tree that became commit 362113b.
+
+(24) ``.ci/run`` in a fresh clone with an empty ``HOME``, 4 threads: every
+step passed in 11 minutes 29 seconds.
+
+(25) Killed by the kernel for memory in its detailed route (26.7 GB), while
+S10 ran beside it. E9 repeated it alone.
+
+(26) S11: ``signoff run signoff/ppe_top.toml`` in full with 5 jobs on F4's
+database. K6: ``make -k checks`` on F4 and the tile of E7, beside S11, and
+``scripts/ir_drop.tcl`` by hand, because make skips it after a failed
+power-ratio check. The results are in record 2026-12-25-top-clean-route.
+
+(27) On the register slice of commit e37fda4, in a separate working copy:
+Q1 is ``make prove-slice`` (widths 3 and 1 proved, the broken copy
+refuted, 1 s); M6 is ``signoff run`` with ``--only
+lock,design,bench,mutants,coverage`` at the top and ``--only
+lock,design,bench,mutants`` at the tile, 3 jobs, all passed (lines
+99.64%, branches 99.06%, survivors the two earlier ones); F2 is ``make
+prove-mutants`` (both proofs passed in 21 s, and each failed on its bad
+copy); CI7 is ``.ci/run`` in a fresh clone, passed in 12 minutes 15
+seconds. The top has not been built on this RTL.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

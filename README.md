@@ -24,38 +24,45 @@ The runs are listed in runs/runs.rst with the commit of each. The design is
 **not signed off**. The tile, built from a clean folder with the committed
 flow (runs B1 and E7), passes sign-off in full in both modes
 (`SIGNOFF PASS ppe_tile`, run S9), and the committed flow routes it and
-its ECO in about 30 minutes. The top has been routed once (run R3) from an unrepaired
-global route, and its full sign-off run S5 fails. The causes of its LEF, LVS, rtl and IR failures are fixed in
-the flow and the RTL but not yet signed off on a rebuilt top, and its
-timing is still open at the clock-gating checks of its own gates (-168.7
-ps at global route, run G6). Every miss stands in signoff/pending.
+its ECO in about 30 minutes. The top, rebuilt from synthesis in the same clean folder and routed with
+no router marker in 35 minutes (runs P13 to F4), passes 23 of sign-off's
+checks (run S11), among them LVS, routing, macros, crossings and levels,
+and DRC finds no judged marker on its sampled windows. The rtl check,
+which failed in S11 while the own checks loaded the machine, passed on
+the same final netlist when run alone (S12).
+It is not signed off: setup misses by 432.4 ps at clock-gate enables,
+hold by 46.4 ps at FF, 25 pins exceed the slew limit, 2 clock pins the
+clock slew limit, and the ground drop reads 18.4% on two rows whose rail
+vias the power grid dropped (fixed in the flow since, not yet rebuilt).
+Every miss stands in signoff/pending with its cause.
 The RTL was frozen at commit `7035968` and changed twice after it, each
-time with a reason (section "RTL freeze" below).
+time with a reason (section "RTL freeze" below). The top routed here was
+built before the second change, the register slice of commit `e37fda4`.
 CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
-`648c821` (run CI5).
+`e37fda4` (run CI7).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps on the clean build (S9); top, first route: setup -552.3 ps, hold -169.9 ps; top trial at global route: setup -168.7 ps | S9, S5, G6 |
-| Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +2.6 ps (P12)        | B1, P12                |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps on the clean build (S9); top: setup -432.4 ps, hold -46.4 ps at FF, -227.4 ps in shift (S11) | S9, S11 |
+| Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
-| Bench, mutants, coverage (90% lines and branches)   | pass; lines 99.64%, branches 99.06%; top survivors 111 and 26 proven equivalent (`make prove-mutants`) | M5, F1 |
+| Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.64%, branches 99.06%; top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the new register slice proven equal at its ports (`make prove-slice`) | M6, F2, Q1 |
 | Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3                 |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.9 um at the column ends | R1, C3 |
-| SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K3                     |
-| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.7% and 34.1% on the final netlists of both levels | K3            |
-| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K3                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.333% and 0.301% (budget 0.6%, sign-off passes, S9); top: sign-off failed VSS at 2.22% on R3 (budget 1.8%), the new grid reads 0.94% and 0.76% in a study at sign-off's power | K3, S9, S5, I1 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: 5 router markers, 24 LVS shorts on R3 | S9, R3, S5 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the clean build (S9); top: fails, see signoff/pending | S9, S5   |
+| SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K6                     |
+| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 15.6% (fails) and 36.1% on the clean build's final netlists | K6            |
+| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K6                     |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: VDD passes, VSS 18.4% on two rows without rail vias (budget 1.8%, S11), own estimate 15.7% and 0.85% | S9, S11, K6 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: no marker, LVS and routing pass, no judged DRC marker on 229 sampled windows | S9, S11 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the clean build (S9); top: `SIGNOFF FAIL`, 23 checks pass, see signoff/pending | S9, S11 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
 databases of both levels, from the gate-level workload run at the typical
 corner. The IR figures rest on the specification's SRAM power and are
-estimates. The top's figures come from its first route, whose timing is
-not closed, so they will move.
+estimates. The top's figures come from a route whose timing is not
+closed, so they will move.
 
 The congestion map of the placed top (doc/images/ppe_top_congestion.png,
 run T2, drawn by scripts/congestion_image.py) has no cell over capacity,
