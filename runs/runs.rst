@@ -109,6 +109,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    M6   both      e37fda4  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (27)
    F2   ppe_top   e37fda4  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         (27)
    CI7  both      e37fda4  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   CI8  both      fab47f8  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (28)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -272,6 +273,9 @@ lock,design,bench,mutants`` at the tile, 3 jobs, all passed (lines
 prove-mutants`` (both proofs passed in 21 s, and each failed on its bad
 copy); CI7 is ``.ci/run`` in a fresh clone, passed in 12 minutes 15
 seconds. The top has not been built on this RTL.
+
+(28) ``.ci/run`` in a fresh clone with an empty ``HOME``, 6 threads: every
+step passed in 11 minutes 25 seconds.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been

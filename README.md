@@ -38,8 +38,8 @@ Every miss stands in signoff/pending with its cause.
 The RTL was frozen at commit `7035968` and changed twice after it, each
 time with a reason (section "RTL freeze" below). The top routed here was
 built before the second change, the register slice of commit `e37fda4`.
-CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
-`e37fda4` (run CI7).
+CI (`.ci/run`) passed from a fresh clone in 11 minutes on commit
+`fab47f8` (run CI8).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
