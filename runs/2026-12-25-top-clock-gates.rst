@@ -236,3 +236,33 @@ pointer, so that no load enable depends on ``out_ready``. Its ports are
 proved equal to the skid buffer's (run Q1), and the bench, coverage and
 mutants pass on it (M6). In synthesis no clock gate's enable reaches the
 bank arbiters (18 did before). The top has not been built on it.
+
+7 The new slice at global route
+===============================
+
+The top was built again to global route on commit 07bd0a1, which carries
+the slice of e37fda4 and the 1.0 um grid halo of 65c2cda (runs P14, C10
+and G8), and once more with gates of up to 40 sinks in place of 15 (P15,
+C11 and G9, a working copy with that one setting changed). Both used the
+tile of E7 and 6 threads. The PDN stage removed no via in either.
+
+.. table:: Table 4. The new slice at global route, slow corner
+
+   ================================  ==============  ==============  ==============
+   Figure                            G7 (old slice)  G8 (15 sinks)   G9 (40 sinks)
+   ================================  ==============  ==============  ==============
+   Gates split                       113             113             43
+   Setup after repair (ps)           -159.3          -85.9           -74.2
+   Endpoints left by repair          152             34              44
+   Setup after the last route (ps)   -238.5          -182.8          -110.4
+   Worst endpoint                    gate enable     stage_data/D    stage_data/D
+   Overflow                          0               0               0
+   ================================  ==============  ==============  ==============
+
+No clock-gating check is among the worst paths any more. The worst runs
+from a request slice's ``read_pointer``, which selects all 45 bits of its
+output word, through the bank's data mux to ``u_state.stage_data``. In
+every run the incremental route after the repair took a further 36 to
+97 ps, which the stage does not repair again. G9 is the better of the two
+and has fewer gates to toggle in idle. Neither run was routed in
+detail or signed off.

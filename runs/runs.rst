@@ -110,6 +110,12 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    F2   ppe_top   e37fda4  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         (27)
    CI7  both      e37fda4  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (27)
    CI8  both      fab47f8  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (28)
+   P14  ppe_top   07bd0a1  placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
+   C10  ppe_top   07bd0a1  clock tree      -11.3     -13.0      +9.1       n/a       n/a     58,230      2026-12-25-top-clock-gates
+   G8   ppe_top   07bd0a1  global route    -182.8    -8,972.7   n/a        0         n/a     58,650      2026-12-25-top-clock-gates
+   P15  ppe_top   none *   placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
+   C11  ppe_top   none *   clock tree      +0.1      0          +9.9       n/a       n/a     57,753      2026-12-25-top-clock-gates
+   G9   ppe_top   none *   global route    -110.4    -4,365.9   n/a        0         n/a     58,152      2026-12-25-top-clock-gates
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -276,6 +282,10 @@ seconds. The top has not been built on this RTL.
 
 (28) ``.ci/run`` in a fresh clone with an empty ``HOME``, 6 threads: every
 step passed in 11 minutes 25 seconds.
+
+P14 to G9 ran with 6 threads in clones of commit 07bd0a1 outside the
+checkout, P15 to G9 with ``clock_gate_max_sinks`` 40 at the top. G8's and
+G9's hold is left to the fast-corner session, whose figures were not read.
 
 The clock tree and routing runs C1 and G1 were made before the state
 response was registered in the tile (commit dd3037b) and have not been
