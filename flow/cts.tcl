@@ -136,6 +136,13 @@ foreach inst [$block getInsts] {
     error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
   }
   $gate swapMaster [[ord::get_db] findMaster $block_gate_cell]
+
+  # The gate drives the block's clock pin alone, so it goes beside it. The
+  # placer had left the gates of tiles 0 and 1 85 to 105 um from their pins
+  # (358 ps of slew there against 96 ps at the others, at the slow corner).
+  lassign [[$inst findITerm $block_clock_pin] getAvgXY] found pin_x pin_y
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
   set iterm [$gate findITerm CLK]
   lappend block_gates $iterm [$iterm getNet]
   $iterm disconnect
@@ -274,6 +281,16 @@ proc buffered_from {net root} {
   return 0
 }
 
+set memory_buffers 0
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 foreach {iterm root} $memory_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -300,6 +317,39 @@ foreach {iterm root} $memory_clocks {
   }
   if {$best eq ""} {
     error "cts: no leaf net of [$root getName] for [[$iterm getInst] getName]"
+  }
+  # Where the level sets a memory clock buffer, the memory gets two
+  # buffers of its own in place of the leaf's two levels: one beside the
+  # leaf's parent buffer, on that buffer's input net, and one at the
+  # memory's clock pin. The memory then sits at the registers' depth, and
+  # its wire loads no other sink. On a shared leaf the payload memory's pin
+  # read 401.9 ps of slew and 178.6 ps of wire at the fast corner, 288 ps
+  # behind its registers. One buffer at the pin on the leaf's input net put
+  # that wire on the net instead, and the registers of a neighbouring leaf
+  # came 119 ps behind the mean.
+  if {[info exists memory_clock_buffer]} {
+    set chain_input [[[driver_of $best] findITerm A] getNet]
+    set parent_buffer [driver_of $chain_input]
+    if {$parent_buffer ne "" && [string match BUF* [[$parent_buffer getMaster] getName]]} {
+      lassign [$parent_buffer getLocation] first_x first_y
+      set chain_input [[$parent_buffer findITerm A] getNet]
+    } else {
+      lassign [[driver_of $best] getLocation] first_x first_y
+    }
+    set master [[ord::get_db] findMaster $memory_clock_buffer]
+    set name clkbuf_memory_[incr memory_buffers]
+    set first [odb::dbInst_create $block $master ${name}_0]
+    $first setLocation $first_x $first_y
+    set second [odb::dbInst_create $block $master ${name}_1]
+    $second setLocation $pin_x $pin_y
+    set link [odb::dbNet_create $block ${name}_link]
+    set best [odb::dbNet_create $block ${name}_net]
+    foreach buffer [list $first $second] input [list $chain_input $link] output [list $link $best] {
+      $buffer setPlacementStatus PLACED
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+    }
   }
   $iterm connect $best
   puts "Memory [[$iterm getInst] getName] clocked from [$best getName]"

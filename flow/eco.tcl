@@ -3,8 +3,21 @@
 # Timing repair on the routed database
 # ==========================================================================
 
+# A level can take a second round on the first round's database, since
+# every round routes all signal nets again and leaves misses of its own.
+source flow/settings/$::env(LEVEL).tcl
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {![info exists eco_rounds]} {
+  set eco_rounds 1
+}
+if {$eco_round > $eco_rounds} {
+  puts "ECO round $eco_round: the level takes $eco_rounds"
+  exit
+}
+set eco_input [expr {$eco_round == 1 ? "7_route" : "7_eco"}]
+
 set ::clock_tree_built 1
-set stage_input 7_route.odb
+set stage_input $eco_input.odb
 source flow/open.tcl
 
 set_propagated_clock [all_clocks]
@@ -17,7 +30,7 @@ set block [ord::get_db_block]
 # misreads the wires of a block extracted in its own session (444,456
 # markers in a trial).
 foreach corner $corners {
-  read_spef -corner $corner $build/7_route.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -123,6 +136,14 @@ foreach leaf $split_leaves {
   puts [format "Clock leaf split: %s, %d sinks, %.1f ps" [$net getName] [llength $loads] $worst]
 }
 puts "Clock leaves split: [llength $split_leaves]"
+
+# A later round with nothing left to repair keeps the database it read
+if {$eco_round > 1 && [llength $split_leaves] == 0
+    && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  puts "ECO round $eco_round: nothing to repair"
+  exit
+}
 
 # --------------------------------------------------------------------------
 # Electrical repair
@@ -256,3 +277,11 @@ if {[file exists $reports/7_eco_drc.rpt]} {
 }
 puts "Router violations: $markers"
 write_db $build/7_eco.odb
+
+# The next round reads this database's parasitics, extracted once it is
+# saved, as in the route stage.
+if {$eco_round < $eco_rounds} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/7_eco.spef
+}

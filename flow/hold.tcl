@@ -32,8 +32,14 @@ report_tns -min -digits 1
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-# Only the fast corner is loaded, so the setup guard reads fast delays. The
-# next stage times setup at the slow corner again.
+# Only the fast corner is loaded, so the setup guard reads fast delays.
+# Where the level sets a derate, data cells count at that multiple of their
+# fast delay on the late side alone, which scales setup toward the slow
+# corner and leaves every hold check as it was. The next stage times setup
+# at the slow corner again.
+if {[info exists fast_setup_derate]} {
+  set_timing_derate -late -data -cell_delay $fast_setup_derate
+}
 if {$routed} {
   global_route -start_incremental
 }

@@ -190,10 +190,14 @@ set block_gate_cell       ICGx4_ASAP7_75t_R
 set block_latency_file    $tile_views/ppe_tile_slow.latency
 set cts_root_buffer       BUFx16f_ASAP7_75t_L
 set cts_buffers           {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# A gate's copies keep to one leaf cluster of the tree builder (15 sinks),
-# so that every gated branch has the same depth. The builder clocks a gate
-# ahead of its registers by that depth.
-set clock_gate_max_sinks  15
+# A gate with more sinks is split into copies by location, so that every
+# gated branch has about the same depth. Copies of at most 15 sinks, one
+# leaf cluster of the tree builder, gave 964 gates whose branches toggle in
+# idle (idle power 15.6% of full load against 15%); copies of at most 40
+# gave the better global route too (-74.2 against -85.9 ps after repair).
+set clock_gate_max_sinks  40
+# Each memory gets two clock buffers of its own (cts.tcl)
+set memory_clock_buffer   BUFx12f_ASAP7_75t_L
 set unbalanced_gates      {u_clkrst.u_lite_gate.u_icg}
 set balance_buffer        BUFx4f_ASAP7_75t_L
 set balance_step          20
@@ -208,6 +212,13 @@ set cts_hold_setup_guard  60
 # in a session of the fast corner alone.
 set fast_hold_session  1
 set grt_hold_setup_guard  30
+# The fast session's setup guard reads fast delays, at which a path that
+# misses setup at the slow corner keeps a few hundred ps. Its data cells
+# count at this multiple of their fast delay on the late side, so that
+# hold buffers keep off paths that are critical at the slow corner. Six
+# HB4 cells on a slice-to-payload address path cost it 600 ps at the slow
+# corner without it.
+set fast_setup_derate  1.9
 set hold_cells {
   */HB1xp67_ASAP7_75t_*  */HB2xp67_ASAP7_75t_*  */HB3xp67_ASAP7_75t_*  */HB4xp67_ASAP7_75t_*
 }
@@ -219,6 +230,7 @@ set hold_cells {
 # since each round reroutes the touched nets.
 set eco_setup_margin  5
 set eco_hold_margin   5
+set eco_rounds        2
 
 # A clock leaf whose slowest sink reads more than this at the slow corner
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
