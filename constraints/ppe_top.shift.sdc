@@ -56,14 +56,3 @@ set_output_delay {*}$scan -min 0    [all_outputs]
 # scan shift simulation changes both resets at random while it shifts.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}] \
   -to [get_pins {u_clkrst.u_*sync.stage*/RESETN}]
-
-# --------------------------------------------------------------------------
-# Functional data pins
-# --------------------------------------------------------------------------
-# scan_en is 1, so every scan flop takes SI and no D pin captures in this
-# mode. Their hold is not timed here. The AXI4-Lite inputs reach the D pins
-# of the lite_clk registers up to 227 ps ahead of those registers' clock,
-# which runs behind the mean arrival on scan_clk. Setup at D and every check
-# at SI stay timed. The scan shift simulation changes every functional
-# input at random while it shifts, and every chain must shift the same.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]

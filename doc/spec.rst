@@ -527,10 +527,8 @@ and shift mode times them on scan_clk. The testbench drives ``scan_in``
 with random values in every functional run and asserts that ``scan_en``
 stays 0. In shift, ``test_mode`` takes both resets past their
 synchronizers, so the removal of the synchronizer stages is not timed in
-that mode. Every scan flop takes SI in shift, so the hold at its D pin is
-not timed in that mode either, while setup at D and every check at SI are.
-The scan shift simulation changes both resets and every functional input
-at random while it shifts, and every chain must still shift exactly.
+that mode, and the scan shift simulation changes both resets at random
+while it shifts.
 
 OpenSTA passes no clock edge through a gate whose test enable is held at
 1. The flow's own constraints therefore leave ``scan_en`` and

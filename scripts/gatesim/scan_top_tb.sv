@@ -21,7 +21,7 @@ module scan_top_tb;
   // test_mode takes the resets past their synchronizers, whose stages then
   // reach no register, and scan_en makes every scan flop take SI, so the
   // chains must shift the same. The shift constraints leave the stages'
-  // removal and the hold at the scan flops' D pins untimed on that ground.
+  // removal untimed on that ground.
   logic         rst_n          = 1'b1;
   logic         axil_rst_n     = 1'b1;
   logic [127:0] s_axis_tdata   = '0;
