@@ -373,6 +373,50 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# --------------------------------------------------------------------------
+# Divided clocks
+# --------------------------------------------------------------------------
+# A divider's gate hangs on a leaf, so its registers come a gate and a
+# subtree after the others (lite_clk 335 ps after the mean in shift, which
+# missed hold by 227 ps at the AXI4-Lite inputs in S11). The gate takes its
+# clock from the ancestor net that leads the leaf by that difference.
+foreach gate_name $unbalanced_gates {
+  set own_pins {}
+  set other_pins {}
+  foreach clock [all_clocks] {
+    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -cells] -filter "name == CLK"]
+    if {"$gate_name/GCLK" in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+      set own_pins [concat $own_pins $pins]
+    } else {
+      set other_pins [concat $other_pins $pins]
+    }
+  }
+  if {[llength $own_pins] == 0 || [llength $other_pins] == 0} {
+    continue
+  }
+  set lead [expr {[mean_latency $own_pins] - [mean_latency $other_pins]}]
+  set clock_iterm [[$block findInst $gate_name] findITerm CLK]
+  set target [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise] - $lead}]
+  set net [$clock_iterm getNet]
+  set tap $net
+  while {$lead > 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set tap $net
+    if {[get_property [get_pins [$driver getName]/A] arrival_max_rise] <= $target} {
+      break
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $tap
+  estimate_parasitics -placement
+  puts [format "Divided clock gate %s: lead %.1f ps, taps %s, registers now %.1f ps after the others" \
+          $gate_name $lead [$tap getName] [expr {[mean_latency $own_pins] - [mean_latency $other_pins]}]]
+}
+
 if {[llength $block_gates] > 0} {
   set handle [open $block_latency_file]
   set block_insertion [lindex [read $handle] 0]

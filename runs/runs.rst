@@ -116,6 +116,18 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P15  ppe_top   none *   placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
    C11  ppe_top   none *   clock tree      +0.1      0          +9.9       n/a       n/a     57,753      2026-12-25-top-clock-gates
    G9   ppe_top   none *   global route    -110.4    -4,365.9   n/a        0         n/a     58,152      2026-12-25-top-clock-gates
+   Q2   ppe_top   c7e298f  scan shift      n/a       n/a        n/a        n/a       n/a     n/a         (29)
+   C12  ppe_top   none *   clock tree      -1.4      -1.4       -54.6      n/a       n/a     57,687      2026-12-26-top-clock-skew
+   G10  ppe_top   none *   global route    -144.4    n/a        n/a        n/a       n/a     n/a         2026-12-26-top-clock-skew
+   C13  ppe_top   none *   clock tree      -2.2      -2.2       +9.9       n/a       n/a     57,672      2026-12-26-top-clock-skew
+   G11  ppe_top   none *   global route    -191.7    -13,109.6  -107.0     0         n/a     58,354      2026-12-26-top-clock-skew
+   C14  ppe_top   none *   clock tree      -3.9      -3.9       +8.0       n/a       n/a     57,680      2026-12-26-top-clock-skew
+   R6   ppe_top   none *   detailed route  -472.9    n/a        n/a        n/a       1       n/a         2026-12-26-top-clock-skew
+   CI9  both      c3085e1  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (30)
+   C15  ppe_top   c3085e1  clock tree      +0.3      0          +9.8       n/a       n/a     57,652      2026-12-26-top-clock-skew
+   G12  ppe_top   none *   global route    -111.2    -2,266.3   -7.3       0         n/a     58,271      2026-12-26-top-clock-skew
+   CI10 both      4655c6e  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
+   C16  ppe_top   none *   clock tree      -1.7      -1.7       +8.5       n/a       n/a     57,641      2026-12-26-top-clock-skew
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -282,6 +294,29 @@ seconds. The top has not been built on this RTL.
 
 (28) ``.ci/run`` in a fresh clone with an empty ``HOME``, 6 threads: every
 step passed in 11 minutes 25 seconds.
+
+(29) ``scripts/scan_shift.sh ppe_top`` on the clean top's final database
+(F4) with every functional input random during shift: passed, 9 chains,
+41,610 flops. A copy whose ``scan_en`` followed a random input failed 9 of
+9 chains.
+
+(30) Failed in the top's early sign-off run (``sdc`` and ``exceptions``):
+the shift-mode exception of commit c7e298f matched no cell of the
+synthesized netlist. It was withdrawn in commit 4655c6e (record
+2026-12-26-top-clock-skew, section 7).
+
+(31) ``.ci/run`` in a fresh clone with an empty ``HOME``, 4 threads: every
+step passed in 13 minutes 46 seconds.
+
+C12 to C16 and G10 to G12 ran in clones outside the checkout from P15's
+placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with
+8), C14 with 6, C15 with 2 (G12 with 6), C16 with 4. C12 to C14 ran on
+working trees of the changes that became commit c3085e1, with the earlier
+ways of clocking the memories (record, section 1), G12 with a second
+setup pass at global route that was dropped before that commit, and C16
+with the divided-clock tap of section 6. G10 stopped with GRT-0228 and has
+no TNS or area. R6's setup is read on its extracted route in a session
+of the slow corner alone.
 
 P14 to G9 ran with 6 threads in clones of commit 07bd0a1 outside the
 checkout, P15 to G9 with ``clock_gate_max_sinks`` 40 at the top. G8's and
