@@ -218,3 +218,59 @@ Section 6 addresses the miss at its cause, but C16 was not routed and
 signed off, so the miss stands. The scan shift
 testbench keeps the random functional inputs that were added with the
 exception, and passed with them on the clean top (run Q2).
+
+8 Route, ECO and final of C15's tree
+====================================
+
+G12 was routed (R7, 46 min with 8 threads, peak 28.3 GB), repaired on its
+extracted parasitics by the ECO stage's first round (E10, 55 min, peak
+30.9 GB) and finished (F5). The second ECO round was not run. Table 4
+gives the figures at the slow corner for setup and the fast corner for
+hold, from the stage logs and the flat timing run K7 on F5 with the clean
+tile.
+
+.. table:: Table 4. C15's top after route, ECO and final stage
+
+   ===================  ==========  ==========  ==========  ==============
+   Run                  Setup (ps)  TNS (ps)    Hold (ps)   Router markers
+   ===================  ==========  ==========  ==========  ==============
+   G12, global route    -111.2      -2,266.3    -7.3        n/a
+   R7, route            -359.9      -45,873.0   -12.9       1
+   E10, after repair    -234.2      n/a         -6.8        n/a
+   F5, final            -162.3      -15,391.3   -26.6       1
+   K7, flat func        -162.3      -16,192.8   -29.1       n/a
+   K7, flat shift       +1,667.3    0           -140.7      n/a
+   F4, clean top (S11)  -516.8      n/a         -46.4       0
+   ===================  ==========  ==========  ==========  ==============
+
+The route lost 249 ps of setup against the global route's report, in two
+steps. The fast-corner hold session, which runs after that report, put an
+HB4 cell (133.4 ps at the slow corner) on ``u_state.stage_write[0]``,
+whose path through the bank arbiters to ``u_state.stage_data[59]`` then
+read -209.6 ps on the global route's parasitics. The derated setup guard
+did not stop it, because it scales the data cells and not the clock
+skew, which grows with the corner. The extracted route read the same
+path at -329.1 ps, with 98 ps of skew (launch 718.6 ps, capture
+620.6 ps). On a sample of 497 signal nets the global route's estimate
+and the extraction agreed (driver slew 43.6 against 43.2 ps, wire delay
+3.0 against 3.3 ps), so that step lies in a few long nets of the path
+and in the clock tree, not in the wire model.
+
+F5's worst path leads from a request slice to the state memory
+``u_state.u_ctx1``, whose clock now arrives 200 ps before the slice's
+(578.9 against 778.9 ps). The two buffers of section 1 brought the
+memories 75 to 95 ps ahead of the register mean on the placement
+estimate, and further ahead on the extracted wires. The first buffer of
+the payload memory 0's chain reads 373.2 ps of slew at its input
+(limit 320 ps), from its input net's wire. Both call for the chain to
+start one level lower, at the leaf's input net, which section 1 tried
+with one buffer (C14).
+
+The router left one Metal Spacing marker at the west edge of a tile on
+M4 in each of R6, R7 and E10, on dispatch nets beside the tile's
+``disp_header`` pins (``net12752`` at tile 3 in R7). R5 had none.
+
+K7's shift hold miss at the fast corner (-140.7 ps) was not traced to
+its paths. In S11 the shift miss lay at the lite_clk registers, whose
+clock C16 moves (section 6). C16 was built to global route only (G13:
+setup -105.1 ps after the incremental route, fast hold -34.0 ps).

@@ -128,6 +128,12 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    G12  ppe_top   none *   global route    -111.2    -2,266.3   -7.3       0         n/a     58,271      2026-12-26-top-clock-skew
    CI10 both      4655c6e  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
    C16  ppe_top   none *   clock tree      -1.7      -1.7       +8.5       n/a       n/a     57,641      2026-12-26-top-clock-skew
+   G13  ppe_top   05b496a  global route    -105.1    -5,689.9   -34.0      0         n/a     58,235      2026-12-26-top-clock-skew
+   R7   ppe_top   none *   detailed route  -359.9    -45,873.0  -12.9      n/a       1       n/a         2026-12-26-top-clock-skew
+   E10  ppe_top   none *   ECO             -234.2    n/a        -6.8       n/a       1       n/a         2026-12-26-top-clock-skew
+   F5   ppe_top   none *   final           -162.3    -15,391.3  -26.6      n/a       1       58,338      2026-12-26-top-clock-skew
+   K7   ppe_top   05b496a  flat timing     -162.3    -16,192.8  -140.7     n/a       n/a     n/a         (32)
+   CI11 both      05b496a  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -305,8 +311,14 @@ the shift-mode exception of commit c7e298f matched no cell of the
 synthesized netlist. It was withdrawn in commit 4655c6e (record
 2026-12-26-top-clock-skew, section 7).
 
-(31) ``.ci/run`` in a fresh clone with an empty ``HOME``, 4 threads: every
-step passed in 13 minutes 46 seconds.
+(31) ``.ci/run`` in a fresh clone with an empty ``HOME``: every step
+passed, in 13 minutes 46 seconds with 4 threads (CI10) and in 13 minutes
+12 seconds with 2 (CI11).
+
+(32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
+clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
+func (-29.1 ps) and shift (-140.7 ps) at the fast corner; shift at the
+slow corner passes.
 
 C12 to C16 and G10 to G12 ran in clones outside the checkout from P15's
 placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with
@@ -314,7 +326,9 @@ placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with
 working trees of the changes that became commit c3085e1, with the earlier
 ways of clocking the memories (record, section 1), G12 with a second
 setup pass at global route that was dropped before that commit, and C16
-with the divided-clock tap of section 6. G10 stopped with GRT-0228 and has
+with the divided-clock tap of section 6. G13 ran C16's tree with the
+committed global route stage, 6 threads. R7, E10 and F5 (8 threads) ran
+on G12, E10 as the ECO stage's first round. G10 stopped with GRT-0228 and has
 no TNS or area. R6's setup is read on its extracted route in a session
 of the slow corner alone.
 

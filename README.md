@@ -35,11 +35,21 @@ hold by 46.4 ps at FF, 25 pins exceed the slew limit, 2 clock pins the
 clock slew limit, and the ground drop reads 18.4% on two rows whose rail
 vias the power grid dropped (fixed in the flow since, not yet rebuilt).
 Every miss stands in signoff/pending with its cause.
+A later trial of the top on the current clock tree stage (runs C15 to F5,
+record runs/2026-12-26-top-clock-skew.rst) routed and repaired a top
+whose final stage reads -162.3 ps of setup and -26.6 ps of hold, against
+-516.8 and -46.4 ps for F4. It gives each memory and each tile gate a
+clock at the registers' depth, puts the tiles' clock pins within 2.5 ps
+of each other (151.2 ps in the clean build) and keeps the fast-corner
+hold repair off paths that are critical at the slow corner. Its worst
+path now ends at a state memory whose clock comes 200 ps early, and the
+lite_clk tap that addresses the shift hold miss was built only to global
+route (G13). The trial was not signed off in full.
 The RTL was frozen at commit `7035968` and changed twice after it, each
 time with a reason (section "RTL freeze" below). The top routed here was
 built before the second change, the register slice of commit `e37fda4`.
-CI (`.ci/run`) passed from a fresh clone in 11 minutes on commit
-`fab47f8` (run CI8).
+CI (`.ci/run`) passed from a fresh clone in 13 minutes on commit
+`05b496a` (run CI11).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
