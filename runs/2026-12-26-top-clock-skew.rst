@@ -274,3 +274,8 @@ K7's shift hold miss at the fast corner (-140.7 ps) was not traced to
 its paths. In S11 the shift miss lay at the lite_clk registers, whose
 clock C16 moves (section 6). C16 was built to global route only (G13:
 setup -105.1 ps after the incremental route, fast hold -34.0 ps).
+
+The picture of F5's final database (doc/images/ppe_top_final.png, drawn
+by scripts/layout_image.py from its DEF) shows the same floorplan as the
+placed top: the memory column to the west and the eight tiles, with the
+standard cells filled around them.
