@@ -275,6 +275,13 @@ its paths. In S11 the shift miss lay at the lite_clk registers, whose
 clock C16 moves (section 6). C16 was built to global route only (G13:
 setup -105.1 ps after the incremental route, fast hold -34.0 ps).
 
+A sign-off run of the slack, clocks, electrical, IR and routing checks
+on F5 (S14, with ``--only``, so no sign-off) found the same setup and
+hold misses as K7, the shift hold miss at the AXI4-Lite inputs
+(-205.8 ps at SS on 52 endpoints, -117.2 ps at FF on 89), and 2 pins over the slew limit
+with none over capacitance (S11: 25 and 2). Its clocks, IR and routing
+checks had not finished when this record was written.
+
 The picture of F5's final database (doc/images/ppe_top_final.png, drawn
 by scripts/layout_image.py from its DEF) shows the same floorplan as the
 placed top: the memory column to the west and the eight tiles, with the

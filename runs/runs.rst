@@ -134,6 +134,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    F5   ppe_top   none *   final           -162.3    -15,391.3  -26.6      n/a       1       58,338      2026-12-26-top-clock-skew
    K7   ppe_top   05b496a  flat timing     -162.3    -16,192.8  -140.7     n/a       n/a     n/a         (32)
    CI11 both      05b496a  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
+   S14  ppe_top   bc8bec7  sign-off, part  -162.3    -15,390    -26.6      n/a       n/a     n/a         (33)
    ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -314,6 +315,14 @@ synthesized netlist. It was withdrawn in commit 4655c6e (record
 (31) ``.ci/run`` in a fresh clone with an empty ``HOME``: every step
 passed, in 13 minutes 46 seconds with 4 threads (CI10) and in 13 minutes
 12 seconds with 2 (CI11).
+
+(33) ``signoff run signoff/ppe_top.toml --only
+slack,clocks,electrical,ir,routing`` with 8 jobs on F5, with the clean
+tile's report: slack open (setup -162.3 ps at SS on 408 endpoints, hold
+-26.6 ps at FF on 40, shift hold -205.8 ps at SS at the AXI4-Lite
+inputs), electrical open (2 pins over the slew limit, none over
+capacitance). Clocks, IR and routing had not finished when this table was
+written. A run with ``--only`` is no sign-off.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
