@@ -279,8 +279,12 @@ A sign-off run of the slack, clocks, electrical, IR and routing checks
 on F5 (S14, with ``--only``, so no sign-off) found the same setup and
 hold misses as K7, the shift hold miss at the AXI4-Lite inputs
 (-205.8 ps at SS on 52 endpoints, -117.2 ps at FF on 89), and 2 pins over the slew limit
-with none over capacitance (S11: 25 and 2). Its clocks, IR and routing
-checks had not finished when this record was written.
+with none over capacitance (S11: 25 and 2). The static IR drop reads
+0.99% on VSS and 0.84% on VDD, within the top's 1.8% share, so the grid
+halo of commit 65c2cda closes S11's 18.4%. The clocks check finds the
+port-register skew at 77.7 ps at SS (21 of 314 port registers, limit
+55.6 ps) and 2 clock pins at 104.7 ps of slew at TT. Its routing check
+had not finished when this record was written.
 
 The picture of F5's final database (doc/images/ppe_top_final.png, drawn
 by scripts/layout_image.py from its DEF) shows the same floorplan as the

@@ -321,8 +321,10 @@ slack,clocks,electrical,ir,routing`` with 8 jobs on F5, with the clean
 tile's report: slack open (setup -162.3 ps at SS on 408 endpoints, hold
 -26.6 ps at FF on 40, shift hold -205.8 ps at SS at the AXI4-Lite
 inputs), electrical open (2 pins over the slew limit, none over
-capacitance). Clocks, IR and routing had not finished when this table was
-written. A run with ``--only`` is no sign-off.
+capacitance), IR passes on the values (VSS 0.99%, VDD 0.84%) and asks for
+the pending row's removal, clocks open (port-register skew 77.7 ps,
+2 clock pins at 104.7 ps at TT). Routing had not finished when this table
+was written. A run with ``--only`` is no sign-off.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

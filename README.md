@@ -44,7 +44,9 @@ of each other (151.2 ps in the clean build) and keeps the fast-corner
 hold repair off paths that are critical at the slow corner. Its worst
 path now ends at a state memory whose clock comes 200 ps early, and the
 lite_clk tap that addresses the shift hold miss was built only to global
-route (G13). The trial was not signed off in full.
+route (G13). The trial was not signed off in full. A partial sign-off
+run on it (S14) finds the ground drop at 0.99% and VDD at 0.84%, within
+the top's 1.8% share, with the grid fix of commit 65c2cda.
 The RTL was frozen at commit `7035968` and changed twice after it, each
 time with a reason (section "RTL freeze" below). The top routed here was
 built before the second change, the register slice of commit `e37fda4`.
@@ -63,7 +65,7 @@ CI (`.ci/run`) passed from a fresh clone in 13 minutes on commit
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K6                     |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 15.6% (fails) and 36.1% on the clean build's final netlists | K6            |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K6                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: VDD passes, VSS 18.4% on two rows without rail vias (budget 1.8%, S11), own estimate 15.7% and 0.85% | S9, S11, K6 |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: VDD passes, VSS 18.4% on two rows without rail vias (budget 1.8%, S11), own estimate 15.7% and 0.85%; trial top with the grid fix: VSS 0.99%, VDD 0.84% (S14) | S9, S11, K6, S14 |
 | Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: no marker, LVS and routing pass, no judged DRC marker on 229 sampled windows | S9, S11 |
 | Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the clean build (S9); top: `SIGNOFF FAIL`, 23 checks pass, see signoff/pending | S9, S11 |
 
