@@ -284,7 +284,8 @@ with none over capacitance (S11: 25 and 2). The static IR drop reads
 halo of commit 65c2cda closes S11's 18.4%. The clocks check finds the
 port-register skew at 77.7 ps at SS (21 of 314 port registers, limit
 55.6 ps) and 2 clock pins at 104.7 ps of slew at TT. Its routing check
-had not finished when this record was written.
+fails on the router's one marker (Metal Spacing on M4 at tile 5's west
+edge).
 
 The picture of F5's final database (doc/images/ppe_top_final.png, drawn
 by scripts/layout_image.py from its DEF) shows the same floorplan as the

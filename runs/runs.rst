@@ -323,8 +323,10 @@ tile's report: slack open (setup -162.3 ps at SS on 408 endpoints, hold
 inputs), electrical open (2 pins over the slew limit, none over
 capacitance), IR passes on the values (VSS 0.99%, VDD 0.84%) and asks for
 the pending row's removal, clocks open (port-register skew 77.7 ps,
-2 clock pins at 104.7 ps at TT). Routing had not finished when this table
-was written. A run with ``--only`` is no sign-off.
+2 clock pins at 104.7 ps at TT), routing fails on the router's one Metal
+Spacing marker on M4 at tile 5's west edge. A run with ``--only`` is no
+sign-off. CI12, ``.ci/run`` on commit 00e7daf in a fresh clone with 4
+threads, passed in 11 minutes 9 seconds.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
