@@ -156,6 +156,11 @@ prove-mutants:
 prove-slice:
 	tests/cases/slice_equivalence/run.sh
 
+# Port equivalence of the state bank arbiter with its earlier form
+.PHONY: prove-arbiter
+prove-arbiter:
+	tests/cases/arbiter_equivalence/run.sh
+
 ci:
 	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench,mutants,coverage

@@ -192,6 +192,11 @@ order in which the arbiter accepted them. Host accesses take the same path.
 A store is acknowledged to its tile when it is accepted, because acceptance
 order already fixes the order of every later access to the row.
 
+The response bus to the tiles carries one load per cycle. When both banks
+have a tile load waiting in the same cycle, the bank without the turn holds
+its tile loads back and may still take a store or a host access, and the
+turn passes to the other bank.
+
 2.4 Ordering table and deferred queue
 -------------------------------------
 
@@ -403,22 +408,26 @@ at the end of cycle n-1. The dispatcher raises the enable one cycle before a
 dispatch reaches the tile.
 
 The top's clock tree has two parts from the clock port. The register tree
-serves the top's flops, the lite_clk gate and the SRAM clock pins, which
-join the tree at its nearest leaves once it is built. The eight tile gates
-hang on a spine of their own, a balanced binary tree along the column. The
-earlier of the two is delayed at its root until the mean latency of the
-top's registers equals that of the tile clock pins plus the tile's own
-insertion delay, which the tile's views record for each corner. In the
-first full pass the routed tile's insertion delay was 228.5 ps at the slow
-corner and 142.5 ps at the fast one (run R1). The top's tree of run C3 was
-balanced to the 212.9 ps of the tile's global-route views, and both parts
-met at about 635 ps at the slow corner.
+serves the top's flops, the lite_clk gate and the SRAM clock pins. The tree
+builder gives the gated and the ungated registers a subtree each, both
+driven from one net. Each SRAM joins the ungated subtree once it is built,
+through a chain of buffers of its own that starts beside the parent of the
+nearest leaf, with a repeater every 100 um, so that the macro sits at the
+depth of the registers. The lite_clk gate is tapped where its registers
+meet the mean latency of the others. The eight tile gates hang on a spine
+of their own, a balanced binary tree along the column, each gate beside its
+tile's clock pin. The earlier of the two parts is delayed at its root until
+the mean latency of the top's registers equals that of the tile clock pins
+plus the tile's own insertion delay, which the tile's views record for each
+corner. For the register tree that delay is inserted ahead of both
+subtrees. In the first full pass the routed tile's insertion delay was
+228.5 ps at the slow corner and 142.5 ps at the fast one (run R1).
 
 The tree builder clocks each clock gate ahead of its registers by the
 depth of the gated branch, about 90 ps at the slow corner. The top's gates
-are split by location into copies of at most 15 sinks, one leaf cluster of
-the tree builder, which keeps that depth the same for every gate. The
-lite_clk gate is not split, because lite_clk is declared on its output.
+are split by location into copies of at most 40 sinks, which keeps that
+depth about the same for every gate. The lite_clk gate is not split,
+because lite_clk is declared on its output.
 
 A gate's enable must therefore be early in the cycle. The register slices
 (ppe_slice) hold two entries, written alternately on each accepted input,
@@ -428,6 +437,14 @@ depend on registered signals and ``in_valid`` alone, never on
 arbiters' grant, late in the cycle, and with a skid buffer that loaded its
 output register on ``out_ready`` their gates missed the clock-gating check
 by up to 238.5 ps at global route (run G7).
+
+The state bank arbiters carry the longest paths of the top, from a request
+slice through the bank pick to the SRAM address and the access stage. Each
+arbiter picks among all its requests and, at the same time, among its
+requests other than tile loads, and the response turn (section 2.3)
+selects one of the two picks at the end. Each bank's SRAM port takes its
+write-back strobe from a register of its own, so that hold delay on the
+short paths into the macro stays off the request path.
 
 6 Resets
 ========

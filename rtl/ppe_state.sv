@@ -67,6 +67,7 @@ module ppe_state
   logic [1:0]                  bank_access;
   logic [1:0]                  bank_enable;
   logic [1:0]                  write_back;
+  logic [1:0]                  port_write;
   logic [1:0][BANK_ROW_W-1:0]  bank_address;
   logic [1:0][BANK_ROW_W-1:0]  grant_row;
   logic [1:0][STATE_ROW_W-1:0] bank_write_data;
@@ -187,23 +188,24 @@ module ppe_state
     end
   end
 
+  // A held bank arbitrates among its stores and host requests alone, and
+  // grants whenever one of them is waiting.
   for (genvar b = 0; b < 2; b++) begin : g_arbiter
 
-    logic [PORTS-1:0] eligible;
+    logic [PORTS-1:0] without_loads;
 
-    assign eligible = bank_request[b] & ~({1'b0, ~head_write[TILES-1:0]} & {PORTS{load_hold[b]}});
-
-    // The arbiter grants whenever a request is eligible
-    assign bank_access[b] = |eligible;
+    assign without_loads = bank_request[b] & {1'b1, head_write[TILES-1:0]};
 
     ppe_state_arbiter #(
       .PORTS (PORTS)
     ) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (eligible),
-      .advance (bank_access[b]),
-      .grant   (bank_grant[b])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .request      (bank_request[b]),
+      .held_request (without_loads),
+      .hold         (load_hold[b]),
+      .access       (bank_access[b]),
+      .grant        (bank_grant[b])
     );
 
   end
@@ -235,10 +237,10 @@ module ppe_state
 
     assign grant_row[b]   = row;
     assign write_back[b]  = stage_valid[b] && stage_write[b];
-    assign bank_enable[b] = bank_access[b] || write_back[b];
+    assign bank_enable[b] = bank_access[b] || port_write[b];
 
     // Read in the access cycle, merged write in the next
-    assign bank_address[b]    = write_back[b] ? stage_row[b] : grant_row[b];
+    assign bank_address[b]    = port_write[b] ? stage_row[b] : grant_row[b];
     assign bank_write_data[b] = stage_word[b] ? {stage_data[b], bank_read_data[b][WORD_W-1:0]}
                                               : {bank_read_data[b][STATE_ROW_W-1:WORD_W], stage_data[b]};
 
@@ -247,6 +249,17 @@ module ppe_state
         stage_valid[b] <= 1'b0;
       end else begin
         stage_valid[b] <= bank_access[b];
+      end
+    end
+
+    // The memory port takes the write-back from a copy of its own. Its
+    // short paths into the memory need hold delay, which must stay off the
+    // request path through write_back.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_write[b] <= 1'b0;
+      end else begin
+        port_write[b] <= bank_access[b] && |(bank_grant[b] & head_write);
       end
     end
 
@@ -274,12 +287,15 @@ module ppe_state
     assert property (@(posedge clk) disable iff (!rst_n)
       !(write_back[b] && bank_access[b]));
 
+    assert property (@(posedge clk) disable iff (!rst_n)
+      port_write[b] == write_back[b]);
+
   end
 
   ppe_sram_256x64 u_ctx0 (
     .clk        (clk),
     .enable     (bank_enable[0]),
-    .write      (write_back[0]),
+    .write      (port_write[0]),
     .address    (bank_address[0]),
     .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
@@ -288,7 +304,7 @@ module ppe_state
   ppe_sram_256x64 u_ctx1 (
     .clk        (clk),
     .enable     (bank_enable[1]),
-    .write      (write_back[1]),
+    .write      (port_write[1]),
     .address    (bank_address[1]),
     .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])

@@ -94,7 +94,17 @@ two entries behind a read pointer, so that no clock gate's enable depends
 on `out_ready`, because the state request slices' gates missed their
 clock-gating check by up to 238.5 ps at global route (run G7). Its ports
 behave exactly as before, which `make prove-slice` proves, and the bench,
-coverage and mutants pass on it (runs Q1 and M6).
+coverage and mutants pass on it (runs Q1 and M6). The third restructures
+the state bank arbiters, whose paths from the request slices to the state
+SRAM address and the access stage missed setup by up to 293.2 ps on a
+routed trial (R8): each arbiter picks among all requests and among those
+without tile loads at once, and the response turn selects the pick late.
+Each bank's SRAM port also takes its write-back strobe from a register of
+its own, because hold delay on that strobe's short paths into the SRAM
+had landed on the request path. The arbiter is proven equal to its
+earlier form at its ports (`make prove-arbiter`), an assertion holds the
+copy equal to the original strobe in every bench run, and the bench and
+mutants pass (runs Q3 and M7).
 
 ## Layout of the repository
 
