@@ -336,20 +336,26 @@ foreach {iterm root} $memory_clocks {
     } else {
       lassign [[driver_of $best] getLocation] first_x first_y
     }
+    # A long link gets repeaters, since a single buffer drove 262 um to
+    # payload memory 0 at 373 ps of slew (F5).
     set master [[ord::get_db] findMaster $memory_clock_buffer]
     set name clkbuf_memory_[incr memory_buffers]
-    set first [odb::dbInst_create $block $master ${name}_0]
-    $first setLocation $first_x $first_y
-    set second [odb::dbInst_create $block $master ${name}_1]
-    $second setLocation $pin_x $pin_y
-    set link [odb::dbNet_create $block ${name}_link]
-    set best [odb::dbNet_create $block ${name}_net]
-    foreach buffer [list $first $second] input [list $chain_input $link] output [list $link $best] {
+    set distance [expr {abs($pin_x - $first_x) + abs($pin_y - $first_y)}]
+    set stages [expr {max(1, int(ceil(double($distance) / ($memory_repeater_distance * [$block getDbUnitsPerMicron]))))}]
+    set input $chain_input
+    for {set index 0} {$index <= $stages} {incr index} {
+      set fraction [expr {double($index) / $stages}]
+      set buffer [odb::dbInst_create $block $master ${name}_$index]
+      $buffer setLocation [expr {int($first_x + ($pin_x - $first_x) * $fraction)}] \
+                          [expr {int($first_y + ($pin_y - $first_y) * $fraction)}]
       $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block [expr {$index < $stages ? "${name}_link$index" : "${name}_net"}]]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
+      set input $output
     }
+    set best $input
   }
   $iterm connect $best
   puts "Memory [[$iterm getInst] getName] clocked from [$best getName]"
@@ -438,6 +444,17 @@ if {[llength $block_gates] > 0} {
   if {$main_root eq "NULL"} {
     error "cts: no root buffer clkbuf_0_$clock_port"
   }
+  # The tree builder hangs the ungated registers and the memories on a
+  # subtree of their own, driven from the same net as the main root. The
+  # balance goes ahead of that net's driver, so that it delays both
+  # subtrees. Ahead of the main root alone it delayed only the gated
+  # registers (by 95 ps in C16), and beside the driver a balance buffer
+  # drove the whole net (146.7 ps of slew in C17).
+  set shared_driver [driver_of [[$main_root findITerm A] getNet]]
+  if {$shared_driver eq "" || ![string match BUF* [[$shared_driver getMaster] getName]]} {
+    error "cts: the register tree's root net has no buffer driver"
+  }
+  set main_root $shared_driver
   set stages 0
   while {abs($blocks_at - $registers_at) > $balance_step / 2.0 && $stages < $balance_max_stages} {
     set later [expr {$blocks_at > $registers_at ? "main_root" : "spine_root"}]

@@ -21,6 +21,26 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# A block's abstract covers M4 and M6 whole, and both keep 72 nm from such
+# wide metal. A via on the vertical track just outside a tile's west edge
+# put its pad 53 to 61 nm from the tile, and the router left that marker to
+# its last iteration in four routes (M5 in R6, R7 and E10, M7 in R8). The
+# track beside each west and east edge is blocked on the listed layers.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![info exists block_edge_keepout] || [[$inst getMaster] getName] ni $blackboxes} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {layer width} $block_edge_keepout {
+    set strip [expr {round($width * $units)}]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $tech_layer [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+  }
+}
+
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
   {*}$route_options
 

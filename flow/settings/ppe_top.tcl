@@ -198,6 +198,7 @@ set cts_buffers           {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_max_sinks  40
 # Each memory gets two clock buffers of its own (cts.tcl)
 set memory_clock_buffer   BUFx12f_ASAP7_75t_L
+set memory_repeater_distance  100
 set unbalanced_gates      {u_clkrst.u_lite_gate.u_icg}
 set balance_buffer        BUFx4f_ASAP7_75t_L
 set balance_step          20
@@ -244,6 +245,7 @@ set eco_split_buffer  BUFx8_ASAP7_75t_L
 # The router runs to its own end, because a capped route left markers that
 # became shorts in the layout.
 set route_options  {}
+set block_edge_keepout  {M5 0.1 M7 0.1}
 
 # The placer fills each gap with the flavour of its neighbours, so every
 # flavour in use needs its own fillers.
