@@ -14,6 +14,25 @@ foreach tile [instances_of ppe_tile] {
   set tile_y [expr {$tile_y + $tile_height + $tile_channel}]
 }
 
+# The channels between the tiles and the strips at the column's ends carry
+# the wires round the tiles. The placer filled them with the completion
+# logic (4,175 cells in P16), which then sat between the tiles' east pins
+# and the dispatcher, and global route detoured round it. Soft blockages
+# keep the placer out and leave room for repair buffers.
+set edges {}
+foreach tile [instances_of ppe_tile] {
+  set box [$tile getBBox]
+  set column_left  [expr {double([$box xMin]) / $dbu}]
+  set column_right [expr {double([$box xMax]) / $dbu}]
+  lappend edges [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}
+set edges [concat $core_lower [lsort -real $edges] [expr {$core_lower + $core_height}]]
+foreach {bottom top} $edges {
+  if {$top - $bottom > 0.1} {
+    create_blockage -region [list $column_left $bottom $column_right $top] -soft
+  }
+}
+
 # --------------------------------------------------------------------------
 # Memories
 # --------------------------------------------------------------------------
