@@ -15,127 +15,139 @@ Every flow run used 8 threads (``NUM_CORES=8``).
 
 .. table:: Table 1. Runs
 
-   ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
-   Run  Level     Commit   Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)  Record
-   ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
-   P1   ppe_tile  none *   placement       +0.1      0          n/a        n/a       n/a     2,414
-   P2   ppe_top   none *   placement       -810.2    -93,611.6  n/a        n/a       n/a     54,185      2026-12-24-top-first-placement
-   P3   ppe_top   none *   placement       -14.9     -40.8      n/a        0 (1)     n/a     54,185      2026-12-24-top-first-placement
-   S1   ppe_tile  c912b79  synthesis       n/a       n/a        n/a        n/a       n/a     n/a         THREADS 3, 5, 6 (2)
-   P5   ppe_top   0f1e76d  placement       +4.1      0          n/a        n/a       n/a     55,972      2026-12-24-top-first-placement
-   P6   ppe_tile  0f1e76d  placement       -0.4      -3.9       n/a        n/a       n/a     2,823       2026-12-25-tile-state-response
-   C1   ppe_tile  0f1e76d  clock tree      -45.8     -53,990.8  +8.4       n/a       n/a     n/a         2026-12-25-tile-state-response
-   G1   ppe_tile  0f1e76d  global route    -69.0     -48,304.7  -37.6      0         n/a     n/a         2026-12-25-tile-state-response
-   M1   both      fd82e97  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
-   M2   both      6582a42  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
-   M3   both      dd3037b  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
-   P7   ppe_tile  dd3037b  placement       +67.6     0          n/a        n/a       n/a     n/a         2026-12-25-tile-state-response
-   P7   ppe_top   dd3037b  placement       +2.1      0          n/a        n/a       n/a     n/a         2026-12-25-tile-state-response
-   P8   ppe_tile  7370e10  placement       +47.6     0          n/a        n/a       n/a     2,811
-   P8   ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a     55,845
-   CI1  both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a
-   T1   ppe_top   7370e10  global route    n/a       n/a        n/a        0         n/a     n/a         2026-12-25-top-route-trial
-   C2   ppe_tile  e0d51f7  clock tree      +25.2     0          +6.5       n/a       n/a     3,454       2026-12-25-tile-state-response
-   G2   ppe_tile  e0d51f7  global route    -64.7     -217.9     -13.6      0         n/a     3,486       2026-12-25-tile-state-response
-   G3   ppe_tile  b710acc  global route    -29.7     -46.9      -8.7       0         n/a     3,475       2026-12-25-tile-hold-guard
-   M4   both      7035968  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (4)
-   L1   ppe_top   ba96312  bench (5)       n/a       n/a        n/a        n/a       n/a     n/a
-   P9   ppe_top   7035968  placement       +3.0      0          n/a        n/a       n/a     55,858
-   T2   ppe_top   7035968  global route    n/a       n/a        n/a        0         n/a     n/a         (6)
-   G4a  ppe_tile  none *   global route    n/a       n/a        n/a        yes       n/a     3,684       2026-12-25-tile-slew-trials
-   G4b  ppe_tile  none *   global route    -66.7     -189.1     -10.7      0         n/a     3,485       2026-12-25-tile-slew-trials
-   C3   ppe_top   ec4b757  clock tree      -191.2    -7,959.5   -128.2     n/a       n/a     57,554      2026-12-25-top-clock-tree
-   R2   ppe_top   2689a39  detailed route  n/a       n/a        n/a        0         2,731   57,554      (12)
-   R1   ppe_tile  312d7d0  detailed route  -58.0     -75.4      +2.4       0         0       3,475       2026-12-25-tile-first-route
-   S2   ppe_tile  312d7d0  sign-off        -58.0     -75.4      +7.7       n/a       0       3,098 (7)   2026-12-25-tile-first-route
-   S3   ppe_tile  05a8c47  sign-off        -58.0     -75.4      +7.7       n/a       0       3,098 (7)   (8)
-   K1   ppe_tile  05a8c47  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (9)
-   CI2  both      05a8c47  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (10)
-   K2   both      fc7a67b  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (11)
-   E1   ppe_tile  415c77f  ECO, route      +6.1      0          +9.0       n/a       0       3,479       2026-12-25-tile-eco
-   S4   ppe_tile  415c77f  sign-off        +6.3      0          +9.0       n/a       0       n/a         (13)
-   R3   ppe_top   415c77f  detailed route  -552.3    -405,306   -176.4     0         5       57,554      2026-12-25-top-first-route
-   S5   ppe_top   415c77f  sign-off        -552.3    n/a        -169.9     n/a       5       n/a         2026-12-25-top-first-route
-   K3   both      415c77f  own checks      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-first-route
-   K4   both      62562b4  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (14)
-   P10  ppe_top   none *   placement       +4.1      0          n/a        n/a       n/a     56,099      2026-12-25-top-chain-ports
-   C4   ppe_top   none *   clock tree      -14.3     -45.6      -242.6     n/a       n/a     57,695      2026-12-25-top-chain-ports
-   G5   ppe_top   none *   global route    -212.5    -95,843.7  +10.0      0         n/a     58,292      2026-12-25-top-chain-ports
-   H1   ppe_top   89eda14  global route    n/a       n/a        -3.9       0         n/a     58,423      2026-12-25-top-chain-ports
-   CI3  both      c960a27  CI (15)         n/a       n/a        n/a        n/a       n/a     n/a
-   R4   ppe_tile  none *   detailed route  -53.3     -71.4      +4.9       0         0       3,475       2026-12-25-tile-route-time
-   E2   ppe_tile  none *   ECO, route      +5.4      0          +7.2       n/a       0       3,479       2026-12-25-tile-route-time
-   E3   ppe_tile  none *   ECO, route      +3.1      0          +8.5       n/a       0       3,478       2026-12-25-tile-route-time
-   I1   ppe_top   none *   IR study        n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-ir-drop
-   M5   ppe_top   5841f96  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (16)
-   F1   ppe_top   5841f96  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
-   CI4  both      6bfecba  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (17)
-   P11  ppe_top   none *   placement       +7.6      0          n/a        n/a       n/a     56,212      2026-12-25-top-clock-gates
-   C5   ppe_top   none *   clock tree      +0.7      0          +9.5       n/a       n/a     58,249      2026-12-25-top-clock-gates
-   P12  ppe_top   none *   placement       +2.6      0          n/a        n/a       n/a     56,199      2026-12-25-top-clock-gates
-   C6   ppe_top   none *   clock tree      -15.3     -24.0      +8.9       n/a       n/a     58,247      2026-12-25-top-clock-gates
-   G6   ppe_top   none *   global route    -168.7    -20,392.4  -151.1     0         n/a     n/a         2026-12-25-top-clock-gates
-   B1   ppe_tile  5c2bcc8  final, views    +11.7     0          +3.7       0         0       3,482       2026-12-25-tile-route-time
-   S6   ppe_tile  5c2bcc8  sign-off        +10.9     0          +9.3       n/a       0       n/a         (18)
-   S7   ppe_tile  9488da4  sign-off        -4.9      -4.9       n/a        n/a       0       n/a         (19)
-   CI5  both      648c821  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (20)
-   C7   ppe_top   none *   clock tree      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
-   C8   ppe_top   none *   clock tree      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
-   P13  ppe_top   af88932  placement       +0.8      0          n/a        n/a       n/a     56,123      (21)
-   T3   ppe_top   none *   tree trial      -427.1    -40,869.4  n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
-   T4   ppe_top   none *   tree trial      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
-   T5   ppe_top   none *   tree trial      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
-   T6   ppe_top   none *   tree trial      -448.6    -82,261.5  n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
-   C9   ppe_top   af88932  clock tree      -28.8     -53.5      +9.9       n/a       n/a     58,151      (21)
-   G7   ppe_top   d886879  global route    -238.5    -17,573.3  -59.8      0         n/a     58,771      (21)
-   E4   ppe_tile  none *   ECO, final      -193.9    -48,421.5  +2.0       n/a       0       n/a         2026-12-25-tile-clean-eco
-   E5   ppe_tile  none *   ECO             n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-tile-clean-eco
-   E6   ppe_tile  none *   ECO, final      +14.4     0          +2.3       n/a       0       3,484       2026-12-25-tile-clean-eco
-   E7   ppe_tile  d886879  ECO, final      +10.3     0          +2.2       n/a       0       3,484       2026-12-25-tile-clean-eco
-   S8   ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         2026-12-25-tile-clean-eco
-   S9   ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         (22)
-   K5   ppe_tile  d886879  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (22)
-   R5   ppe_top   d886879  detailed route  n/a       n/a        n/a        n/a       0       58,771      2026-12-25-top-clean-route
-   F3   ppe_top   d886879  final (no ECO)  -594.8    -67,244.1  -64.0      n/a       0       58,771      2026-12-25-top-clean-route
-   S10  ppe_top   362113b  sign-off, part  -594.8    n/a        -228.9     n/a       0       n/a         (23)
-   CI6  both      362113b  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (24)
-   E8   ppe_top   d886879  ECO             n/a       n/a        n/a        n/a       n/a     n/a         (25)
-   E9   ppe_top   d886879  ECO, route      -330.6    -13,198.4  -21.9      n/a       0       n/a         2026-12-25-top-clean-route
-   F4   ppe_top   d886879  final           -516.8    -19,695.5  -46.4      n/a       0       58,899      2026-12-25-top-clean-route
-   S11  ppe_top   362113b  sign-off        -516.8    n/a        n/a        n/a       n/a     n/a         (26)
-   K6   both      362113b  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (26)
-   S12  ppe_top   362113b  sign-off, rtl   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clean-route
-   Q1   ppe_top   e37fda4  slice proof     n/a       n/a        n/a        n/a       n/a     n/a         (27)
-   M6   both      e37fda4  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (27)
-   F2   ppe_top   e37fda4  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         (27)
-   CI7  both      e37fda4  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (27)
-   CI8  both      fab47f8  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (28)
-   P14  ppe_top   07bd0a1  placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
-   C10  ppe_top   07bd0a1  clock tree      -11.3     -13.0      +9.1       n/a       n/a     58,230      2026-12-25-top-clock-gates
-   G8   ppe_top   07bd0a1  global route    -182.8    -8,972.7   n/a        0         n/a     58,650      2026-12-25-top-clock-gates
-   P15  ppe_top   none *   placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
-   C11  ppe_top   none *   clock tree      +0.1      0          +9.9       n/a       n/a     57,753      2026-12-25-top-clock-gates
-   G9   ppe_top   none *   global route    -110.4    -4,365.9   n/a        0         n/a     58,152      2026-12-25-top-clock-gates
-   Q2   ppe_top   c7e298f  scan shift      n/a       n/a        n/a        n/a       n/a     n/a         (29)
-   C12  ppe_top   none *   clock tree      -1.4      -1.4       -54.6      n/a       n/a     57,687      2026-12-26-top-clock-skew
-   G10  ppe_top   none *   global route    -144.4    n/a        n/a        n/a       n/a     n/a         2026-12-26-top-clock-skew
-   C13  ppe_top   none *   clock tree      -2.2      -2.2       +9.9       n/a       n/a     57,672      2026-12-26-top-clock-skew
-   G11  ppe_top   none *   global route    -191.7    -13,109.6  -107.0     0         n/a     58,354      2026-12-26-top-clock-skew
-   C14  ppe_top   none *   clock tree      -3.9      -3.9       +8.0       n/a       n/a     57,680      2026-12-26-top-clock-skew
-   R6   ppe_top   none *   detailed route  -472.9    n/a        n/a        n/a       1       n/a         2026-12-26-top-clock-skew
-   CI9  both      c3085e1  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (30)
-   C15  ppe_top   c3085e1  clock tree      +0.3      0          +9.8       n/a       n/a     57,652      2026-12-26-top-clock-skew
-   G12  ppe_top   none *   global route    -111.2    -2,266.3   -7.3       0         n/a     58,271      2026-12-26-top-clock-skew
-   CI10 both      4655c6e  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
-   C16  ppe_top   none *   clock tree      -1.7      -1.7       +8.5       n/a       n/a     57,641      2026-12-26-top-clock-skew
-   G13  ppe_top   05b496a  global route    -105.1    -5,689.9   -34.0      0         n/a     58,235      2026-12-26-top-clock-skew
-   R7   ppe_top   none *   detailed route  -359.9    -45,873.0  -12.9      n/a       1       n/a         2026-12-26-top-clock-skew
-   E10  ppe_top   none *   ECO             -234.2    n/a        -6.8       n/a       1       n/a         2026-12-26-top-clock-skew
-   F5   ppe_top   none *   final           -162.3    -15,391.3  -26.6      n/a       1       58,338      2026-12-26-top-clock-skew
-   K7   ppe_top   05b496a  flat timing     -162.3    -16,192.8  -140.7     n/a       n/a     n/a         (32)
-   CI11 both      05b496a  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
-   S14  ppe_top   bc8bec7  sign-off, part  -162.3    -15,390    -26.6      n/a       n/a     n/a         (33)
-   ===  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
+   ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
+   Run   Level     Commit   Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)  Record
+   ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
+   P1    ppe_tile  none *   placement       +0.1      0          n/a        n/a       n/a     2,414
+   P2    ppe_top   none *   placement       -810.2    -93,611.6  n/a        n/a       n/a     54,185      2026-12-24-top-first-placement
+   P3    ppe_top   none *   placement       -14.9     -40.8      n/a        0 (1)     n/a     54,185      2026-12-24-top-first-placement
+   S1    ppe_tile  c912b79  synthesis       n/a       n/a        n/a        n/a       n/a     n/a         THREADS 3, 5, 6 (2)
+   P5    ppe_top   0f1e76d  placement       +4.1      0          n/a        n/a       n/a     55,972      2026-12-24-top-first-placement
+   P6    ppe_tile  0f1e76d  placement       -0.4      -3.9       n/a        n/a       n/a     2,823       2026-12-25-tile-state-response
+   C1    ppe_tile  0f1e76d  clock tree      -45.8     -53,990.8  +8.4       n/a       n/a     n/a         2026-12-25-tile-state-response
+   G1    ppe_tile  0f1e76d  global route    -69.0     -48,304.7  -37.6      0         n/a     n/a         2026-12-25-tile-state-response
+   M1    both      fd82e97  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   M2    both      6582a42  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   M3    both      dd3037b  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   P7    ppe_tile  dd3037b  placement       +67.6     0          n/a        n/a       n/a     n/a         2026-12-25-tile-state-response
+   P7    ppe_top   dd3037b  placement       +2.1      0          n/a        n/a       n/a     n/a         2026-12-25-tile-state-response
+   P8    ppe_tile  7370e10  placement       +47.6     0          n/a        n/a       n/a     2,811
+   P8    ppe_top   7370e10  placement       +5.6      0          n/a        n/a       n/a     55,845
+   CI1   both      7370e10  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a
+   T1    ppe_top   7370e10  global route    n/a       n/a        n/a        0         n/a     n/a         2026-12-25-top-route-trial
+   C2    ppe_tile  e0d51f7  clock tree      +25.2     0          +6.5       n/a       n/a     3,454       2026-12-25-tile-state-response
+   G2    ppe_tile  e0d51f7  global route    -64.7     -217.9     -13.6      0         n/a     3,486       2026-12-25-tile-state-response
+   G3    ppe_tile  b710acc  global route    -29.7     -46.9      -8.7       0         n/a     3,475       2026-12-25-tile-hold-guard
+   M4    both      7035968  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (4)
+   L1    ppe_top   ba96312  bench (5)       n/a       n/a        n/a        n/a       n/a     n/a
+   P9    ppe_top   7035968  placement       +3.0      0          n/a        n/a       n/a     55,858
+   T2    ppe_top   7035968  global route    n/a       n/a        n/a        0         n/a     n/a         (6)
+   G4a   ppe_tile  none *   global route    n/a       n/a        n/a        yes       n/a     3,684       2026-12-25-tile-slew-trials
+   G4b   ppe_tile  none *   global route    -66.7     -189.1     -10.7      0         n/a     3,485       2026-12-25-tile-slew-trials
+   C3    ppe_top   ec4b757  clock tree      -191.2    -7,959.5   -128.2     n/a       n/a     57,554      2026-12-25-top-clock-tree
+   R2    ppe_top   2689a39  detailed route  n/a       n/a        n/a        0         2,731   57,554      (12)
+   R1    ppe_tile  312d7d0  detailed route  -58.0     -75.4      +2.4       0         0       3,475       2026-12-25-tile-first-route
+   S2    ppe_tile  312d7d0  sign-off        -58.0     -75.4      +7.7       n/a       0       3,098 (7)   2026-12-25-tile-first-route
+   S3    ppe_tile  05a8c47  sign-off        -58.0     -75.4      +7.7       n/a       0       3,098 (7)   (8)
+   K1    ppe_tile  05a8c47  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (9)
+   CI2   both      05a8c47  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (10)
+   K2    both      fc7a67b  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (11)
+   E1    ppe_tile  415c77f  ECO, route      +6.1      0          +9.0       n/a       0       3,479       2026-12-25-tile-eco
+   S4    ppe_tile  415c77f  sign-off        +6.3      0          +9.0       n/a       0       n/a         (13)
+   R3    ppe_top   415c77f  detailed route  -552.3    -405,306   -176.4     0         5       57,554      2026-12-25-top-first-route
+   S5    ppe_top   415c77f  sign-off        -552.3    n/a        -169.9     n/a       5       n/a         2026-12-25-top-first-route
+   K3    both      415c77f  own checks      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-first-route
+   K4    both      62562b4  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (14)
+   P10   ppe_top   none *   placement       +4.1      0          n/a        n/a       n/a     56,099      2026-12-25-top-chain-ports
+   C4    ppe_top   none *   clock tree      -14.3     -45.6      -242.6     n/a       n/a     57,695      2026-12-25-top-chain-ports
+   G5    ppe_top   none *   global route    -212.5    -95,843.7  +10.0      0         n/a     58,292      2026-12-25-top-chain-ports
+   H1    ppe_top   89eda14  global route    n/a       n/a        -3.9       0         n/a     58,423      2026-12-25-top-chain-ports
+   CI3   both      c960a27  CI (15)         n/a       n/a        n/a        n/a       n/a     n/a
+   R4    ppe_tile  none *   detailed route  -53.3     -71.4      +4.9       0         0       3,475       2026-12-25-tile-route-time
+   E2    ppe_tile  none *   ECO, route      +5.4      0          +7.2       n/a       0       3,479       2026-12-25-tile-route-time
+   E3    ppe_tile  none *   ECO, route      +3.1      0          +8.5       n/a       0       3,478       2026-12-25-tile-route-time
+   I1    ppe_top   none *   IR study        n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-ir-drop
+   M5    ppe_top   5841f96  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (16)
+   F1    ppe_top   5841f96  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-24-bench-mutants
+   CI4   both      6bfecba  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (17)
+   P11   ppe_top   none *   placement       +7.6      0          n/a        n/a       n/a     56,212      2026-12-25-top-clock-gates
+   C5    ppe_top   none *   clock tree      +0.7      0          +9.5       n/a       n/a     58,249      2026-12-25-top-clock-gates
+   P12   ppe_top   none *   placement       +2.6      0          n/a        n/a       n/a     56,199      2026-12-25-top-clock-gates
+   C6    ppe_top   none *   clock tree      -15.3     -24.0      +8.9       n/a       n/a     58,247      2026-12-25-top-clock-gates
+   G6    ppe_top   none *   global route    -168.7    -20,392.4  -151.1     0         n/a     n/a         2026-12-25-top-clock-gates
+   B1    ppe_tile  5c2bcc8  final, views    +11.7     0          +3.7       0         0       3,482       2026-12-25-tile-route-time
+   S6    ppe_tile  5c2bcc8  sign-off        +10.9     0          +9.3       n/a       0       n/a         (18)
+   S7    ppe_tile  9488da4  sign-off        -4.9      -4.9       n/a        n/a       0       n/a         (19)
+   CI5   both      648c821  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (20)
+   C7    ppe_top   none *   clock tree      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   C8    ppe_top   none *   clock tree      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   P13   ppe_top   af88932  placement       +0.8      0          n/a        n/a       n/a     56,123      (21)
+   T3    ppe_top   none *   tree trial      -427.1    -40,869.4  n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   T4    ppe_top   none *   tree trial      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   T5    ppe_top   none *   tree trial      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   T6    ppe_top   none *   tree trial      -448.6    -82,261.5  n/a        n/a       n/a     n/a         2026-12-25-top-clock-gates
+   C9    ppe_top   af88932  clock tree      -28.8     -53.5      +9.9       n/a       n/a     58,151      (21)
+   G7    ppe_top   d886879  global route    -238.5    -17,573.3  -59.8      0         n/a     58,771      (21)
+   E4    ppe_tile  none *   ECO, final      -193.9    -48,421.5  +2.0       n/a       0       n/a         2026-12-25-tile-clean-eco
+   E5    ppe_tile  none *   ECO             n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-tile-clean-eco
+   E6    ppe_tile  none *   ECO, final      +14.4     0          +2.3       n/a       0       3,484       2026-12-25-tile-clean-eco
+   E7    ppe_tile  d886879  ECO, final      +10.3     0          +2.2       n/a       0       3,484       2026-12-25-tile-clean-eco
+   S8    ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         2026-12-25-tile-clean-eco
+   S9    ppe_tile  d886879  sign-off        +9.0      0          +2.2       n/a       0       n/a         (22)
+   K5    ppe_tile  d886879  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (22)
+   R5    ppe_top   d886879  detailed route  n/a       n/a        n/a        n/a       0       58,771      2026-12-25-top-clean-route
+   F3    ppe_top   d886879  final (no ECO)  -594.8    -67,244.1  -64.0      n/a       0       58,771      2026-12-25-top-clean-route
+   S10   ppe_top   362113b  sign-off, part  -594.8    n/a        -228.9     n/a       0       n/a         (23)
+   CI6   both      362113b  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (24)
+   E8    ppe_top   d886879  ECO             n/a       n/a        n/a        n/a       n/a     n/a         (25)
+   E9    ppe_top   d886879  ECO, route      -330.6    -13,198.4  -21.9      n/a       0       n/a         2026-12-25-top-clean-route
+   F4    ppe_top   d886879  final           -516.8    -19,695.5  -46.4      n/a       0       58,899      2026-12-25-top-clean-route
+   S11   ppe_top   362113b  sign-off        -516.8    n/a        n/a        n/a       n/a     n/a         (26)
+   K6    both      362113b  own checks      n/a       n/a        n/a        n/a       n/a     n/a         (26)
+   S12   ppe_top   362113b  sign-off, rtl   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-25-top-clean-route
+   Q1    ppe_top   e37fda4  slice proof     n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   M6    both      e37fda4  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   F2    ppe_top   e37fda4  mutant proofs   n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   CI7   both      e37fda4  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (27)
+   CI8   both      fab47f8  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (28)
+   P14   ppe_top   07bd0a1  placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
+   C10   ppe_top   07bd0a1  clock tree      -11.3     -13.0      +9.1       n/a       n/a     58,230      2026-12-25-top-clock-gates
+   G8    ppe_top   07bd0a1  global route    -182.8    -8,972.7   n/a        0         n/a     58,650      2026-12-25-top-clock-gates
+   P15   ppe_top   none *   placement       +5.5      0          n/a        n/a       n/a     56,123      2026-12-25-top-clock-gates
+   C11   ppe_top   none *   clock tree      +0.1      0          +9.9       n/a       n/a     57,753      2026-12-25-top-clock-gates
+   G9    ppe_top   none *   global route    -110.4    -4,365.9   n/a        0         n/a     58,152      2026-12-25-top-clock-gates
+   Q2    ppe_top   c7e298f  scan shift      n/a       n/a        n/a        n/a       n/a     n/a         (29)
+   C12   ppe_top   none *   clock tree      -1.4      -1.4       -54.6      n/a       n/a     57,687      2026-12-26-top-clock-skew
+   G10   ppe_top   none *   global route    -144.4    n/a        n/a        n/a       n/a     n/a         2026-12-26-top-clock-skew
+   C13   ppe_top   none *   clock tree      -2.2      -2.2       +9.9       n/a       n/a     57,672      2026-12-26-top-clock-skew
+   G11   ppe_top   none *   global route    -191.7    -13,109.6  -107.0     0         n/a     58,354      2026-12-26-top-clock-skew
+   C14   ppe_top   none *   clock tree      -3.9      -3.9       +8.0       n/a       n/a     57,680      2026-12-26-top-clock-skew
+   R6    ppe_top   none *   detailed route  -472.9    n/a        n/a        n/a       1       n/a         2026-12-26-top-clock-skew
+   CI9   both      c3085e1  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (30)
+   C15   ppe_top   c3085e1  clock tree      +0.3      0          +9.8       n/a       n/a     57,652      2026-12-26-top-clock-skew
+   G12   ppe_top   none *   global route    -111.2    -2,266.3   -7.3       0         n/a     58,271      2026-12-26-top-clock-skew
+   CI10  both      4655c6e  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
+   C16   ppe_top   none *   clock tree      -1.7      -1.7       +8.5       n/a       n/a     57,641      2026-12-26-top-clock-skew
+   G13   ppe_top   05b496a  global route    -105.1    -5,689.9   -34.0      0         n/a     58,235      2026-12-26-top-clock-skew
+   R7    ppe_top   none *   detailed route  -359.9    -45,873.0  -12.9      n/a       1       n/a         2026-12-26-top-clock-skew
+   E10   ppe_top   none *   ECO             -234.2    n/a        -6.8       n/a       1       n/a         2026-12-26-top-clock-skew
+   F5    ppe_top   none *   final           -162.3    -15,391.3  -26.6      n/a       1       58,338      2026-12-26-top-clock-skew
+   K7    ppe_top   05b496a  flat timing     -162.3    -16,192.8  -140.7     n/a       n/a     n/a         (32)
+   CI11  both      05b496a  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (31)
+   S14   ppe_top   bc8bec7  sign-off, part  -162.3    -15,390    -26.6      n/a       n/a     n/a         (33)
+   R8    ppe_top   05b496a  detailed route  -293.2    -38,790.4  -48.6      n/a       1       n/a         2026-12-26-top-state-arbiter
+   E11   ppe_top   05b496a  ECO (round 1)   -294.6    n/a        n/a        n/a       0       n/a         2026-12-26-top-state-arbiter
+   Q3    ppe_top   d740474  arbiter proof   n/a       n/a        n/a        n/a       n/a     n/a         (34)
+   M7    ppe_top   d740474  bench, mutants  n/a       n/a        n/a        n/a       n/a     n/a         (34)
+   CI13  both      d740474  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (35)
+   P16   ppe_top   none *   placement       +2.6      0          n/a        n/a       n/a     56,137      2026-12-26-top-state-arbiter
+   C17   ppe_top   none *   clock tree      -3.8      -3.8       +9.8       n/a       n/a     57,665      2026-12-26-top-state-arbiter
+   G14   ppe_top   none *   global route    -523.3    -184,172   -231.4     0         n/a     n/a         2026-12-26-top-state-arbiter
+   C18   ppe_top   ec011af  clock tree      -39.3     -43.8      +9.8       n/a       n/a     57,659      2026-12-26-top-state-arbiter
+   G15   ppe_top   ec011af  global route    -345.4    -192,425   -303.7     0         n/a     n/a         2026-12-26-top-state-arbiter
+   P17   ppe_top   0d218bf  placement       -103.4    -2,584.8   n/a        n/a       n/a     56,275      2026-12-26-top-state-arbiter
+   C19   ppe_top   0d218bf  clock tree      -133.5    -40,672.9  +1.5       n/a       n/a     57,831      2026-12-26-top-state-arbiter
+   ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
 in 19b4556 to 44b6793 and the flow in 0ef129f). The figures were read from
@@ -328,10 +340,32 @@ Spacing marker on M4 at tile 5's west edge. A run with ``--only`` is no
 sign-off. CI12, ``.ci/run`` on commit 00e7daf in a fresh clone with 4
 threads, passed in 11 minutes 9 seconds.
 
+(34) ``make prove-arbiter``: the state bank arbiter equals its earlier
+form at its ports for 9 and 3 ports, and a copy with the hold select
+inverted is refuted in one step. A copy of ppe_state whose SRAM write-back
+register drops host writes fails the new assertion in all 12 bench runs.
+``signoff run signoff/ppe_top.toml --only lock,design,bench,mutants`` on
+the RTL of commit d740474, 1 job: all four pass, survivor 111 as before.
+
+(35) ``.ci/run`` on commit d740474 in a fresh clone with an empty ``HOME``
+and 4 threads: passed in 11 minutes 26 seconds. The top's coverage on the
+new RTL: lines 99.65%, branches 99.07%, 569 cycles per 100 packets.
+
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
 func (-29.1 ps) and shift (-140.7 ps) at the fast corner; shift at the
 slow corner passes.
+
+R8 and E11 (8 threads) ran in a clone outside the checkout on G13's
+database, E11 as the ECO stage's first round; E11's figure is the ECO
+repair's own on R8's extraction, before its reroute. P16 to G15 ran in a
+clone with 6 threads (C18 and G15 with 8) on the working tree that became
+commits d740474 and ec011af (the RTL differed from d740474 in one comment);
+C17 and G14 with the first form of the balance fix, which put its buffers
+beside the shared driver. G14's and G15's hold is the two-corner session's
+before the fast-corner session, which was stopped. P17 to C19 ran with
+8 threads in a clone of commit ec011af with the floorplan change of commit
+0d218bf.
 
 C12 to C16 and G10 to G12 ran in clones outside the checkout from P15's
 placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with

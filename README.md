@@ -47,18 +47,25 @@ lite_clk tap that addresses the shift hold miss was built only to global
 route (G13). The trial was not signed off in full. A partial sign-off
 run on it (S14) finds the ground drop at 0.99% and VDD at 0.84%, within
 the top's 1.8% share, with the grid fix of commit 65c2cda.
+The same trial with the lite_clk tap, routed (R8, record
+runs/2026-12-26-top-state-arbiter.rst), passes shift-mode hold and misses
+setup by 293.2 ps on the state bank arbiter paths, which commit `d740474`
+restructures without changing their function. Its first build missed by
+345.4 ps at global route (G15), because the placer had filled the channels
+between the tiles with completion logic; the floorplan now keeps them free
+with soft blockages. That build has not been routed.
 The RTL was frozen at commit `7035968` and changed twice after it, each
 time with a reason (section "RTL freeze" below). The top routed here was
 built before the second change, the register slice of commit `e37fda4`.
-CI (`.ci/run`) passed from a fresh clone in 13 minutes on commit
-`05b496a` (run CI11).
+CI (`.ci/run`) passed from a fresh clone in 11 minutes on commit
+`d740474` (run CI13).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
 | Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps on the clean build (S9); top: setup -432.4 ps, hold -46.4 ps at FF, -227.4 ps in shift (S11) | S9, S11 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
-| Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.64%, branches 99.06%; top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the new register slice proven equal at its ports (`make prove-slice`) | M6, F2, Q1 |
+| Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.65%, branches 99.07% (CI13); top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`) | M6, M7, F2, Q1, Q3, CI13 |
 | Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3                 |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.9 um at the column ends | R1, C3 |
