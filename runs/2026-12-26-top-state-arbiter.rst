@@ -156,7 +156,9 @@ there and ends its routability pass at 1.30.
 
 With the channels free (P17 to G16, commit 0d218bf), the worst paths run
 from the completion slices to the dispatch sequence window, and from the
-window back to the dispatch register. The window (``u_dispatch.u_window``,
+window back to the dispatch register. G16 ends its repair at -312.6 ps,
+from tile 0's completion slice to ``u_dispatch.u_window.outstanding``,
+against -345.4 ps for G15. The window (``u_dispatch.u_window``,
 ``next_seq``) is placed east of the tile column, at x = 186 to 206 um,
 drawn by egress's ``take_valid`` and ``take_seq``, while the ordering table
 and the dispatch register lie west of the column. A completion's pick,
@@ -172,16 +174,44 @@ capture register:
                          561.2 1672.2   clock network delay (propagated)
                                 -133.5   slack (VIOLATED)
 
-This is not fixed yet. The window has to stay with the dispatcher, with
-``take_valid`` and ``take_seq`` crossing the column from a register, and
-the skew among the ungated registers has to be read per leaf.
+The same split shows in every placement of the top so far. Table 2
+gives the median location of some named registers.
+
+.. table:: Table 2. Median placement of named registers, x and y in um
+
+   ============================  ==============  ==============  ==============
+   Registers                     P15             P16             P17
+   ============================  ==============  ==============  ==============
+   ``u_egress.*`` (1,118)        62, 286         67, 292         67, 298
+   ``u_dispatch.u_window.*``     201, 266        189, 256        198, 255
+   ``u_dispatch.g_cmpl*``        162, 260        161, 319        n/a
+   ``disp_seq*``                 91, 258         123, 260        189, 247
+   ============================  ==============  ==============  ==============
+
+The egress registers sit west of the tile column, next to the payload
+memories that they read, and the completion slices and the window sit
+east of it, next to the tiles' completion pins, against the floorplan's
+plan of egress east and dispatcher west.
+
+One trial placed the dispatcher's 2,414 named cells in an inclusive
+region between the memory column and the tile column (P17's floorplan,
+6 threads). The global placer kept them there, but its routability pass
+ended at a weighted congestion of 2.20, and detailed placement then failed
+(DPL-0036) with 236 cells that it could not legalise. The trial was not
+kept.
+
+This is not fixed yet. The window registers ``take_valid`` and
+``take_seq`` on arrival, so the crossing from egress already has a cycle
+of its own, and the window can be placed with the dispatcher west of the
+column once the placer is guided there. The skew among the ungated
+registers has to be read per leaf.
 
 8 Results
 =========
 
-Table 2 gives the runs of this record.
+Table 3 gives the runs of this record.
 
-.. table:: Table 2. Runs, setup at SS
+.. table:: Table 3. Runs, setup at SS
 
    ====  ==================================================  ========  =========  =======================
    Run   Tree, placement                                     WNS (ps)  TNS (ps)   Note
@@ -193,7 +223,7 @@ Table 2 gives the runs of this record.
    C18   P16, balance ahead of the shared driver             -39.3     -43.8      repair start -138.1
    G15   C18                                                 -345.4    -192,425   not routed
    C19   P17, channels blocked                               -133.5    -40,672.9  repair start -344.6
-   G16   C19                                                 see text  see text   repair start -420.1
+   G16   C19                                                 -312.6    -158,223   repair start -420.1
    ====  ==================================================  ========  =========  =======================
 
 C16's repair had started at -296.5 ps on 895 endpoints, C18's at -138.1 ps

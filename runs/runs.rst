@@ -147,6 +147,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    G15   ppe_top   ec011af  global route    -345.4    -192,425   -303.7     0         n/a     n/a         2026-12-26-top-state-arbiter
    P17   ppe_top   0d218bf  placement       -103.4    -2,584.8   n/a        n/a       n/a     56,275      2026-12-26-top-state-arbiter
    C19   ppe_top   0d218bf  clock tree      -133.5    -40,672.9  +1.5       n/a       n/a     57,831      2026-12-26-top-state-arbiter
+   G16   ppe_top   0d218bf  global route    -312.6    -158,223   -94.3      0         n/a     58,310      2026-12-26-top-state-arbiter
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -365,7 +366,8 @@ C17 and G14 with the first form of the balance fix, which put its buffers
 beside the shared driver. G14's and G15's hold is the two-corner session's
 before the fast-corner session, which was stopped. P17 to C19 ran with
 8 threads in a clone of commit ec011af with the floorplan change of commit
-0d218bf.
+0d218bf. G16's hold is the two-corner session's, before the fast-corner
+session.
 
 C12 to C16 and G10 to G12 ran in clones outside the checkout from P15's
 placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with

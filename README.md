@@ -52,8 +52,11 @@ runs/2026-12-26-top-state-arbiter.rst), passes shift-mode hold and misses
 setup by 293.2 ps on the state bank arbiter paths, which commit `d740474`
 restructures without changing their function. Its first build missed by
 345.4 ps at global route (G15), because the placer had filled the channels
-between the tiles with completion logic; the floorplan now keeps them free
-with soft blockages. That build has not been routed.
+between the tiles with completion logic. The floorplan now keeps them free
+with soft blockages, and global route then reads -312.6 ps (G16). Its worst
+paths cross the tile column twice in one cycle, because the completion
+slices and the sequence window are placed east of the column and the
+ordering table west of it. Neither build has been routed.
 The RTL was frozen at commit `7035968` and changed twice after it, each
 time with a reason (section "RTL freeze" below). The top routed here was
 built before the second change, the register slice of commit `e37fda4`.
