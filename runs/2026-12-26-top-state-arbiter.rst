@@ -193,12 +193,15 @@ memories that they read, and the completion slices and the window sit
 east of it, next to the tiles' completion pins, against the floorplan's
 plan of egress east and dispatcher west.
 
-One trial placed the dispatcher's 2,414 named cells in an inclusive
-region between the memory column and the tile column (P17's floorplan,
-6 threads). The global placer kept them there, but its routability pass
-ended at a weighted congestion of 2.20, and detailed placement then failed
-(DPL-0036) with 236 cells that it could not legalise. The trial was not
-kept.
+Two trials put named registers in an inclusive region between the memory
+column and the tile column (P17's floorplan, 6 threads): first the
+dispatcher's 2,414 named cells, then only the window, the completion
+slices and their pointer (296). The global placer kept them there (weighted
+congestion 2.20, then 1.24), but detailed placement failed both times
+(DPL-0036) on 236 and 238 repeaters (``wire*``) that repair_design had put
+inside the region: the legaliser treats the region as a fence for every
+other cell. A region for these registers has to be sized to its members.
+Neither trial was kept.
 
 This is not fixed yet. The window registers ``take_valid`` and
 ``take_seq`` on arrival, so the crossing from egress already has a cycle
