@@ -148,6 +148,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P17   ppe_top   0d218bf  placement       -103.4    -2,584.8   n/a        n/a       n/a     56,275      2026-12-26-top-state-arbiter
    C19   ppe_top   0d218bf  clock tree      -133.5    -40,672.9  +1.5       n/a       n/a     57,831      2026-12-26-top-state-arbiter
    G16   ppe_top   0d218bf  global route    -312.6    -158,223   -94.3      0         n/a     58,310      2026-12-26-top-state-arbiter
+   CI14  both      05893dd  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (36)
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -351,6 +352,9 @@ the RTL of commit d740474, 1 job: all four pass, survivor 111 as before.
 (35) ``.ci/run`` on commit d740474 in a fresh clone with an empty ``HOME``
 and 4 threads: passed in 11 minutes 26 seconds. The top's coverage on the
 new RTL: lines 99.65%, branches 99.07%, 569 cycles per 100 packets.
+
+(36) ``.ci/run`` on commit 05893dd in a fresh clone with an empty ``HOME``
+and 4 threads: passed in 11 minutes 52 seconds.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

@@ -60,8 +60,8 @@ ordering table west of it. Neither build has been routed.
 The RTL was frozen at commit `7035968` and changed twice after it, each
 time with a reason (section "RTL freeze" below). The top routed here was
 built before the second change, the register slice of commit `e37fda4`.
-CI (`.ci/run`) passed from a fresh clone in 11 minutes on commit
-`d740474` (run CI13).
+CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
+`05893dd` (run CI14).
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
