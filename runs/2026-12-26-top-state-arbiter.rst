@@ -10,8 +10,10 @@ Top state arbiter paths, tree balance, tile edges
 The trial top of the earlier record (runs C16 and G13, with the lite_clk
 tap of commit 05b496a) was routed (R8) and given its first ECO round
 (E11). Its paths and markers led to one RTL change and three flow changes,
-which were built together from synthesis in a folder outside the checkout
-(runs P16 to F6) with the clean tile of runs B1 and E7.
+which were built together from synthesis in folders outside the checkout
+(runs P16 to G15) with the clean tile of runs B1 and E7. That build led to
+a fourth flow change, the channel blockages of section 6 (P17 to G16).
+None of these builds was routed.
 
 1 Routed trial R8
 =================
@@ -87,11 +89,16 @@ inserted its buffers ahead of ``clkbuf_0_clk`` alone. In C16 its 5 stages
 memories and ungated registers came early against them: on F5's worst
 path the launching slice entry was clocked at 778.9 ps and ``u_ctx1`` at
 578.9 ps, and 21 port registers such as ``u_dispatch.u_window.outstanding``
-missed sign-off's port-register skew (77.7 ps against 55.6 ps, S14). The
-balance buffers now take every load of the root's input net. C17 needed
-4 stages (registers 698.0 ps against the tiles' 704.3 ps), and the
-state memory's clock arrives at 681.1 ps against 602.7 ps in C16, on the
-placement estimate at the slow corner.
+missed sign-off's port-register skew (77.7 ps against 55.6 ps, S14).
+
+The balance buffers now go ahead of the shared net's driver (commit
+ec011af). A first form (C17) put them on the shared net itself, so that
+the last BUFx4f drove the wire to both subtree roots at 146.7 ps of slew,
+and G14 missed by 523.3 ps. C18 took 6 stages (registers 709.3 ps
+against the tiles' 704.3 ps), the state memory's clock arrives at
+684.4 ps against 602.7 ps in C16 on the placement estimate at the slow
+corner, and setup repair started at -138.1 ps on 344 endpoints against
+-296.5 ps on 895 in C16.
 
 4 Memory clock repeaters
 ========================
@@ -160,11 +167,11 @@ window back to the dispatch register. G16 ends its repair at -312.6 ps,
 from tile 0's completion slice to ``u_dispatch.u_window.outstanding``,
 against -345.4 ps for G15. The window (``u_dispatch.u_window``,
 ``next_seq``) is placed east of the tile column, at x = 186 to 206 um,
-drawn by egress's ``take_valid`` and ``take_seq``, while the ordering table
-and the dispatch register lie west of the column. A completion's pick,
-window update and new sequence number therefore cross the column twice in
-one cycle. On C19 the worst path also starts 170 ps late against its
-capture register:
+with the completion slices, whose inputs come from the tiles' east edges,
+while the ordering table lies west of the column. A completion's pick,
+the window update and the ordering table's update therefore straddle the
+column in one cycle. On C19 the worst path also starts 170 ps late
+against its capture register:
 
 .. code-block:: text
 

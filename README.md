@@ -57,9 +57,10 @@ with soft blockages, and global route then reads -312.6 ps (G16). Its worst
 paths cross the tile column twice in one cycle, because the completion
 slices and the sequence window are placed east of the column and the
 ordering table west of it. Neither build has been routed.
-The RTL was frozen at commit `7035968` and changed twice after it, each
-time with a reason (section "RTL freeze" below). The top routed here was
-built before the second change, the register slice of commit `e37fda4`.
+The RTL was frozen at commit `7035968` and changed three times after it,
+each time with a reason (section "RTL freeze" below). The clean top of S11
+was built before the second change, the register slice of commit
+`e37fda4`, and the trials up to R8 before the third, commit `d740474`.
 CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
 `05893dd` (run CI14).
 
