@@ -207,8 +207,10 @@ slices and their pointer (296). The global placer kept them there (weighted
 congestion 2.20, then 1.24), but detailed placement failed both times
 (DPL-0036) on 236 and 238 repeaters (``wire*``) that repair_design had put
 inside the region: the legaliser treats the region as a fence for every
-other cell. A region for these registers has to be sized to its members.
-Neither trial was kept.
+other cell. A third trial held the 296 registers in a region of
+13 x 16 um beside the memory column at the core's mid-height, sized for
+them at about 45% utilization; the global placer diverged at its first
+iteration (GPL-0304, step length NaN). None of the three trials was kept.
 
 This is not fixed yet. The window registers ``take_valid`` and
 ``take_seq`` on arrival, so the crossing from egress already has a cycle
