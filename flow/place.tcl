@@ -51,6 +51,82 @@ foreach tie [list $tie_low $tie_high] {
 }
 
 # --------------------------------------------------------------------------
+# Anchored registers
+# --------------------------------------------------------------------------
+# Each group is {name members anchor}: the registers whose names match one
+# of the member patterns are packed at half density in rows around the
+# centroid of the registers that match the anchor patterns and no member
+# pattern, and are fixed. Returns the fixed instances.
+proc anchor_registers {groups} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach cell [all_registers -cells] {
+    lappend registers [sta::sta_to_db_inst $cell]
+  }
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set fixed {}
+  foreach group $groups {
+    lassign $group group_name member_patterns anchor_patterns
+    set members {}
+    set area 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set anchors 0
+    foreach inst $registers {
+      set name [$inst getName]
+      set member 0
+      foreach pattern $member_patterns {
+        if {[string match $pattern $name]} { set member 1; break }
+      }
+      if {$member} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        continue
+      }
+      foreach pattern $anchor_patterns {
+        if {[string match $pattern $name]} {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr anchors
+          break
+        }
+      }
+    }
+    if {[llength $members] == 0 || $anchors == 0} {
+      error "anchor: group $group_name has [llength $members] members and $anchors anchor registers"
+    }
+    # A square of twice the members' area, centred on the anchor centroid
+    set side [expr {int(sqrt(2.0 * $area))}]
+    set x0 [expr {int($sum_x / $anchors - $side / 2) / $site_width * $site_width}]
+    set y0 [expr {int($sum_y / $anchors - $side / 2) / $row_height * $row_height}]
+    set x0 [expr {max($x0, [$core xMin])}]
+    set y0 [expr {max($y0, [$core yMin])}]
+    set x $x0
+    set y $y0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $x0 + $side} {
+        set x $x0
+        set y [expr {$y + $row_height}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+      set x [expr {$x + 2 * $width}]
+    }
+    puts [format "anchor: %s, %d registers in %.1f x %.1f um at (%.1f, %.1f) um, centroid of %d registers" \
+      $group_name [llength $members] [expr {$side / 1000.0}] [expr {($y + $row_height - $y0) / 1000.0}] \
+      [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] $anchors]
+  }
+  return $fixed
+}
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 # A first pass with the pins free places the cells, the pins then move to
@@ -83,7 +159,21 @@ if {[string trim $setup_messages] ne ""} {
 set pin_placement_args {}
 source flow/pins.tcl
 
+# Registers that the plan puts beside a unit of its own are packed beside
+# the centroid of that unit's other registers after the first pass, and held
+# there while the timing-driven pass places their logic around them. They
+# are released before legalization, so that repair and the legalizer treat
+# them like any other cell.
+set anchored {}
+if {[info exists anchored_registers]} {
+  set anchored [anchor_registers $anchored_registers]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # --------------------------------------------------------------------------
 # Electrical repair

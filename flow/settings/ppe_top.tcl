@@ -168,6 +168,18 @@ set bump_feed_step  3.0
 # --------------------------------------------------------------------------
 set place_density      0.60
 
+# The completion crosses the column in the cycle that ends in the
+# dispatcher's input slices, and the egress take report is registered on
+# the dispatcher side (architecture, Budgets, Table 7). The wirelength
+# placer otherwise puts the slices and the sequence window beside the
+# tiles' east-edge pins, and the next cycle crosses the column twice. They
+# are anchored beside the dispatcher's other registers.
+set anchored_registers {
+  {dispatcher_inputs
+    {u_dispatch.g_cmpl* u_dispatch.u_window.* u_dispatch.after_last*}
+    {u_dispatch.*}}
+}
+
 # The dispatcher's broadcast nets run the height of the tile column. Placed
 # unbuffered, their estimate reads a few hundred ps and their global routes
 # over a ns, so repair buffers every net longer than 150 um.
