@@ -149,6 +149,10 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    C19   ppe_top   0d218bf  clock tree      -133.5    -40,672.9  +1.5       n/a       n/a     57,831      2026-12-26-top-state-arbiter
    G16   ppe_top   0d218bf  global route    -312.6    -158,223   -94.3      0         n/a     58,310      2026-12-26-top-state-arbiter
    CI14  both      05893dd  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (36)
+   P18   ppe_top   3355e23  placement       +4.5      0          n/a        n/a       n/a     56,133      2026-12-26-top-dispatcher-anchor
+   C20   ppe_top   3355e23  clock tree      -5.2      -5.2       +9.3       n/a       n/a     57,678      2026-12-26-top-dispatcher-anchor
+   G17   ppe_top   3355e23  global route    -170.0    -1,188.1   -179.6     0         n/a     58,579      2026-12-26-top-dispatcher-anchor
+   CI15  both      3355e23  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (37)
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -356,6 +360,9 @@ new RTL: lines 99.65%, branches 99.07%, 569 cycles per 100 packets.
 (36) ``.ci/run`` on commit 05893dd in a fresh clone with an empty ``HOME``
 and 4 threads: passed in 11 minutes 52 seconds.
 
+(37) ``.ci/run`` on commit 3355e23 in a fresh clone with an empty ``HOME``
+and 4 threads: passed in 11 minutes 12 seconds.
+
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
 func (-29.1 ps) and shift (-140.7 ps) at the fast corner; shift at the
@@ -371,7 +378,10 @@ beside the shared driver. G14's and G15's hold is the two-corner session's
 before the fast-corner session, which was stopped. P17 to C19 ran with
 8 threads in a clone of commit ec011af with the floorplan change of commit
 0d218bf. G16's hold is the two-corner session's, before the fast-corner
-session.
+session. P18 to G17 ran with 8 threads in a clone of commit 3355e23
+from P17's synthesis, floorplan and supply grid, whose inputs are the same
+at both commits; G17's hold is the fast-corner session's, read after its
+incremental route.
 
 C12 to C16 and G10 to G12 ran in clones outside the checkout from P15's
 placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with

@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. 2026-12-26-top-dispatcher-anchor.rst
+.. Completion slices and sequence window placed beside the dispatcher
+.. ==========================================================================
+
+==========================================================
+Completion slices and sequence window beside the dispatcher
+==========================================================
+
+The build of commit 0d218bf (runs P17 to G16) missed setup at global
+route by -312.6 ps, with its worst paths from a completion slice through
+the ordering table into the sequence window. This record gives the cause,
+the placement change of commit 3355e23 and the build that took it (runs
+P18 onward). Every run of this record used the synthesis, floorplan and
+supply grid of P17 (the RTL, constraints and floorplan scripts are the
+same at 0d218bf and 3355e23), 8 threads, and the clean tile of runs B1 and
+E7.
+
+1 Where the completion logic was placed
+=======================================
+
+The architecture's Budgets section plans the completion loop cycle by
+cycle (Table 7): the completion crosses the column from the tile's east
+edge into the dispatcher's input register in cycle 1, and the table
+update, deferred pop and bank addresses follow in cycle 2 inside the
+dispatcher, west of the tile column. The sequence window registers the
+egress take report on the dispatcher side for the same reason.
+
+P17 did not place them so. Table 1 gives the mean x of each register group
+on P17's placement (tile column from x = 83.8 to 185.3 um, die 219.9 um
+wide). The eight completion slices (``u_dispatch.g_cmpl``) and the window
+(``u_dispatch.u_window``) sat east of the column beside the tiles'
+``cmpl_`` pins, while the ordering table and the dispatch registers sat
+west of it. The completion pick of cycle 2 therefore ran from a slice east
+of the column to the ordering table west of it and back to the window
+east of it, twice 100 um of column in one cycle. G16's 10 worst paths all
+start at ``u_dispatch.g_cmpl[0].u_cmpl_slice.entry0_data`` and end at
+``u_dispatch.u_window.outstanding``. The placer had no reason to do
+otherwise: a slice has as many wires to the tile's pins as to the
+dispatcher, and wirelength alone does not see the cycle.
+
+.. table:: Table 1. Mean x of register groups after placement (um)
+
+   ===========================  =========  =====  =====
+   Group                        Registers  P17    P18
+   ===========================  =========  =====  =====
+   ``u_dispatch.g_cmpl``        144        188.4  61.3
+   ``u_dispatch.u_window``      144        198.2  61.3
+   ``u_dispatch.u_order``       1,675      50.8   38.3
+   ``u_dispatch.busy``          32         72.0   70.2
+   ``u_dispatch.deferred``      32         73.1   75.3
+   ``u_egress.g_tile``          480        188.8  188.8
+   ===========================  =========  =====  =====
+
+Three earlier trials put these registers in a placement region and failed
+at detailed placement or in the global placer (record
+2026-12-26-top-state-arbiter, section 7).
+
+2 Anchored registers
+====================
+
+Commit 3355e23 adds ``anchored_registers`` to the placement stage. After
+the first global placement pass, the registers that match a group's member
+patterns are packed in rows at half density in a square centred on the
+centroid of the unit's other registers, and fixed. The timing-driven pass
+then places all other cells, the members' logic among them, around them.
+The members are released before the electrical repair and detailed
+placement, so the legalizer and every later repair move them like any
+other cell and no region is left in the database. The top anchors the 296
+registers of ``u_dispatch.g_cmpl*``, ``u_dispatch.u_window.*`` and
+``u_dispatch.after_last*`` to the other 2,118 registers of
+``u_dispatch``; the stage log of P18 reads::
+
+   anchor: dispatcher_inputs, 296 registers in 14.7 x 16.2 um at (55.9, 325.9) um, centroid of 2118 registers
+
+Table 2 compares the stages of the two builds.
+
+.. table:: Table 2. Builds of 0d218bf and 3355e23 from the same floorplan
+
+   =====================================  ==================  ==================
+   Figure                                 P17, C19, G16       P18, C20
+   =====================================  ==================  ==================
+   Placement setup WNS, TNS (ps)          -103.4, -2,584.8    +4.5, 0
+   Placement routability congestion       1.30                1.27
+   Clock tree setup WNS, TNS (ps)         -133.5, -40,672.9   -5.2, -5.2
+   Clock tree hold, fast session (ps)     +1.5                +9.3
+   =====================================  ==================  ==================
+
+3 Global route G17
+==================
+
+G17 is the global route stage on C20. Its initial route needed 44 extra
+iterations to clear overflow (G16: 16), took 26 minutes (G16: 7.5) and
+ended with no overflow at 1,138,123 um of wire (G16: 1,081,805 um). Table 3
+gives its timing.
+
+.. table:: Table 3. Timing through the global route stage (ps)
+
+   ==============================================  ====================  ====================
+   Step                                            G16                   G17
+   ==============================================  ====================  ====================
+   Setup at the start of repair                    -420.1                -141.5 (817 endp.)
+   Setup at the end of repair                      n/a                   -89.6 (2 endp.)
+   Setup after the incremental route, WNS, TNS     -312.6, -158,223      -170.0, -1,188.1
+   Hold after the fast-corner session              n/a                   -179.6 (TNS -4,086.5)
+   ==============================================  ====================  ====================
+
+Only two classes remain, and both come from wires that the global router
+took round the tile column instead of through it:
+
+- Setup: the completion pins of tile 0 to their slice
+  (``g_tile[0].u_tile/cmpl_index[1]`` to ``u_dispatch.g_cmpl[0]``,
+  -170.0 ps). The link from a buffer in the channel between tiles 1 and 2
+  at (117.7, 135.8) um to one beside tile 3 at (83.5, 255.4) um is 154 um
+  apart; its global route is 565 um long, on M2 to M7, and runs north in
+  the bus strip in short steps. The last buffer's stage reads 591.9 ps.
+- Hold: the egress slices (``u_egress.g_tile[7].u_slice.read_pointer``
+  and 9 more of the 10 worst, -153.6 to -179.6 ps at the fast corner),
+  whose clock arrives 815.5 ps after the edge against 443.0 ps at the
+  launching slice of tile 3. Their leaf buffer, east of the column at
+  (188.5, 306.4) um, is driven by ``clkbuf_4_15_0_clk_regs`` west of it at
+  (78.0, 305.4) um; the global route of that 110 um link is 478 um long.
+
+The tiles' abstracts block M1 to M6 over the whole tile, and neither the
+global nor the detailed router of any build has put a top wire on M7 over
+the column (G16, G17 and R8 have none there), so a wire between the two
+sides has only the channels between the tiles and the column's ends. The
+clock tree builder places its branch buffers without regard to the
+column: on C20 nine clock nets have their driver on one side and a load
+on the other (eight on C19).
