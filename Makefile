@@ -120,7 +120,8 @@ $$($(1)_dir)/$(1)_placed.png: $$($(1)_dir)/4_place.odb scripts/layout_image.py
 # only when its content changes, so a level that reads it is rebuilt only
 # then.
 $$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/views/$(1).done ;
-$$($(1)_dir)/views/$(1).done: $$($(1)_dir)/$$(VIEW_STAGE).odb flow/views.tcl $$(FLOW) $$($(1)_settings)
+$$($(1)_dir)/views/$(1).done: $$($(1)_dir)/$$(VIEW_STAGE).odb flow/views.tcl $$(FLOW) $$($(1)_settings) \
+                             $$(if $$(filter 8_final,$$(VIEW_STAGE)),$$($(1)_dir)/8_final.gds)
 	@mkdir -p $$(@D)
 	for corner in slow fast typical; do \
 	  CORNER=$$$$corner VIEW_SOURCE=$$(VIEW_STAGE).odb \
@@ -175,11 +176,20 @@ ci:
 # --------------------------------------------------------------------------
 # Every level to GDS, the sign-off command at each level, then the
 # project's own checks. make -k runs every check and fails if one failed.
-# The top's levels check reads the tile's report from the build folder.
+# The tile's sign-off runs while the top builds, with TILE_SIGNOFF_JOBS
+# jobs beside the top's NUM_CORES threads. The top's levels check reads
+# the tile's report from the build folder, so the top's sign-off waits
+# for it.
+TILE_SIGNOFF_JOBS ?= 4
 signoff:
-	$(MAKE) ppe_top-gds ppe_tile-views
+	$(MAKE) ppe_tile-views
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/ppe_tile.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_tile || status=1; \
+	$(SIGNOFF) run signoff/ppe_tile.toml -j $(TILE_SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_tile \
+	  > $(BUILD)/signoff/ppe_tile.out 2>&1 & tile=$$!; \
+	$(MAKE) ppe_top-gds || status=1; \
+	wait $$tile || status=1; \
+	cat $(BUILD)/signoff/ppe_tile.out; \
 	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

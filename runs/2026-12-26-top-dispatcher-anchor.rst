@@ -128,3 +128,24 @@ sides has only the channels between the tiles and the column's ends. The
 clock tree builder places its branch buffers without regard to the
 column: on C20 nine clock nets have their driver on one side and a load
 on the other (eight on C19).
+
+4 Crossings of the tile column
+==============================
+
+Two passes in the flow now send every crossing of the column through one
+channel, chosen by script, in place of the straight line over the tiles
+that the repair and the tree builder assume.
+
+- Signal nets (placement stage). After the timing-driven pass, each signal
+  net of at most 64 pins with pins on both sides of the column gets a
+  BUFx4f at the east end of the channel nearest its pins west of the
+  column; the buffer takes the pins on the far side from the driver. The
+  net then runs north or south east of the column, where the strip's
+  buses are not, and crosses once. The electrical repair that follows
+  buffers the two parts along lines that no longer pass over a tile.
+- Clock nets (clock tree stage). Once the tree, the block spine and the
+  memory chains are built, and before the balance to the blocks, each
+  clock net whose driver lies on one side and some loads on the other
+  gives those loads a repeater at the far end of the channel that joins
+  them best. On P18's placement five nets took a repeater, among them
+  ``clknet_4_15_0_clk_regs`` (G17's egress leaf).

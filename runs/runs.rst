@@ -153,6 +153,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    C20   ppe_top   3355e23  clock tree      -5.2      -5.2       +9.3       n/a       n/a     57,678      2026-12-26-top-dispatcher-anchor
    G17   ppe_top   3355e23  global route    -170.0    -1,188.1   -179.6     0         n/a     58,579      2026-12-26-top-dispatcher-anchor
    CI15  both      3355e23  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (37)
+   B2    ppe_tile  3355e23  sign-off        +9.0      n/a        +2.2       n/a       0       n/a         (38)
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -362,6 +363,14 @@ and 4 threads: passed in 11 minutes 52 seconds.
 
 (37) ``.ci/run`` on commit 3355e23 in a fresh clone with an empty ``HOME``
 and 4 threads: passed in 11 minutes 12 seconds.
+
+(38) A fresh clone of commit 3355e23 with 4 threads: ``make ppe_tile-gds
+ppe_tile-views NUM_CORES=4`` took 46 minutes 33 seconds from synthesis to
+the hand-off views, and ``signoff run signoff/ppe_tile.toml -j 4`` on that
+build 12 minutes 9 seconds: ``SIGNOFF PASS ppe_tile`` (28 passed; lock,
+frozen, antenna, rebuilt, levels and faults not applicable), setup +9.0 ps
+and hold +2.2 ps, 14,095 cells from synthesis. The anchoring step of flow/place.tcl is off
+at the tile, whose settings name no anchored registers.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

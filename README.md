@@ -157,7 +157,7 @@ completion loop, power ratios, SRAM enables and IR drop.
 | `make model`              | Both Murphi models (outside CI, under a minute)             |
 | `make ppe_top-route-trial` | Global route of the placed top, congestion map and strip figures |
 | `make ppe_top-gds`        | Both levels to GDS (the tile's views first)                 |
-| `make signoff`            | Both levels to GDS, `signoff run` at each, then `make checks` |
+| `make signoff`            | Both levels to GDS, `signoff run` at each (the tile's beside the top's build, `TILE_SIGNOFF_JOBS` jobs), then `make checks` |
 | `make checks`             | The project's own checks on the final databases             |
 
 Each stage writes its database to `build/LEVEL/` and starts from the one
