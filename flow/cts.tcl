@@ -361,6 +361,130 @@ foreach {iterm root} $memory_clocks {
   puts "Memory [[$iterm getInst] getName] clocked from [$best getName]"
 }
 
+# --------------------------------------------------------------------------
+# Clock nets across the block column
+# --------------------------------------------------------------------------
+# The blocks stand in one column and block every layer that can turn, and
+# the global router takes no wire over them, so a clock net from one side
+# of the column to the other runs through a channel or round the column.
+# The tree builder does not see the column: in G17 a buffer west of it
+# drove egress leaves east of it over a 110 um gap, the route took 478 um,
+# and those leaves' registers came 372 ps late at the fast corner. Each
+# clock net whose driver lies on one side and some loads on the other
+# gets a repeater for those loads in the channel that joins them, at the
+# channel's far end; where every load lies across, the driver itself
+# moves there.
+proc column_clock_crossings {} {
+  global block blackboxes cts_buffers
+  set column_left  ""
+  set column_right ""
+  set channels {}
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blackboxes} {
+      set box [$inst getBBox]
+      lappend tiles [list [$box yMin] [$box yMax]]
+      if {$column_left eq "" || [$box xMin] < $column_left} { set column_left [$box xMin] }
+      if {$column_right eq "" || [$box xMax] > $column_right} { set column_right [$box xMax] }
+    }
+  }
+  if {[llength $tiles] == 0} {
+    return 0
+  }
+  set tiles [lsort -integer -index 0 $tiles]
+  set core [$block getCoreArea]
+  set previous [$core yMin]
+  foreach tile $tiles {
+    lassign $tile low high
+    lappend channels [expr {($previous + $low) / 2}]
+    set previous $high
+  }
+  lappend channels [expr {($previous + [$core yMax]) / 2}]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set repeater_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
+
+  set moves 0
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {W {} E {}}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set driver_x $x
+        set driver_y $y
+      } elseif {[$iterm isInputSignal]} {
+        if {$x < $column_left} {
+          dict lappend loads W [list $iterm $y]
+        } elseif {$x > $column_right} {
+          dict lappend loads E [list $iterm $y]
+        } else {
+          dict lappend loads C [list $iterm $y]
+        }
+      }
+    }
+    if {$driver eq "" || ($driver_x >= $column_left && $driver_x <= $column_right)} {
+      continue
+    }
+    set far_side [expr {$driver_x < $column_left ? "E" : "W"}]
+    set far [dict get $loads $far_side]
+    if {[llength $far] == 0} {
+      continue
+    }
+    # The channel between the driver and the far loads' centroid that lies
+    # nearest to the centroid
+    set sum 0
+    foreach load $far {
+      incr sum [lindex $load 1]
+    }
+    set target_y [expr {$sum / [llength $far]}]
+    set low  [expr {min($driver_y, $target_y)}]
+    set high [expr {max($driver_y, $target_y)}]
+    set best ""
+    foreach channel $channels {
+      set cost [expr {abs($channel - $target_y) + ($channel < $low ? 2 * ($low - $channel) : 0)
+                      + ($channel > $high ? 2 * ($channel - $high) : 0)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $channel
+        set best_cost $cost
+      }
+    }
+    set x [expr {$far_side eq "E" ? $column_right - $margin : $column_left + $margin}]
+    set all_far [expr {[llength $far] == [llength [$net getITerms]] - 1}]
+    if {$all_far && [string match BUF* [[$driver getMaster] getName]]} {
+      $driver setLocation $x $best
+      $driver setPlacementStatus PLACED
+      incr moves
+      puts [format "Column crossing: %s moved into the channel at y %.1f um, %d loads" \
+              [$driver getName] [expr {$best / 1000.0}] [llength $far]]
+      continue
+    }
+    set name [$net getName]_across
+    set repeater [odb::dbInst_create $block $repeater_master [string map {/ _} [$driver getName]]_across]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation $x $best
+    $repeater setPlacementStatus PLACED
+    incr repeaters
+    puts [format "Column crossing: %s, %d of %d loads behind a repeater in the channel at y %.1f um" \
+            $name [llength $far] [expr {[llength [$net getITerms]] - 1}] [expr {$best / 1000.0}]]
+  }
+  puts "Column crossings: $moves drivers moved, $repeaters repeaters"
+  return [expr {$moves + $repeaters}]
+}
+column_clock_crossings
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

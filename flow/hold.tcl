@@ -46,6 +46,11 @@ if {$routed} {
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_hold_setup_guard \
   -max_buffer_percent 30 -verbose
+
+# Hold cells are weak drivers. On a broadcast net of the tile column one
+# drove the whole column, 78.7 fF at 1,925.9 ps of slew at the slow corner,
+# and its stage took 588.5 ps (R9), so the electrical repair runs again.
+repair_design {*}$repair_design_options -verbose
 detailed_placement
 if {$routed} {
   global_route -end_incremental -congestion_report_file $reports/6_congestion_hold_repair.rpt

@@ -176,6 +176,121 @@ foreach inst $anchored {
 }
 
 # --------------------------------------------------------------------------
+# Column crossings
+# --------------------------------------------------------------------------
+# The blocks stand in one column and block every layer that can turn, and
+# the router takes no wire over them, so a net between the two sides of
+# the column crosses in a channel. Left to repair, such a net gets its
+# buffers along the straight line over the column, each legalized into
+# whichever channel is near, and its route steps from channel to channel
+# through the bus strip (G17: 565 um of route for a 154 um link of tile
+# 0's completion path, 591.9 ps in one stage). Each such net gets a buffer
+# at the east end of the channel nearest its pins west of the column,
+# which takes the pins on the far side of it. The net then runs north and
+# south east of the column, away from the strip's buses, and crosses once.
+proc place_column_crossings {buffer_cell max_pins} {
+  global blackboxes
+  set block [ord::get_db_block]
+  set column_left  ""
+  set column_right ""
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blackboxes} {
+      set box [$inst getBBox]
+      lappend tiles [list [$box yMin] [$box yMax]]
+      if {$column_left eq "" || [$box xMin] < $column_left} { set column_left [$box xMin] }
+      if {$column_right eq "" || [$box xMax] > $column_right} { set column_right [$box xMax] }
+    }
+  }
+  if {[llength $tiles] == 0} {
+    return
+  }
+  set core [$block getCoreArea]
+  set channels {}
+  set previous [$core yMin]
+  foreach tile [lsort -integer -index 0 $tiles] {
+    lassign $tile low high
+    lappend channels [expr {($previous + $low) / 2}]
+    set previous $high
+  }
+  lappend channels [expr {($previous + [$core yMax]) / 2}]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_x [expr {double($column_right) / $dbu - 1.5}]
+
+  set crossings {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $pins] > $max_pins} {
+      continue
+    }
+    set west {}
+    set east {}
+    set driver_side ""
+    set west_y 0
+    foreach pin $pins {
+      if {[string match *dbBTerm* $pin]} {
+        set box [[lindex [$pin getBPins] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set drives [expr {[$pin getIoType] eq "INPUT"}]
+      } else {
+        lassign [$pin getAvgXY] found x y
+        set drives [$pin isOutputSignal]
+      }
+      if {$x <= $column_left} {
+        set side west
+        incr west_y $y
+      } elseif {$x >= $column_right} {
+        set side east
+      } else {
+        set side ""
+      }
+      if {$side ne ""} {
+        lappend $side $pin
+        if {$drives} {
+          set driver_side $side
+        }
+      }
+    }
+    if {[llength $west] == 0 || [llength $east] == 0 || $driver_side eq ""} {
+      continue
+    }
+    lappend crossings [list [$net getName] $driver_side $west $east [expr {$west_y / [llength $west]}]]
+  }
+
+  set count 0
+  foreach crossing $crossings {
+    lassign $crossing name driver_side west east target_y
+    set best ""
+    foreach channel $channels {
+      if {$best eq "" || abs($channel - $target_y) < abs($best - $target_y)} {
+        set best $channel
+      }
+    }
+    set far [expr {$driver_side eq "west" ? $east : $west}]
+    set loads {}
+    foreach pin $far {
+      if {[string match *dbBTerm* $pin]} {
+        lappend loads [get_ports [$pin getName]]
+      } else {
+        lappend loads [get_pins [string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]]]
+      }
+    }
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $loads \
+      -location [list $buffer_x [expr {double($best) / $dbu}]] \
+      -buffer_name crossing$count -net_name crossing_net$count
+  }
+  puts "Column crossings: $count nets get a buffer in a channel"
+}
+if {[info exists column_crossing_buffer]} {
+  place_column_crossings $column_crossing_buffer $column_crossing_max_pins
+}
+
+# --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -168,6 +168,12 @@ set bump_feed_step  3.0
 # --------------------------------------------------------------------------
 set place_density      0.60
 
+# Nets between the two sides of the tile column cross in the channel
+# nearest their west-side pins, behind a buffer at its east end; nets of
+# more pins are left to the fanout repair.
+set column_crossing_buffer    BUFx4f_ASAP7_75t_L
+set column_crossing_max_pins  64
+
 # The completion crosses the column in the cycle that ends in the
 # dispatcher's input slices, and the egress take report is registered on
 # the dispatcher side (architecture, Budgets, Table 7). The wirelength
