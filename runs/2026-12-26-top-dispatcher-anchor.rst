@@ -149,3 +149,77 @@ that the repair and the tree builder assume.
   gives those loads a repeater at the far end of the channel that joins
   them best. On P18's placement five nets took a repeater, among them
   ``clknet_4_15_0_clk_regs`` (G17's egress leaf).
+
+5 Routed build R9 to F6
+=======================
+
+G17's database was routed (R9), given one ECO round (E12) and finished
+(F6), with 8 threads, before the passes of section 4 existed. The
+detailed route took 43 minutes and left no marker: the M5 and M7 strips
+beside the tiles' edges (commit ec011af) removed the one spacing marker
+at a tile's west edge that every route from R6 to R8 had left. The ECO
+round, with its full reroute, took 44 minutes and left no marker either.
+
+.. table:: Table 4. Routed build of commit 3355e23 (ps, slow corner for setup)
+
+   =====================================  ==================  ====================================
+   Step                                   Figure              Worst class
+   =====================================  ==================  ====================================
+   R9, extracted route, setup             -819.1 (TNS         ``column_disp_header`` to the tiles'
+                                          -51,668.6)          ``disp_header`` pins
+   R9, hold, both corners in one session  -215.2
+   E12, setup after the first repair      -230.0 (32 endp.)   the same
+   E12, setup after the second repair     -53.3 (18 endp.)    egress command registers
+   F6, setup after the reroute            -194.2 (TNS         egress slices behind the leaf that
+                                          -4,219.2)           is clocked across the column
+   F6, hold at the fast corner            -102.8              ``column_disp_header`` to the tiles
+   F6, slew                               11 pins, up to      hold and split buffers on nets that
+                                          681.7 ps            the reroute lengthened
+   =====================================  ==================  ====================================
+
+R9's worst path shows a fault of the flow's hold session. The
+fast-corner session of the global route stage fixed hold at the tiles'
+``disp_header`` inputs with HB4 hold cells, and one of them drove a
+whole broadcast net of the column: 78.7 fF at 1,925.9 ps of slew at the
+slow corner, 588.5 ps in its own stage and 874.3 ps in the next. That
+session repairs no slew after its hold repair, and the global route
+stage reports setup before it runs, so G17's -170.0 ps did not show it.
+The ECO round's electrical repair removed it (E12). The session now runs
+the electrical repair after its hold repair.
+
+F6 was signed off (S16, 54 minutes with 8 jobs): ``SIGNOFF OPEN
+ppe_top``, 25 checks pass, among them LVS, DRC, routing, macros, rtl, IR,
+power and levels. The open checks:
+
+- slack: setup -194.2 ps at SS on 75 endpoints, from tile 7's
+  ``cmd_valid`` into the egress slices behind the leaf clocked across the
+  column (section 3); hold -102.8 ps at FF on 78 endpoints, from
+  ``column_disp_header`` into the tiles' ``disp_header`` pins, in func
+  and shift alike.
+- electrical: 11 pins over the 320 ps slew limit at SS, up to 681.7 ps
+  at a hold cell's input, on nets that the ECO's full reroute
+  lengthened after its own repair; a second ECO round repairs such nets
+  and was not run.
+- clocks: port-register skew 56.2 ps against 55.6 ps at 6 of 314 port
+  registers (``u_ingress.beat_data[120]`` 56 ps ahead of the mean), and
+  clock-pin slew 71.0 ps at TT against 60 ps at 12 of 9,468 pins
+  (``m_axis_tdata[72]`` at worst), registers of the egress output east of
+  the column.
+- record: the top's row is written once it is closed.
+
+6 Build of the crossing passes
+==============================
+
+Commit e32621c adds the two passes of section 4 and the electrical repair
+in the hold session. Built from G17's synthesis and floorplan (P19 to
+G18, 6 threads), the placement put 199 crossing buffers and read +4.5 ps
+(TNS 0), as P18; the clock tree stage gave five clock nets a channel
+repeater and read -9.3 ps with +9.4 ps of hold at the fast corner (C21);
+and the global route stage, whose initial route still needed 34 extra
+iterations (25 minutes, 1,140,053 um), ended its setup repair at -5.9 ps
+on 2 endpoints and read -25.3 ps, TNS -380.6 ps, after its incremental
+route, against G17's -170.0 ps and TNS -1,188.1 ps. The worst paths left
+run from the completion slice of tile 0 to payload memory 1's address
+(cycle 2 of the completion loop) and from ``rst_n``, which the flow times
+through the synchronizers' test bypass because it leaves ``test_mode``
+free; sign-off times that bypass only in shift, at 10 ns.

@@ -154,6 +154,14 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    G17   ppe_top   3355e23  global route    -170.0    -1,188.1   -179.6     0         n/a     58,579      2026-12-26-top-dispatcher-anchor
    CI15  both      3355e23  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (37)
    B2    ppe_tile  3355e23  sign-off        +9.0      n/a        +2.2       n/a       0       n/a         (38)
+   R9    ppe_top   3355e23  detailed route  -819.1    -51,668.6  -215.2     n/a       0       n/a         2026-12-26-top-dispatcher-anchor
+   E12   ppe_top   3355e23  ECO (round 1)   -53.3     -398.4     n/a        n/a       0       n/a         2026-12-26-top-dispatcher-anchor
+   F6    ppe_top   3355e23  final           -194.2    -4,219.2   -102.8     n/a       0       58,660      2026-12-26-top-dispatcher-anchor
+   S15   ppe_tile  3355e23  sign-off        +9.0      n/a        +2.2       n/a       0       n/a         (39)
+   S16   ppe_top   3355e23  sign-off        -194.2    -3,343     -102.8     n/a       0       n/a         (39)
+   P19   ppe_top   e32621c  placement       +4.5      0          n/a        n/a       n/a     56,143      2026-12-26-top-dispatcher-anchor
+   C21   ppe_top   e32621c  clock tree      -9.3      -9.3       +9.4       n/a       n/a     57,669      2026-12-26-top-dispatcher-anchor
+   G18   ppe_top   e32621c  global route    -25.3     -380.6     n/a        0         n/a     58,305      2026-12-26-top-dispatcher-anchor
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -372,6 +380,18 @@ frozen, antenna, rebuilt, levels and faults not applicable), setup +9.0 ps
 and hold +2.2 ps, 14,095 cells from synthesis. The anchoring step of flow/place.tcl is off
 at the tile, whose settings name no anchored registers.
 
+(39) ``signoff run`` in the clone of R9 to F6 (commit 3355e23), whose
+``build/ppe_tile`` is the clean tile of runs B1 and E7. S15, 2 jobs, 22
+minutes 47 seconds: ``SIGNOFF PASS ppe_tile``, the same figures as S9 and
+B2. S16 on F6, 8 jobs, 54 minutes 14 seconds: ``SIGNOFF OPEN ppe_top``,
+25 checks pass, among them LVS, DRC, routing, macros, rtl, IR, power,
+crossings and levels; slack, clocks, electrical and record are open (the
+pending rows). Setup at SS -194.2 ps on 75 endpoints (TNS -3,343 ps),
+hold at FF -102.8 ps on 78 endpoints, 11 pins over the slew limit at SS
+(681.7 ps at worst), port-register skew 56.2 ps against 55.6 ps at 6 of
+314 registers, clock-pin slew 71.0 ps at TT at 12 of 9,468 pins. The
+clone has no ``../shared/lock``, so the lock check read N/A there.
+
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
 func (-29.1 ps) and shift (-140.7 ps) at the fast corner; shift at the
@@ -390,7 +410,13 @@ before the fast-corner session, which was stopped. P17 to C19 ran with
 session. P18 to G17 ran with 8 threads in a clone of commit 3355e23
 from P17's synthesis, floorplan and supply grid, whose inputs are the same
 at both commits; G17's hold is the fast-corner session's, read after its
-incremental route.
+incremental route. R9 to F6 ran in the same clone with 8 threads, E12 as
+the ECO stage's first round only (its second round was not run, to leave
+time for sign-off), R9's figures read on its extraction in a session of
+the slow corner (setup) and of both corners (hold). P19 to G18 ran with
+6 threads in a clone of commit e32621c from the same synthesis,
+floorplan and supply grid; G18's figures are the global route stage's own,
+before its fast-corner session.
 
 C12 to C16 and G10 to G12 ran in clones outside the checkout from P15's
 placement: C12 with 8 threads (G10 with 8), C13 with 6 (G11 and R6 with

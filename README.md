@@ -23,50 +23,36 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 The runs are listed in runs/runs.rst with the commit of each. The design is
 **not signed off**. The tile, built from a clean folder with the committed
 flow (runs B1 and E7), passes sign-off in full in both modes
-(`SIGNOFF PASS ppe_tile`, run S9), and the committed flow routes it and
-its ECO in about 30 minutes. The top, rebuilt from synthesis in the same clean folder and routed with
-no router marker in 35 minutes (runs P13 to F4), passes 23 of sign-off's
-checks (run S11), among them LVS, routing, macros, crossings and levels,
-and DRC finds no judged marker on its sampled windows. The rtl check,
-which failed in S11 while the own checks loaded the machine, passed on
-the same final netlist when run alone (S12).
-It is not signed off: setup misses by 432.4 ps at clock-gate enables,
-hold by 46.4 ps at FF, 25 pins exceed the slew limit, 2 clock pins the
-clock slew limit, and the ground drop reads 18.4% on two rows whose rail
-vias the power grid dropped (fixed in the flow since, not yet rebuilt).
-Every miss stands in signoff/pending with its cause.
-A later trial of the top on the current clock tree stage (runs C15 to F5,
-record runs/2026-12-26-top-clock-skew.rst) routed and repaired a top
-whose final stage reads -162.3 ps of setup and -26.6 ps of hold, against
--516.8 and -46.4 ps for F4. It gives each memory and each tile gate a
-clock at the registers' depth, puts the tiles' clock pins within 2.5 ps
-of each other (151.2 ps in the clean build) and keeps the fast-corner
-hold repair off paths that are critical at the slow corner. Its worst
-path now ends at a state memory whose clock comes 200 ps early, and the
-lite_clk tap that addresses the shift hold miss was built only to global
-route (G13). The trial was not signed off in full. A partial sign-off
-run on it (S14) finds the ground drop at 0.99% and VDD at 0.84%, within
-the top's 1.8% share, with the grid fix of commit 65c2cda.
-The same trial with the lite_clk tap, routed (R8, record
-runs/2026-12-26-top-state-arbiter.rst), passes shift-mode hold and misses
-setup by 293.2 ps on the state bank arbiter paths, which commit `d740474`
-restructures without changing their function. Its first build missed by
-345.4 ps at global route (G15), because the placer had filled the channels
-between the tiles with completion logic. The floorplan now keeps them free
-with soft blockages, and global route then reads -312.6 ps (G16). Its worst
-paths cross the tile column twice in one cycle, because the completion
-slices and the sequence window are placed east of the column and the
-ordering table west of it. Neither build has been routed.
+(`SIGNOFF PASS ppe_tile`, runs S9 and S15), and a fresh clone builds it
+from synthesis to its hand-off views in 46.5 minutes with 4 threads and
+signs it off in 12 more (B2). The top was last routed and signed off on
+commit `3355e23` (runs R9 to F6, record
+runs/2026-12-26-top-dispatcher-anchor.rst): routed with no marker in 43
+minutes, one ECO round, and `SIGNOFF OPEN ppe_top` in S16 with 25 checks
+passing, among them LVS, DRC, routing, macros, rtl, IR, power and levels.
+It is not signed off: setup misses by 194.2 ps at SS in the egress slices,
+whose clock leaf is driven across the tile column, hold by 102.8 ps at FF
+at the tiles' dispatch inputs, 11 pins exceed the slew limit after the
+ECO's reroute, port-register skew reads 56.2 ps against 55.6 ps and 12
+clock pins exceed the clock slew limit at TT. Every miss stands in
+signoff/pending with its cause. Commit `e32621c` sends each clock and
+signal net that crosses the tile column through one channel, since no top
+wire can run over the tiles, and repairs slew after the fast-corner hold
+session; its build reads -25.3 ps at global route (G18) against -170.0 ps
+for the routed build's (G17), and has not been routed.
 The RTL was frozen at commit `7035968` and changed three times after it,
-each time with a reason (section "RTL freeze" below). The clean top of S11
-was built before the second change, the register slice of commit
-`e37fda4`, and the trials up to R8 before the third, commit `d740474`.
-CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
-`05893dd` (run CI14).
+each time with a reason (section "RTL freeze" below); every build since
+R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
+11 minutes on commit `3355e23` (run CI15).
+
+![ppe_top after the final stage](doc/images/ppe_top_f6.png)
+
+The picture shows F6's final database, drawn by scripts/layout_image.py
+from its DEF.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps on the clean build (S9); top: setup -432.4 ps, hold -46.4 ps at FF, -227.4 ps in shift (S11) | S9, S11 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps (S9, S15); top: setup -194.2 ps at SS, hold -102.8 ps at FF in func and shift (S16) | S9, S15, S16 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
 | Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.65%, branches 99.07% (CI13); top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`) | M6, M7, F2, Q1, Q3, CI13 |
@@ -76,9 +62,9 @@ CI (`.ci/run`) passed from a fresh clone in 12 minutes on commit
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K6                     |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 15.6% (fails) and 36.1% on the clean build's final netlists | K6            |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K6                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: VDD passes, VSS 18.4% on two rows without rail vias (budget 1.8%, S11), own estimate 15.7% and 0.85%; trial top with the grid fix: VSS 0.99%, VDD 0.84% (S14) | S9, S11, K6, S14 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass; top: no marker, LVS and routing pass, no judged DRC marker on 229 sampled windows | S9, S11 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` on the clean build (S9); top: `SIGNOFF FAIL`, 23 checks pass, see signoff/pending | S9, S11 |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: sign-off's IR check passes on F6 (S16) and on the trial of S14 (VSS 0.99%, VDD 0.84%); the own estimate read 15.7% and 0.85% on the clean top of K6 and was not run since | S9, S14, S16, K6 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S9, S15); top: no marker, LVS, routing and DRC pass (S16) | S9, S15, S16 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15); top: `SIGNOFF OPEN`, 25 checks pass, slack, clocks, electrical and record open, see signoff/pending | S15, S16 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
