@@ -162,6 +162,8 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    P19   ppe_top   e32621c  placement       +4.5      0          n/a        n/a       n/a     56,143      2026-12-26-top-dispatcher-anchor
    C21   ppe_top   e32621c  clock tree      -9.3      -9.3       +9.4       n/a       n/a     57,669      2026-12-26-top-dispatcher-anchor
    G18   ppe_top   e32621c  global route    -25.3     -380.6     n/a        0         n/a     58,305      2026-12-26-top-dispatcher-anchor
+   K8    ppe_top   3355e23  flat timing     -216.5    -19,445.3  -103.3     n/a       n/a     n/a         (40)
+   CI16  both      e32621c  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (40)
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -391,6 +393,16 @@ hold at FF -102.8 ps on 78 endpoints, 11 pins over the slew limit at SS
 (681.7 ps at worst), port-register skew 56.2 ps against 55.6 ps at 6 of
 314 registers, clock-pin slew 71.0 ps at TT at 12 of 9,468 pins. The
 clone has no ``../shared/lock``, so the lock check read N/A there.
+
+(40) K8: ``make check-flat-timing`` in the clone of F6 (7 minutes 52
+seconds): func SS setup -216.5 ps on 338 endpoints, func FF hold -103.3
+ps on 87 endpoints, shift FF hold -103.3 ps on 73 endpoints, shift SS
+passes. Its worst setup path (``column_disp_header[177]`` into tile 7's
+``disp_header_q[177]``) is not among sign-off's 15 worst paths of S16,
+whose last reads -194.2 ps or better, so flat and hierarchical timing
+differ on it by more than 20 ps; the cause is not yet found. CI16:
+``.ci/run`` on commit e32621c in a fresh clone with an empty ``HOME`` and
+4 threads, passed in 11 minutes 16 seconds.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
