@@ -223,3 +223,30 @@ run from the completion slice of tile 0 to payload memory 1's address
 (cycle 2 of the completion loop) and from ``rst_n``, which the flow times
 through the synchronizers' test bypass because it leaves ``test_mode``
 free; sign-off times that bypass only in shift, at 10 ns.
+
+G18's fast-corner session repaired hold from -181.4 ps (TNS -129,984 ps)
+to -41.5 ps (TNS -583.6 ps) at the fast corner, worst at state memory 0's
+address, and its new electrical repair then found 26 slew and 1
+capacitance violations and 543 long wires, and inserted 567 buffers in 545
+nets. Its incremental global route was still running when this record was
+written, so G18's hold and slew after that session were not read, and
+G18 was not routed.
+
+7 Open points
+=============
+
+- The anchored block and both builds' initial global routes need 34 to
+  44 extra iterations (G16: 16). The dispatcher's centroid, where the
+  block sits, lies in the bus strip beside payload memory 1, and the
+  routes that grew lie west of the memory column between y = 320 and
+  380 um. Not yet resolved.
+- Hold at FF at the tiles' ``disp_header`` inputs (-102.8 ps in S16): the
+  hold cells that repair it sit on the broadcast nets of the column.
+- Flat timing reads -216.5 ps on ``column_disp_header[177]`` into tile 7,
+  worse by more than 20 ps than sign-off's hierarchical timing of the
+  same path (K8 against S16); the cause is not found.
+- The flow leaves ``test_mode`` free, so it times ``rst_n`` through the
+  synchronizers' bypass against one core period (-65.8 ps in F6's own
+  report), a path that sign-off times only in shift at 10 ns.
+- The ECO's second round, which repairs the nets that its first reroute
+  lengthens, was not run on F6.
