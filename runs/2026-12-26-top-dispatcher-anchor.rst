@@ -13,8 +13,8 @@ the ordering table into the sequence window. This record gives the cause,
 the placement change of commit 3355e23 and the build that took it (runs
 P18 onward). Every run of this record used the synthesis, floorplan and
 supply grid of P17 (the RTL, constraints and floorplan scripts are the
-same at 0d218bf and 3355e23), 8 threads, and the clean tile of runs B1 and
-E7.
+same at 0d218bf, 3355e23 and e32621c) and the clean tile of runs B1 and
+E7, with 8 threads, except P19 to G18 with 6.
 
 1 Where the completion logic was placed
 =======================================
