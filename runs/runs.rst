@@ -164,6 +164,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    G18   ppe_top   e32621c  global route    -25.3     -380.6     n/a        0         n/a     58,305      2026-12-26-top-dispatcher-anchor
    K8    ppe_top   3355e23  flat timing     -216.5    -19,445.3  -103.3     n/a       n/a     n/a         (40)
    CI16  both      e32621c  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (40)
+   K9    both      3355e23  own power, IR   n/a       n/a        n/a        n/a       n/a     n/a         (41)
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -403,6 +404,17 @@ whose last reads -194.2 ps or better, so flat and hierarchical timing
 differ on it by more than 20 ps; the cause is not yet found. CI16:
 ``.ci/run`` on commit e32621c in a fresh clone with an empty ``HOME`` and
 4 threads, passed in 11 minutes 16 seconds.
+
+(41) K9: ``make check-ir-drop`` (which runs the SRAM-enable and power-ratio
+checks first) in the clone of F6 with the clean tile, 25 minutes 41
+seconds: no SRAM enable on an idle tile or in the idle window; idle 12.5%
+and quarter load 33.8% of full load (5.200 and 14.119 of 41.716 mW; the
+top's own 4.924 mW of the idle figure); static IR estimate tile VDD 0.293%
+and VSS 0.296% (share 0.6%), top VDD 0.846% and VSS 1.259% (share 1.8%).
+All pass. K6's idle 15.6% was measured with clock gates of at most 15
+sinks, which ``clock_gate_max_sinks`` 40 replaced. K6's VSS 15.7% was on
+an earlier build of the top, with an earlier grid; which change removed
+it was not traced.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

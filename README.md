@@ -60,9 +60,9 @@ from its DEF.
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.9 um at the column ends | R1, C3 |
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K6                     |
-| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 15.6% (fails) and 36.1% on the clean build's final netlists | K6            |
-| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, final netlists              | K6                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: sign-off's IR check passes on F6 (S16) and on the trial of S14 (VSS 0.99%, VDD 0.84%); the own estimate read 15.7% and 0.85% on the clean top of K6 and was not run since | S9, S14, S16, K6 |
+| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.5% and 33.8% on F6's final netlists (top and clean tile) | K9            |
+| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, F6's final netlists         | K9                     |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: sign-off's IR check passes on F6 (S16); the own estimate on F6 reads VDD 0.85% and VSS 1.26% (share 1.8%), tile 0.29% and 0.30% | S9, S16, K9 |
 | Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S9, S15); top: no marker, LVS, routing and DRC pass (S16) | S9, S15, S16 |
 | Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15); top: `SIGNOFF OPEN`, 25 checks pass, slack, clocks, electrical and record open, see signoff/pending | S15, S16 |
 
