@@ -12,6 +12,7 @@ set_thread_count $::env(NUM_CORES)
 
 # Views are written with one corner a session, because a session with
 # several gives every view the slow corner's clock-to-output.
+set level_corners $corners
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corners [list $::env(CORNER)]
 }

@@ -44,8 +44,91 @@ close $handle
 # --------------------------------------------------------------------------
 # Timing model
 # --------------------------------------------------------------------------
+# The model's setup and hold at the input pins are single values, which
+# write_timing_model reads at no input slew whatever the session sets. The
+# first cell behind most of the tile's input pins is a hold buffer, which
+# took 53.4 ps more at SS with 150 ps of slew at its pin than with none
+# (disp_header[234]); flat timing of F6 read more than 20 ps worse than the
+# model on a bus into tile 7 (K8), and on the global routes of G18 a bus
+# reached a tile's pin at 1,222 ps of slew. Where the level gives a slew
+# budget, each input pin of the views carries it as its max_transition,
+# and in every view but the fast one (hold) its setup values grow by what
+# the pin's worst setup slack loses at the budget slew, so that the model
+# holds for any slew up to the budget.
+set clock_ports [lmap source [get_property [get_clocks] sources] {get_full_name $source}]
+set budget_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend budget_inputs $port
+  }
+}
+proc input_slack {port} {
+  set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [[lindex $ends 0] slack]
+}
+array set slew_penalty {}
+if {[info exists input_slew_budget] && $corner ne [lindex $level_corners end]} {
+  foreach port $budget_inputs {
+    set no_slew([get_full_name $port]) [input_slack $port]
+  }
+  set_input_transition $input_slew_budget $budget_inputs
+  foreach port $budget_inputs {
+    set name [get_full_name $port]
+    set slack [input_slack $port]
+    if {$slack ne "" && $no_slew($name) ne ""} {
+      # OpenSTA reports slack in seconds
+      set slew_penalty($name) [expr {max(0.0, ($no_slew($name) - $slack) * 1e12)}]
+    }
+  }
+  set_input_transition 0 $budget_inputs
+}
 write_timing_model -scene $corner -library_name ${design_top}_$corner \
   $views/${design_top}_$corner.lib
+if {[info exists input_slew_budget]} {
+  set names [lmap port $budget_inputs {get_full_name $port}]
+  set handle [open $views/${design_top}_$corner.lib]
+  set lines [split [read $handle] \n]
+  close $handle
+  set limited 0
+  set raised 0
+  set worst_penalty 0.0
+  set output {}
+  set pin ""
+  set setup 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin [expr {$name in $names ? $name : ""}]
+      set setup 0
+    } elseif {[regexp {^\s*(bus|bundle|cell)\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend output $line "${indent}max_transition : $input_slew_budget;"
+      incr limited
+      continue
+    } elseif {$pin ne "" && [regexp {timing_type : (\S+);} $line -> type]} {
+      set setup [string match setup_* $type]
+    } elseif {$pin ne "" && $setup && [info exists slew_penalty($pin)] && [string match *values(* $line]} {
+      if {![regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+        error "views: setup of $pin is not a single value: [string trim $line]"
+      }
+      set line [format "%s%.5f%s" $head [expr {$value + $slew_penalty($pin)}] $tail]
+      set worst_penalty [expr {max($worst_penalty, $slew_penalty($pin))}]
+      incr raised
+    }
+    lappend output $line
+  }
+  if {$limited != [llength $names]} {
+    error "views: max_transition on $limited input pins of [llength $names]"
+  }
+  set handle [open $views/${design_top}_$corner.lib w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  puts [format "views: %s model, %d inputs limited to %s ps, %d setup values raised, by up to %.1f ps" \
+          $corner [llength $names] $input_slew_budget $raised $worst_penalty]
+}
 
 # --------------------------------------------------------------------------
 # Abstract

@@ -7,6 +7,13 @@ set design_top     ppe_tile
 set design_sdc     constraints/ppe_tile.sdc
 set clock_port     clk
 set clock_period   1111
+# The top keeps the slew at the tile's input pins within this budget (ps).
+# The timing model's constraints at the pins do not depend on the input
+# slew, so the slow and typical views are written at the budget (setup at
+# its worst) and the fast view at no slew (hold at its worst), and each
+# input pin of the views carries the budget as its max_transition, which
+# the top's repair and sign-off's electrical check then hold (views.tcl).
+set input_slew_budget  150
 
 # --------------------------------------------------------------------------
 # Libraries
