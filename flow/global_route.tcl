@@ -34,9 +34,37 @@ pin_access
 global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 
 # --------------------------------------------------------------------------
+# Balance to the blocks on the global routes
+# --------------------------------------------------------------------------
+# The tree stage balances the blocks' spine against the register tree on
+# the placement estimate, where the spine's nets run straight along the
+# tile column. The global router takes them round the bus strip (in F6
+# the spine's first net ran 55 um west to the memory column and back),
+# and the tiles then came 145 to 185 ps after the registers at the slow
+# corner (G17 on global routes, F6 extracted). That cost the tiles'
+# outputs as much setup (S16: -194.2 ps, tile 7's cmd_valid) and their
+# inputs hold (S16: -102.8 ps at FF). The balance is therefore made again
+# here, on the global routes, ahead of repair. The buffer goes on the clock port's net,
+# in front of the root of whichever side is early, so that it delays that
+# side whole, memories included.
+estimate_parasitics -global_routing
+if {[info exists block_latency_file] && [llength [get_cells -quiet -filter "ref_name == [lindex $blackboxes 0]"]] > 0} {
+  source flow/balance.tcl
+  global_route -start_incremental
+  balance_blocks
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_balance.rpt
+  # The port delays count from the registers' mean clock arrival, which
+  # the balance has moved.
+  read_sdc $stage_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  balance_report "after rerouting"
+}
+
+# --------------------------------------------------------------------------
 # Repair on routed parasitics
 # --------------------------------------------------------------------------
-estimate_parasitics -global_routing
 repair_design {*}$repair_design_options -verbose
 
 global_route -start_incremental
@@ -68,6 +96,9 @@ global_connect
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_design_area
+if {[info procs balance_report] ne ""} {
+  balance_report "at the end of the stage"
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -9,8 +9,13 @@ source flow/open.tcl
 
 set_propagated_clock [all_clocks]
 
-# After global route the nets are routed again here, so that hold is judged
-# on the same parasitics as in the stage that called this session.
+# After global route the global router takes the calling stage's routes
+# from the database, so that hold is judged on the parasitics that the
+# detailed router will follow and only the nets that the repair changes are
+# routed again. A fresh global route of the whole top here took 25 minutes,
+# its incremental end after repair more than 40 (G18), and it started from
+# another solution (worst hold -181.4 ps, against -134.9 ps on the
+# stage's own routes of the same database).
 set routed [expr {$::env(HOLD_STAGE) eq "6_grt"}]
 if {$routed} {
   foreach {layer adjustment} $layer_adjustments {
@@ -19,8 +24,6 @@ if {$routed} {
   if {[info exists strip_adjustments]} {
     source flow/strip.tcl
   }
-  pin_access
-  global_route -congestion_report_file $reports/6_congestion_hold.rpt
   set parasitics -global_routing
 } else {
   set parasitics -placement

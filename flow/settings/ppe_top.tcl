@@ -222,6 +222,15 @@ set balance_buffer        BUFx4f_ASAP7_75t_L
 set balance_step          20
 set balance_max_stages    16
 set spine_repeater_distance  150
+# At global route the tiles' registers are balanced to come this much after
+# the top's (flow/balance.tcl). The top's share of a tile input's cycle is
+# 650 ps and of a tile output's 800 ps (the tile's port budgets), so a lead
+# of half the difference leaves the top the same margin on both. Balanced
+# to no lead, the tiles' inputs missed setup by -260.7 ps before repair
+# (run G19); 47 to 104 ps late, the ten worst paths after repair, down to
+# -9.4 ps, all came from rst_n (G18); 154 to 186 ps late, the outputs
+# missed by -194.2 ps (S16).
+set block_balance_lead  75
 
 # Flat hold across a tile reads a few ps worse than either level alone.
 set hold_margin        10
