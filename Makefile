@@ -174,12 +174,13 @@ ci:
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
-# Every level to GDS, the sign-off command at each level, then the
+# Every level to GDS, the sign-off command at each level, and the
 # project's own checks. make -k runs every check and fails if one failed.
 # The tile's sign-off runs while the top builds, with TILE_SIGNOFF_JOBS
 # jobs beside the top's NUM_CORES threads. The top's levels check reads
 # the tile's report from the build folder, so the top's sign-off waits
-# for it.
+# for it. The own checks read only the final databases, and run beside
+# the top's sign-off; their output is printed once both have ended.
 TILE_SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) ppe_tile-views
@@ -190,8 +191,10 @@ signoff:
 	$(MAKE) ppe_top-gds || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/signoff/ppe_tile.out; \
+	$(MAKE) -k checks > $(BUILD)/signoff/checks.out 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/checks.out; \
 	exit $$status
 
 CHECKS := scan-tile scan-top reset-tile reset-top flat-timing clock-trees slvt floorplan-figures \
