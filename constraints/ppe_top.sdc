@@ -25,6 +25,19 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # flow leaves their setup out.
 set_false_path -setup -from [get_ports {rst_n axil_rst_n}] -to [all_outputs]
 
+# In the functional mode test_mode is 0, and a reset's only timed paths
+# end at its synchronizer's clear pins, which the functional constraints
+# bound by one core period (the paths behind the stages start at their
+# clock); the shift mode times the test bypass on the 10 ns scan clock.
+# With test_mode free, the flow would time the bypass against one core
+# period as well (G20: -241.2 ps, rst_n through the bypass to
+# access_address[7]). The flow gives the bypass the scan period and keeps
+# one core period into the clear pins.
+set sync_stages [get_cells u_clkrst.u_*sync.stage*]
+set_max_delay 10000 -ignore_clock_latency -from $resets
+set_max_delay 1111 -ignore_clock_latency -from $resets \
+  -to [get_pins -of_objects $sync_stages -filter "name == RESETN"]
+
 # --------------------------------------------------------------------------
 # Hold between core_clk and lite_clk
 # --------------------------------------------------------------------------
