@@ -100,8 +100,11 @@ proc anchor_registers {groups} {
     if {[llength $members] == 0 || $anchors == 0} {
       error "anchor: group $group_name has [llength $members] members and $anchors anchor registers"
     }
-    # A square of twice the members' area, centred on the anchor centroid
-    set side [expr {int(sqrt(2.0 * $area))}]
+    # A square that the members fill to anchor_fill (a half where the level
+    # gives none), centred on the anchor centroid
+    global anchor_fill
+    set fill [expr {[info exists anchor_fill] ? $anchor_fill : 0.5}]
+    set side [expr {int(sqrt($area / $fill))}]
     set x0 [expr {int($sum_x / $anchors - $side / 2) / $site_width * $site_width}]
     set y0 [expr {int($sum_y / $anchors - $side / 2) / $row_height * $row_height}]
     set x0 [expr {max($x0, [$core xMin])}]
@@ -117,7 +120,7 @@ proc anchor_registers {groups} {
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       lappend fixed $inst
-      set x [expr {$x + 2 * $width}]
+      set x [expr {$x + int(ceil($width / $fill / $site_width)) * $site_width}]
     }
     puts [format "anchor: %s, %d registers in %.1f x %.1f um at (%.1f, %.1f) um, centroid of %d registers" \
       $group_name [llength $members] [expr {$side / 1000.0}] [expr {($y + $row_height - $y0) / 1000.0}] \

@@ -185,6 +185,13 @@ set anchored_registers {
     {u_dispatch.g_cmpl* u_dispatch.u_window.* u_dispatch.after_last*}
     {u_dispatch.*}}
 }
+# Packed to half their box, the 296 registers stayed that dense after the
+# timing-driven pass, inside the bus strip, and the global router needed
+# 34 to 44 extra iterations (G16 without them: 16) and once ran out of its
+# 50 with 7 overflows at the block's north edge (G21). Filling a quarter,
+# the first route took 8 minutes with 25 extra iterations and 1,068,042 um
+# (G22), against 24 minutes, 42 and 1,142,764 um (G20).
+set anchor_fill  0.25
 
 # The dispatcher's broadcast nets run the height of the tile column. Placed
 # unbuffered, their estimate reads a few hundred ps and their global routes
