@@ -74,16 +74,17 @@ global_route -end_incremental -congestion_report_file $reports/6_congestion_repa
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# A level with a session of the fast corner alone repairs hold only there.
-# In this session the top's hold repair ran 420 iterations at the tiles'
-# inputs and was still at -151 ps, with a slow-corner setup guard that the
-# fast session repeats on its own timing.
-if {!$fast_hold_session} {
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_hold_setup_guard \
-    -max_buffer_percent 30 -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-}
+# Hold is repaired here, where the slow corner's setup guards it. A
+# session of the fast corner alone sees only the fast corner's setup, which
+# kept 238.2 ps on a tile bus that its hold cells then took to -474.7 ps at
+# SS (G20, I6); on G22's routes it left setup at -325.0 ps and this
+# session's repair at -117.3 ps, with hold at +3.8 and -53.4 ps (I7). A
+# level with a fast-corner session repairs there only the hold between
+# its clocks, which a session of two corners does not judge.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_hold_setup_guard \
+  -max_buffer_percent 30 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 global_route -start_incremental
 detailed_placement

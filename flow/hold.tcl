@@ -9,6 +9,15 @@ source flow/open.tcl
 
 set_propagated_clock [all_clocks]
 
+# After global route, the stage's session of two corners has repaired the
+# hold within each clock against the slow corner's setup, and this session
+# repairs only the hold between clocks.
+if {$::env(HOLD_STAGE) eq "6_grt"} {
+  foreach clock [all_clocks] {
+    set_false_path -hold -from $clock -to $clock
+  }
+}
+
 # After global route the global router takes the calling stage's routes
 # from the database, so that hold is judged on the parasitics that the
 # detailed router will follow and only the nets that the repair changes are
