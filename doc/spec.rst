@@ -423,6 +423,23 @@ corner. For the register tree that delay is inserted ahead of both
 subtrees. In the first full pass the routed tile's insertion delay was
 228.5 ps at the slow corner and 142.5 ps at the fast one (run R1).
 
+The tree stage balances on the placement estimate, where the spine's nets
+run straight along the column. Routed, they detour round the bus strip,
+and the tiles came 145 to 186 ps after the registers at the slow corner
+(runs G17 and F6). The global route stage therefore balances again on its
+global routes, with balance buffers on the clock port's net ahead of the
+early part's root, until the tiles' registers come 75 ps after the top's:
+half the difference between the top's share of a tile output's cycle
+(800 ps) and of a tile input's (650 ps), which leaves the top the same
+margin in both directions.
+
+The top keeps the slew at every tile input pin within 150 ps, the tile's
+slew budget. The tile's views carry it as each input pin's limit, and
+their setup values at the pins are those at that slew, since the first
+cell behind most tile inputs is a hold buffer whose delay grows by about
+50 ps from no slew to 150 ps. The fast view keeps the values at no slew,
+for hold.
+
 The tree builder clocks each clock gate ahead of its registers by the
 depth of the gated branch, about 90 ps at the slow corner. The top's gates
 are split by location into copies of at most 40 sinks, which keeps that

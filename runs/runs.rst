@@ -165,6 +165,22 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    K8    ppe_top   3355e23  flat timing     -216.5    -19,445.3  -103.3     n/a       n/a     n/a         (40)
    CI16  both      e32621c  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (40)
    K9    both      3355e23  own power, IR   n/a       n/a        n/a        n/a       n/a     n/a         (41)
+   I2    ppe_top   e32621c  clock study     n/a       n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
+   I3    ppe_top   e32621c  hold trial      n/a       n/a        -134.9     n/a       n/a     n/a         2026-12-26-top-spine-balance
+   I4    ppe_top   3355e23  ECO trial       n/a       n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
+   I5    ppe_tile  3355e23  slew study      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
+   G19   ppe_top   none *   global route    -187.7    n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
+   CI17  both      b8a9280  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (42)
+   G20   ppe_top   1723179  global route    -241.2    -12,536.7  -79.0      0         n/a     58,861      2026-12-26-top-spine-balance
+   I6    ppe_top   0ed9a31  setup study     -474.7    -58,883.4  n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
+   C22   ppe_top   none *   clock tree      -14.2     -14.2      +9.4       n/a       n/a     57,814      2026-12-26-top-spine-balance
+   G21   ppe_top   none *   global route    n/a       n/a        n/a        7         n/a     n/a         2026-12-26-top-spine-balance
+   P20   ppe_top   4edc23a  placement       +3.0      0          n/a        n/a       n/a     56,070      2026-12-26-top-spine-balance
+   C23   ppe_top   4edc23a  clock tree      -13.2     -13.2      +8.5       n/a       n/a     57,619      2026-12-26-top-spine-balance
+   G22   ppe_top   4edc23a  global route    -68.7     -3,040.9   +3.8       0         n/a     58,223      2026-12-26-top-spine-balance
+   I7    ppe_top   4edc23a  hold trial      -117.3    -3,410.8   -53.4      n/a       n/a     n/a         2026-12-26-top-spine-balance
+   I8    ppe_top   3cf7f67  hold trial      -117.3    -3,957.3   +10.1      n/a       n/a     n/a         2026-12-26-top-spine-balance
+   R10   ppe_top   1723179  detailed route  -520.7    n/a        -37.2      n/a       0       n/a         2026-12-26-top-spine-balance
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -415,6 +431,32 @@ All pass. K6's idle 15.6% was measured with clock gates of at most 15
 sinks, which ``clock_gate_max_sinks`` 40 replaced. K6's VSS 15.7% was on
 an earlier build of the top, with an earlier grid; which change removed
 it was not traced.
+
+(42) ``.ci/run`` on commit b8a9280 in a fresh clone with an empty ``HOME``
+and 4 threads, passed in 14 minutes 33 seconds. I2 to I5 were sessions
+outside the flow on copies of G18's global route stage database (I2, I3),
+of R9 (I4, with 8 threads) and of the clean tile's final database (I5),
+with 2 to 4 threads; I2 also read G17's database and F6's extraction. G19
+ran C21's tree with the global route stage of commit 1723179 before its
+lead setting (balance to no lead) and the tile views of E7, 8 threads; it
+was stopped in its setup repair. G20 ran C21's tree with
+the tile views of commit d7a9f08 (whose budget C21's tree stage had not
+seen), 8 threads; its hold is the fast-corner session's, and its setup
+and TNS the stage's own report, under the constraints before commit
+0ed9a31. I6 read G20's and G22's databases after their fast-corner sessions
+under the constraints of 0ed9a31. G22's setup and TNS are the stage's own
+report before its fast-corner session, its hold that session's. I7
+repaired hold on G22's database before its fast-corner session in a
+session of both corners, outside the flow, with 3 threads, and I8 ran
+``flow/hold.tcl`` of commit 3cf7f67 on I7's result with 4 threads; I8's
+hold is that of the paths between the clocks, and its setup was read
+afterwards at SS. R10 routed G20 with 8 threads; its setup and hold are
+those that the ECO stage read on its extraction, under the constraints of
+0ed9a31. C22 and G21 ran a trial of ``flow/cts.tcl`` (spine buffers at
+x = 45 um) from P19's placement with 4 threads; G21 stopped with
+GRT-0116. P20 to G22 ran with 6 threads from P17's synthesis, floorplan
+and grid, with the anchor fill of commit 4edc23a and the constraints of
+0ed9a31.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

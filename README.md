@@ -30,20 +30,27 @@ commit `3355e23` (runs R9 to F6, record
 runs/2026-12-26-top-dispatcher-anchor.rst): routed with no marker in 43
 minutes, one ECO round, and `SIGNOFF OPEN ppe_top` in S16 with 25 checks
 passing, among them LVS, DRC, routing, macros, rtl, IR, power and levels.
-It is not signed off: setup misses by 194.2 ps at SS in the egress slices,
-whose clock leaf is driven across the tile column, hold by 102.8 ps at FF
-at the tiles' dispatch inputs, 11 pins exceed the slew limit after the
-ECO's reroute, port-register skew reads 56.2 ps against 55.6 ps and 12
-clock pins exceed the clock slew limit at TT. Every miss stands in
-signoff/pending with its cause. Commit `e32621c` sends each clock and
-signal net that crosses the tile column through one channel, since no top
-wire can run over the tiles, and repairs slew after the fast-corner hold
-session; its build reads -25.3 ps at global route (G18) against -170.0 ps
-for the routed build's (G17), and has not been routed.
+It is not signed off: setup misses by 194.2 ps at SS from tile 7's
+outputs into the egress slices and hold by 102.8 ps at FF at the tiles'
+dispatch inputs, 11 pins exceed the slew limit after the ECO's reroute,
+port-register skew reads 56.2 ps against 55.6 ps and 12 clock pins exceed
+the clock slew limit at TT. Every miss stands in signoff/pending with its
+cause. Both timing classes came from the tiles' clock arriving 154 to 186
+ps after the top's registers once the spine was routed (record
+runs/2026-12-26-top-spine-balance.rst). Since then the global route stage
+balances the spine again on its routes, with the tiles 75 ps after the
+registers; the tile's views carry a 150 ps slew budget on every input pin,
+which closes the cause of the gap between flat and hierarchical timing;
+the flow times the reset bypass on the scan period, as the shift mode
+does; the anchored dispatcher registers fill a quarter of their box, which
+took the first global route from 24 to 8 minutes (G20, G22); and hold is
+repaired at global route in a session of both corners, which read -117.3
+ps of setup at SS against -325.0 ps for the fast-corner session's repair
+on the same routes (I7, I8). That build has not been routed.
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below); every build since
 R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
-11 minutes on commit `3355e23` (run CI15).
+15 minutes on commit `b8a9280` (run CI17).
 
 ![ppe_top after the final stage](doc/images/ppe_top_f6.png)
 
@@ -143,7 +150,7 @@ completion loop, power ratios, SRAM enables and IR drop.
 | `make model`              | Both Murphi models (outside CI, under a minute)             |
 | `make ppe_top-route-trial` | Global route of the placed top, congestion map and strip figures |
 | `make ppe_top-gds`        | Both levels to GDS (the tile's views first)                 |
-| `make signoff`            | Both levels to GDS, `signoff run` at each (the tile's beside the top's build, `TILE_SIGNOFF_JOBS` jobs), then `make checks` |
+| `make signoff`            | Both levels to GDS, `signoff run` at each (the tile's beside the top's build, `TILE_SIGNOFF_JOBS` jobs), and `make checks` beside the top's |
 | `make checks`             | The project's own checks on the final databases             |
 
 Each stage writes its database to `build/LEVEL/` and starts from the one
