@@ -3,9 +3,9 @@
 .. Tile clock spine balanced again on the global routes
 .. ==========================================================================
 
-==================================================
+====================================================
 Tile clock spine balanced again on the global routes
-==================================================
+====================================================
 
 S16 left two classes on the routed top of commit 3355e23 (F6): setup
 -194.2 ps at SS from tile 7's ``cmd_valid`` into the egress slices, and
