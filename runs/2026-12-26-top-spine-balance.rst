@@ -278,8 +278,11 @@ R10 routed G20's database in 41 minutes 48 seconds with no marker
 the start of the ECO stage, the class of section 9. The ECO's first round
 (E13) repaired setup and slew in the session (427 hold endpoints, 2,035
 cells new or resized) and destroyed all 57,947 signal wires; its
-incremental global route of them was still running 50 minutes into the
-stage when this record was written.
+incremental global route of them had not ended 45 minutes later, and the
+stage was stopped (E12's whole stage, router included, took 44 minutes;
+its incremental route was done within minutes). The cause is not known;
+the hold session's incremental route of G18 stalled the same way
+(section 6).
 
 12 Open points
 ==============
@@ -299,7 +302,7 @@ stage when this record was written.
   only after this record (run G23); the figures of section 10 come from
   sessions on G22's database.
 - The ECO stage destroys every signal wire, and its incremental global
-  route of all of them took over 50 minutes in E13 (E12: within 44
-  minutes for the stage). Rerouting only the changed nets failed (section
-  4).
+  route of all of them stalled for 45 minutes in E13 before the stage was
+  stopped (E12: 44 minutes for the whole stage). Rerouting only the
+  changed nets failed (section 4).
 - No top build of this record was signed off.
