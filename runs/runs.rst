@@ -181,6 +181,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    I7    ppe_top   4edc23a  hold trial      -117.3    -3,410.8   -53.4      n/a       n/a     n/a         2026-12-26-top-spine-balance
    I8    ppe_top   3cf7f67  hold trial      -117.3    -3,957.3   +10.1      n/a       n/a     n/a         2026-12-26-top-spine-balance
    R10   ppe_top   1723179  detailed route  -520.7    n/a        -37.2      n/a       0       n/a         2026-12-26-top-spine-balance
+   E13   ppe_top   1723179  ECO (stopped)   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
