@@ -182,6 +182,7 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    I8    ppe_top   3cf7f67  hold trial      -117.3    -3,957.3   +10.1      n/a       n/a     n/a         2026-12-26-top-spine-balance
    R10   ppe_top   1723179  detailed route  -520.7    n/a        -37.2      n/a       0       n/a         2026-12-26-top-spine-balance
    E13   ppe_top   1723179  ECO (stopped)   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
+   CI18  both      3cf7f67  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (43)
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -458,6 +459,9 @@ x = 45 um) from P19's placement with 4 threads; G21 stopped with
 GRT-0116. P20 to G22 ran with 6 threads from P17's synthesis, floorplan
 and grid, with the anchor fill of commit 4edc23a and the constraints of
 0ed9a31.
+
+(43) ``.ci/run`` on commit 3cf7f67 in a fresh clone with an empty ``HOME``
+and 4 threads, passed in 16 minutes 7 seconds.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

@@ -50,7 +50,7 @@ on the same routes (I7, I8). That build has not been routed.
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below); every build since
 R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
-15 minutes on commit `b8a9280` (run CI17).
+16 minutes on commit `3cf7f67` (run CI18).
 
 ![ppe_top after the final stage](doc/images/ppe_top_f6.png)
 
