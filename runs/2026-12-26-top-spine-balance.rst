@@ -298,9 +298,14 @@ the hold session's incremental route of G18 stalled the same way
   branch of their own.
 - ``u_ingress.entry_header[0]``'s leaf clock drives 13 registers over
   312.9 um of guides, 186 ps after its launch at FF (G20).
-- The global route stage with the two-corner hold repair ran as a whole
-  only after this record (run G23); the figures of section 10 come from
-  sessions on G22's database.
+- The figures of section 10 come from sessions on G22's database. The
+  committed stage (run G23, P20's placement and C23's tree, 8 threads)
+  repeated G22's first route exactly (1,068,042 um) and its balance (6
+  stages), but its two-corner hold repair had run 1,950 iterations in 40
+  minutes, at -66.3 ps, when this record was last written, against I7's
+  4.6 minutes. I7 repaired inside an incremental routing window, after
+  the stage's last incremental route; the stage repairs right after its
+  setup repair, outside one. Not yet resolved.
 - The ECO stage destroys every signal wire, and its incremental global
   route of all of them stalled for 45 minutes in E13 before the stage was
   stopped (E12: 44 minutes for the whole stage). Rerouting only the
