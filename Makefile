@@ -91,13 +91,13 @@ $$($(1)_dir)/4_place.odb: $$($(1)_dir)/3_pdn.odb flow/place.tcl flow/pins.tcl fl
 $$($(1)_dir)/5_cts.odb: $$($(1)_dir)/4_place.odb flow/cts.tcl $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/cts.tcl,5_cts)
 
-$$($(1)_dir)/6_grt.odb: $$($(1)_dir)/5_cts.odb flow/global_route.tcl flow/strip.tcl $$(FLOW) $$($(1)_settings)
+$$($(1)_dir)/6_grt.odb: $$($(1)_dir)/5_cts.odb flow/global_route.tcl flow/grt_setup.tcl flow/strip.tcl flow/balance.tcl flow/hold.tcl $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/global_route.tcl,6_grt)
 
 $$($(1)_dir)/7_route.odb: $$($(1)_dir)/6_grt.odb flow/route.tcl $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/route.tcl,7_route)
 
-$$($(1)_dir)/7_eco.odb: $$($(1)_dir)/7_route.odb flow/eco.tcl $$(FLOW) $$($(1)_settings)
+$$($(1)_dir)/7_eco.odb: $$($(1)_dir)/7_route.odb flow/eco.tcl flow/grt_setup.tcl flow/strip.tcl $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),ECO_ROUND=1 $$(OPENROAD) -no_init -exit flow/eco.tcl,7_eco)
 	$$(call run_stage,$(1),ECO_ROUND=2 $$(OPENROAD) -no_init -exit flow/eco.tcl,7_eco_round2)
 

@@ -48,7 +48,17 @@ foreach inst [$block getInsts] {
 }
 array set master_before $before
 
-global_route -start_incremental
+# The ECO's global route is incremental, or made anew where the level's
+# settings ask for it (eco_global_route fresh): the incremental route of
+# the top's changed nets had not ended 45 minutes after it began in E13,
+# while the stage's first route takes 8 to 10 minutes on the same
+# placement (G22, G23). Every signal wire is routed again in either case.
+if {![info exists eco_global_route]} {
+  set eco_global_route incremental
+}
+if {$eco_global_route eq "incremental"} {
+  global_route -start_incremental
+}
 
 # --------------------------------------------------------------------------
 # Clock leaf split
@@ -262,7 +272,15 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO nets rerouted: $touched"
-global_route -end_incremental
+if {$eco_global_route eq "incremental"} {
+  global_route -end_incremental
+} else {
+  source flow/grt_setup.tcl
+  pin_access
+  puts "ECO global route began at [clock format [clock seconds] -format %T]"
+  global_route -congestion_report_file $reports/7_eco_congestion.rpt -verbose
+  puts "ECO global route ended at [clock format [clock seconds] -format %T]"
+}
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 {*}$route_options
 global_connect
 

@@ -14,12 +14,7 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 # Any overflow stops the stage, and the congestion report keeps the
 # places where it arose.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {[info exists strip_adjustments]} {
-  source flow/strip.tcl
-}
+source flow/grt_setup.tcl
 # The incremental route after repair stopped with GRT-0183 (heap underflow)
 # on a clock net of the top's tree, which the tree builder gives a double
 # spacing rule. Clock nets lose that rule where the settings ask for it.
@@ -72,7 +67,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+
+# Setup and hold are repaired inside one incremental routing window, as
+# I7 repaired hold on G22's routes in 4.6 min. The committed stage before
+# this window (G23) repaired outside one and took 40 min for 1,960
+# iterations of its hold repair without ending.
+puts "Repair window opened at [clock format [clock seconds] -format %T]"
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+puts "Setup repair ended at [clock format [clock seconds] -format %T]"
 
 # Hold is repaired here, where the slow corner's setup guards it. A
 # session of the fast corner alone sees only the fast corner's setup, which
@@ -84,9 +87,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_hold_setup_guard \
   -max_buffer_percent 30 -verbose
+puts "Hold repair ended at [clock format [clock seconds] -format %T]"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+puts "Second setup repair ended at [clock format [clock seconds] -format %T]"
 
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_timing.rpt
 check_placement -verbose
