@@ -68,14 +68,13 @@ global_route -end_incremental -congestion_report_file $reports/6_congestion_repa
 
 estimate_parasitics -global_routing
 
-# Setup and hold are repaired inside one incremental routing window, as
-# I7 repaired hold on G22's routes in 4.6 min. The committed stage before
-# this window (G23) repaired outside one and took 40 min for 1,960
-# iterations of its hold repair without ending.
-puts "Repair window opened at [clock format [clock seconds] -format %T]"
-global_route -start_incremental
+# Setup is repaired outside an incremental routing window and hold inside
+# one. On the same database, setup repair outside a window took about 30
+# minutes for 1,252 iterations (G23) and inside one 24 minutes for 290
+# (G24); hold repair outside a window ran 1,960 iterations in 40 minutes
+# without ending (G23) and inside one ended in 4.6 minutes (I7).
+puts "Setup repair began at [clock format [clock seconds] -format %T]"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-puts "Setup repair ended at [clock format [clock seconds] -format %T]"
 
 # Hold is repaired here, where the slow corner's setup guards it. A
 # session of the fast corner alone sees only the fast corner's setup, which
@@ -84,13 +83,23 @@ puts "Setup repair ended at [clock format [clock seconds] -format %T]"
 # session's repair at -117.3 ps, with hold at +3.8 and -53.4 ps (I7). A
 # level with a fast-corner session repairs there only the hold between
 # its clocks, which a session of two corners does not judge.
+puts "Hold repair began at [clock format [clock seconds] -format %T]"
+global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_hold_setup_guard \
   -max_buffer_percent 30 -verbose
-puts "Hold repair ended at [clock format [clock seconds] -format %T]"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_hold.rpt
+
+# The routes of the repaired nets are longer than the estimate that the
+# setup repair saw (I7: -117.3 ps at SS after the reroute), so setup is
+# repaired once more on them.
+estimate_parasitics -global_routing
+puts "Second setup repair began at [clock format [clock seconds] -format %T]"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 puts "Second setup repair ended at [clock format [clock seconds] -format %T]"
 
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_timing.rpt
 check_placement -verbose
