@@ -277,8 +277,14 @@ if {$eco_global_route eq "incremental"} {
 } else {
   source flow/grt_setup.tcl
   pin_access
+  # The fresh route may end with a few overflowing edges, which the
+  # detailed router resolves: on G20's ECO (E14) 50 extra iterations took
+  # 36 minutes at 4 threads and left 83 overflows, against 25 iterations
+  # in the stage's first route of P20. The router's markers are checked
+  # in the routing check of sign-off.
   puts "ECO global route began at [clock format [clock seconds] -format %T]"
-  global_route -congestion_report_file $reports/7_eco_congestion.rpt -verbose
+  global_route -congestion_iterations $eco_grt_iterations -allow_congestion \
+    -congestion_report_file $reports/7_eco_congestion.rpt -verbose
   puts "ECO global route ended at [clock format [clock seconds] -format %T]"
 }
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 {*}$route_options

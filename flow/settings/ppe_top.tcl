@@ -270,6 +270,7 @@ set eco_rounds        2
 # The ECO routes the whole block anew: an incremental route of its changed
 # nets stalled for 45 minutes in E13, and every wire is rerouted anyway.
 set eco_global_route  fresh
+set eco_grt_iterations 30
 
 # A clock leaf whose slowest sink reads more than this at the slow corner
 # is split, which keeps every clock pin within sign-off's 60 ps at TT.
