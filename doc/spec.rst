@@ -433,6 +433,13 @@ half the difference between the top's share of a tile output's cycle
 (800 ps) and of a tile input's (650 ps), which leaves the top the same
 margin in both directions.
 
+The balance is made at the slow corner and must hold at the fast one, so
+both parts keep their delay in cells. Every edge of the spine longer than
+45 um gets repeaters at equal steps; a spine of single nets of 63 to 250
+um took its delay in its wires, which change little between corners,
+and put the tiles' registers 86 ps after a dispatcher register at SS but
+275 ps after it at FF, where hold at the tiles' inputs then missed.
+
 The top keeps the slew at every tile input pin within 150 ps, the tile's
 slew budget. The tile's views carry it as each input pin's limit, and
 their setup values at the pins are those at that slew, since the first

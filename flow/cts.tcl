@@ -201,6 +201,30 @@ proc spine_buffer {name x y} {
   return $buffer
 }
 
+# A spine edge longer than spine_branch_distance gets repeaters at equal
+# steps. Without them the spine's edges were single nets of 125 to 250 um
+# whose wire set their delay, which changes little between corners, while
+# the register tree's delay is its cells': balanced at SS, the tiles' clock
+# pins came 156 ps before a dispatcher register there and 123 ps after it
+# at FF (I7's database, column_disp_index[0] into tile 5), so hold at the
+# tiles' inputs missed at FF by what setup gained at SS.
+proc spine_link {net from_x from_y iterm name} {
+  global block spine_branch_distance
+  if {[info exists spine_branch_distance]} {
+    lassign [[$iterm getInst] getLocation] to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int(ceil(double($length) / ($spine_branch_distance * [$block getDbUnitsPerMicron])))}]
+    for {set index 1} {$index < $steps} {incr index} {
+      set fraction [expr {double($index) / $steps}]
+      set repeater [spine_buffer ${name}_r$index \
+                      [expr {$from_x + ($to_x - $from_x) * $fraction}] [expr {$from_y + ($to_y - $from_y) * $fraction}]]
+      [$repeater findITerm A] connect $net
+      set net [[$repeater findITerm Y] getNet]
+    }
+  }
+  $iterm connect $net
+}
+
 proc spine_group {name gates} {
   set sum_x 0
   set sum_y 0
@@ -209,16 +233,20 @@ proc spine_group {name gates} {
     incr sum_x $x
     incr sum_y $y
   }
-  set buffer [spine_buffer $name [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]]
+  set x [expr {$sum_x / [llength $gates]}]
+  set y [expr {$sum_y / [llength $gates]}]
+  set buffer [spine_buffer $name $x $y]
   set net [[$buffer findITerm Y] getNet]
   if {[llength $gates] <= 2} {
+    set index 0
     foreach gate $gates {
-      $gate connect $net
+      spine_link $net $x $y $gate ${name}_g$index
+      incr index
     }
   } else {
     set half [expr {[llength $gates] / 2}]
     foreach part [list [lrange $gates 0 [expr {$half - 1}]] [lrange $gates $half end]] suffix {0 1} {
-      [[spine_group $name$suffix $part] findITerm A] connect $net
+      spine_link $net $x $y [[spine_group $name$suffix $part] findITerm A] $name$suffix
     }
   }
   return $buffer

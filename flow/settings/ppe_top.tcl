@@ -229,6 +229,10 @@ set balance_buffer        BUFx4f_ASAP7_75t_L
 set balance_step          20
 set balance_max_stages    16
 set spine_repeater_distance  150
+# Repeaters along the spine's edges every 45 um at most keep its delay in
+# cells, as the register tree's is, so that the two track between corners
+# (flow/cts.tcl, spine_link)
+set spine_branch_distance    45
 # At global route the tiles' registers are balanced to come this much after
 # the top's (flow/balance.tcl). The top's share of a tile input's cycle is
 # 650 ps and of a tile output's 800 ps (the tile's port budgets), so a lead
