@@ -183,6 +183,18 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    R10   ppe_top   1723179  detailed route  -520.7    n/a        -37.2      n/a       0       n/a         2026-12-26-top-spine-balance
    E13   ppe_top   1723179  ECO (stopped)   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-26-top-spine-balance
    CI18  both      3cf7f67  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (43)
+   G24   ppe_top   b7f36f4  GRT (stopped)   n/a       n/a        n/a        n/a       n/a     n/a         2026-12-27-top-corner-tracking
+   E14   ppe_top   b7f36f4  ECO trial       +5.1      n/a        -49.9      83        n/a     n/a         2026-12-27-top-corner-tracking
+   S17   ppe_tile  b7f36f4  sign-off        +9.0      n/a        +2.2       n/a       0       n/a         (44)
+   P21   ppe_top   b7f36f4  placement       +3.0      0          n/a        n/a       n/a     56,070      (44)
+   C24   ppe_top   b7f36f4  clock tree      -13.2     -13.2      +8.5       n/a       n/a     57,619      (44)
+   G25   ppe_top   b7f36f4  global route    -496.5    -14,336.9  -75.9      0         n/a     58,169      2026-12-27-top-corner-tracking
+   B3    both      b7f36f4  make (stopped)  n/a       n/a        n/a        n/a       n/a     n/a         2026-12-27-top-corner-tracking
+   I9    ppe_top   4edc23a  clock study     n/a       n/a        -53.4      n/a       n/a     n/a         2026-12-27-top-corner-tracking
+   CI19  both      934870c  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (44)
+   C25   ppe_top   5c9cf20  clock tree      +3.2      0          +9.2       n/a       n/a     57,627      2026-12-27-top-corner-tracking
+   G26   ppe_top   5c9cf20  global route    -44.2     -975.2     -24.6      0         n/a     58,204      2026-12-27-top-corner-tracking
+   I10   ppe_top   5c9cf20  clock study     n/a       n/a        n/a        n/a       n/a     n/a         2026-12-27-top-corner-tracking
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -462,6 +474,21 @@ and grid, with the anchor fill of commit 4edc23a and the constraints of
 
 (43) ``.ci/run`` on commit 3cf7f67 in a fresh clone with an empty ``HOME``
 and 4 threads, passed in 16 minutes 7 seconds.
+
+(44) B3: ``make signoff NUM_CORES=8`` in a fresh clone of commit b7f36f4;
+before the top's global route stage the clone took
+``flow/global_route.tcl`` of commit 18fef47 and ``flow/eco.tcl`` and
+``flow/settings/ppe_top.tcl`` of commit 934870c (G25 ran with them), and B3 was
+stopped at the end of that stage (record). S17 is its tile sign-off with
+4 jobs, P21 and C24 its top's placement and tree. G24, C25 and G26 ran
+with 6 threads in a working copy on P20's placement with the tile views
+of commit d7a9f08's build, G24 on C23's tree; E14 ran the ECO's first
+round on R10's database with 4 threads and stopped before the detailed
+route (its WNS and hold are the repair's own on R10's extraction, its
+overflow that of the fresh global route). I9 and I10 read I7's and G26's
+databases with 2 threads. CI19: ``.ci/run`` on commit 934870c in a fresh
+clone with an empty ``HOME`` and 4 threads, passed in 18 minutes 10
+seconds.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

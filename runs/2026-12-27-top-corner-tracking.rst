@@ -1,0 +1,191 @@
+.. ==========================================================================
+.. 2026-12-27-top-corner-tracking.rst
+.. Repair windows at global route, the ECO's route, and the spine's corners
+.. ==========================================================================
+
+========================================================================
+Repair windows at global route, the ECO's route, and the spine's corners
+========================================================================
+
+The record of the spine balance (Tile clock spine balanced again on the
+global routes) left the global route stage's two-corner hold repair
+running for 40 minutes without end (G23), the ECO's incremental global
+route stalled for 45 minutes (E13), and hold at the tiles' dispatch
+inputs at FF open (-53.4 ps after I7). This record gives the runs of the
+next session on each, the cause found for the third, and a build of both
+levels with ``make signoff`` (B3).
+
+1 Repair inside and outside an incremental window
+=================================================
+
+Commit b7f36f4 put the global route stage's setup and hold repair inside
+one incremental routing window, because I7 had repaired hold inside one
+in 4.6 minutes where G23's stage, outside one, had run 1,960 iterations
+in 40 minutes. G24 ran that stage on C23's tree (6 threads): its setup
+repair started at -219.9 ps (``u_payload.u_pay2.u_macro/addr_in[2]``, as
+in G23) and ran 290 iterations in 24 minutes, to -79.8 ps; it was
+stopped. Commit 18fef47 moved setup repair back out of the window and
+left hold in a window of its own, followed by a second setup repair on
+the rerouted nets.
+
+B3's global route stage (G25, 8 threads, section 4) then measured both
+on one database: setup repair outside the window took 15 minutes 22
+seconds (01:41:24 to 01:56:46), and hold repair inside its window ran
+370 iterations in 13.5 minutes, at 2.2 s each, against I7's 0.12 s. The
+window is therefore not what made I7 fast; I7 read a database saved after
+the stage and repaired in a session of its own, which this record did not
+separate further. The hold repair's iteration time is open.
+
+2 The ECO's global route
+========================
+
+The ECO stage destroys every signal wire and routes the block again. E13
+stalled in the incremental global route of the changed nets. Commit
+b7f36f4 gives the top a fresh global route in the ECO (setting
+``eco_global_route fresh``), with the capacities of the global route
+stage (``flow/grt_setup.tcl``, now read by both). E14 ran the ECO's first
+round with it on R10's database (G20's route, 4 threads), stopped before
+the detailed route:
+
+- repair as in E13: 758 buffers from electrical repair, setup repaired to
+  +5.1 ps on the extraction (744 resized, 7 cloned), hold -49.9 ps at
+  ``u_ingress.port_beat[0]`` after 10 hold buffers, 2,035 cells new or
+  resized;
+- pin access 5 minutes, then the fresh global route: 50 extra iterations
+  in 36 minutes, 1,164,659 um, and GRT-0116 on 83 overflowing edges
+  (M4 40, M6 22, M2 11, M5 7, M3 3).
+
+G20's placement was the congested one (42 extra iterations in its first
+route, against 25 for P20 with the anchor fill of commit 4edc23a). Commit
+934870c lets the ECO's fresh route end after 30 extra iterations with the
+overflow that remains, for the detailed router to resolve, and sign-off's
+routing check reads the router's markers. A second run of E14 with that
+change was stopped after 17 minutes by a watcher script that matched the
+tile's route line in B3's log instead of the top's; it gave no figure.
+
+3 Why hold at the tiles' inputs misses at FF
+============================================
+
+Run I9 read I7's database (G22's routes after the two-corner hold repair)
+with full clock paths at both corners. The worst hold endpoint,
+``g_tile[5].u_tile/disp_index[0]`` from ``column_disp_index[0]``, shows
+the cause:
+
+.. table:: Table 1. Clock arrival on one tile input path (ps), run I9
+
+   ==============================  ======  =====  =======
+   Point                           SS      FF     FF / SS
+   ==============================  ======  =====  =======
+   Launching register's clock pin  885.6   501.4  0.57
+   Tile 5's clock pin              729.4   624.2  0.86
+   Tile pin minus register         -156.2  122.8
+   ==============================  ======  =====  =======
+
+The register tree's delay is in its cells (19 buffers and gates, the 9
+balance buffers among them), which are 1.77 times slower at SS than at
+FF. The spine's is in its wires: its four long nets took 177.7, 125.6,
+110.6 and 89.4 ps at FF and 191.9, 137.5, 122.3 and 99.7 ps at SS
+(``clkbuf_blocks1``, ``clkbuf_blocks10``, ``clkbuf_blocks``,
+``clkbuf_blocks_root1``), since the binary spine's edges are single nets
+of 63 to 250 um along the tile column. Balanced at SS, with the tiles'
+insertion (242.4 ps SS, 151.9 ps FF) the tiles' registers come 86 ps
+after this register at SS and 275 ps after it at FF. The tiles' fast
+view asks 65.7 to 69.1 ps of hold at ``disp_index[0]``; the hold repair
+then adds cells on buses that are setup-critical at SS, which the setup
+guard stops. The same holds for the payload memories' address pins
+(-22.2 ps), whose clock repeaters are 100 um apart.
+
+The fix follows: the spine's delay must be in cells like the register
+tree's. The working tree of this section gives each spine edge longer
+than 45 um repeaters at equal steps (``spine_branch_distance``,
+``flow/cts.tcl`` ``spine_link``). Run C25/G26 measures it from P20's
+placement (section 5).
+
+4 Build B3: make signoff from a clone
+=====================================
+
+B3 is ``make signoff NUM_CORES=8`` in a fresh clone of commit b7f36f4,
+started at 00:14:46. Before its top reached the global route stage, the
+clone took ``flow/global_route.tcl`` of commit 18fef47 and
+``flow/eco.tcl`` and ``flow/settings/ppe_top.tcl`` of commit 934870c,
+with their old dates so that the tile, already built, stayed as built.
+B3 is therefore not one build from one commit, and its wall time stands
+for the flow of commit 934870c only from the top's global route on.
+
+The tile, at 8 threads: synthesis to final database 28.5 minutes, views
+at 00:45:23 (30.6 minutes from the start), and ``SIGNOFF PASS ppe_tile``
+(S17, 28 passed) with 4 jobs beside the top's build in 15 minutes 39
+seconds, with the figures of S15 (setup +9.0 ps, hold +2.2 ps).
+
+The top: synthesis and floorplan by 00:48:38, placement P21 at 01:04:21
+(+3.0 ps, as P20), tree C24 at 01:16:46 (-13.2 ps, hold +8.5 ps, as
+C23), first global route 8 minutes 13 seconds; the balance read the
+tiles 968.0 ps and the registers 802.5 ps (B3's own tile views; G23 read
+996.7 ps with the views of commit d7a9f08's build) and added 4 stages.
+
+The stage's figures (G25): setup repair from -81.6 to -28.0 ps
+(``_60828__split3/ENA``, a clock gate's enable), 15 minutes 22 seconds;
+hold repair from 2,065 endpoints, 2,200 iterations in about 42 minutes,
+443 cells resized and 6 hold buffers, ending at -63.6 ps at
+``g_tile[5].u_tile/disp_header[82]``. When the hold window's incremental
+route had rerouted the nets that both repairs changed, setup read
+-1,507.0 ps at ``g_tile[4].u_tile/disp_header[93]`` on 1,251 endpoints.
+The second setup repair (8 minutes 40 seconds) brought it to -29.7 ps,
+and the stage's last incremental route took it to -496.5 ps again, with
+hold -75.9 ps and TNS -14,336.9 ps. The worst path at the end runs from
+``column_disp_header[144]`` through two hold buffers of the repair
+(109.7 and 154.9 ps at SS) and the placement's repeater chain down the
+bus strip to tile 7; the chain's first net took 541.3 ps in its wire
+(68.8 fF) between two repeaters placed 27 um apart, on a route that the
+incremental router made round the strip. Repair outside a window sees
+the changed nets on an estimate that the incremental route of the strip
+does not keep.
+
+B3 was stopped at the end of its global route stage, at 02:57, before
+the detailed route: its top could not close from -496.5 ps, and the
+memory of one top route (30 GB) left room for only one. The route went
+to the spine trial of section 5. B3's wall time to that point was 2
+hours 42 minutes (tile complete and signed off; top through global route).
+
+5 Spine repeaters: C25 and G26
+==============================
+
+Commit 5c9cf20 gives every spine edge longer than 45 um repeaters at
+equal steps (8 repeaters: two on each of the two 125 um edges from
+``clkbuf_blocks``, one on each of the four 63 um edges; the 31 um edges to
+the gates keep none). C25 ran the tree stage with it from P20's
+placement, and G26 the global route stage of commit 18fef47 on C25, both
+with 6 threads and the tile views of commit d7a9f08's build.
+
+.. table:: Table 2. Tree and global route stages with and without spine repeaters
+
+   ==================================  ====================  ====================
+   Figure                              Spine before          Spine repeaters
+   ==================================  ====================  ====================
+   Tree stage setup / hold (ps)        -13.2 / +8.5 (C23)    +3.2 / +9.2 (C25)
+   Tree stage balance                  3 stages              5 stages
+   Tiles on the first global routes    996.7 ps (G23)        875.9 ps (G26)
+   Balance at global route             6 stages (G23)        1 stage (G26)
+   Setup repair start / end (ps)       -81.6 / -28.0 (G25)   -204.9 / -21.4
+   Hold endpoints at repair start      2,065 (G25)           1,518
+   Hold repair                         42 min, -63.6 ps      20 min, -15.6 ps
+   End of stage setup / hold (ps)      -496.5 / -75.9        -44.2 / -24.6
+   End of stage TNS (ps)               -14,336.9 (G25)       -975.2
+   ==================================  ====================  ====================
+
+G25 ran with B3's own tile views and G24 was stopped in its setup repair,
+so the left column mixes runs on the same placement and tree; its end
+figures are G25's. The fast-corner session of G26 repaired the crossings
+between core_clk and lite_clk from -8.9 ps to +11.5 ps with 40 hold
+buffers.
+
+Run I10 read G26's database one corner a session (the tiles' registers
+against the median of the top's, as in Table 1 of the spine balance
+record): the tiles come 45.4 to 91.7 ps after the top's registers at SS
+and 42.1 to 84.0 ps after them at FF, so the two corners now agree within
+8 ps, against 86 and 275 ps on the one path of section 3. Hold at
+``g_tile[5].u_tile/disp_index[0]`` reads +12.1 ps at FF (I9: -53.4 ps).
+The worst hold at the end of the stage is on input port paths
+(``u_ingress.port_beat[1]``) and the payload memories' address pins, and
+the worst setup at a top clock gate's enable (``_60828__split3/ENA``,
+-22.3 ps) before the last incremental route.
