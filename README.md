@@ -25,8 +25,10 @@ The runs are listed in runs/runs.rst with the commit of each. The design is
 flow (runs B1 and E7), passes sign-off in full in both modes
 (`SIGNOFF PASS ppe_tile`, runs S9 and S15), and a fresh clone builds it
 from synthesis to its hand-off views in 46.5 minutes with 4 threads and
-signs it off in 12 more (B2). The top was last routed and signed off on
-commit `3355e23` (runs R9 to F6, record
+signs it off in 12 more (B2); `make signoff` with 8 threads built it in
+30.6 minutes and signed it off beside the top's build in 15.7 (B3, S17).
+The top was last routed and signed off on commit `3355e23` (runs R9 to
+F6, record
 runs/2026-12-26-top-dispatcher-anchor.rst): routed with no marker in 43
 minutes, one ECO round, and `SIGNOFF OPEN ppe_top` in S16 with 25 checks
 passing, among them LVS, DRC, routing, macros, rtl, IR, power and levels.
@@ -44,13 +46,20 @@ which closes the cause of the gap between flat and hierarchical timing;
 the flow times the reset bypass on the scan period, as the shift mode
 does; the anchored dispatcher registers fill a quarter of their box, which
 took the first global route from 24 to 8 minutes (G20, G22); and hold is
-repaired at global route in a session of both corners, which read -117.3
-ps of setup at SS against -325.0 ps for the fast-corner session's repair
-on the same routes (I7, I8). That build has not been routed.
+repaired at global route in a session of both corners (I7, I8). The last
+change puts repeaters along the spine's edges (commit 5c9cf20, record
+runs/2026-12-27-top-corner-tracking.rst): the spine's delay was in its
+wires and the register tree's in its cells, so a balance made at SS left
+the tiles 275 ps late at FF on a dispatch path (I9), and the hold repair
+at FF then worked against setup on the tile buses. With the repeaters the
+tiles come 42 to 92 ps after the registers at both corners (I10), and the
+global route stage ends at -44.2 ps of setup and -24.6 ps of hold (G26)
+against -496.5 and -75.9 ps without them (G25). That build is being
+routed at this commit's landing; no top of it has been signed off.
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below); every build since
 R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
-16 minutes on commit `3cf7f67` (run CI18).
+18 minutes on commit `934870c` (run CI19).
 
 ![ppe_top after the final stage](doc/images/ppe_top_f6.png)
 
