@@ -189,3 +189,12 @@ The worst hold at the end of the stage is on input port paths
 (``u_ingress.port_beat[1]``) and the payload memories' address pins, and
 the worst setup at a top clock gate's enable (``_60828__split3/ENA``,
 -22.3 ps) before the last incremental route.
+
+6 Route of G26
+==============
+
+R11 routed G26's database with 8 threads in 51 minutes 21 seconds with
+no marker (iteration 0: 22,685 violations, iteration 1: 2,270, then
+1,569, 66, 8, 8, 2 and 0). Its extraction read -70.4 ps of setup and
+-4.6 ps of hold at the start of the ECO stage, TNS -3,059.5 ps (R10 on
+G20: -520.7 ps and -37.2 ps).
