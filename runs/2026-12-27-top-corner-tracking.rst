@@ -198,3 +198,42 @@ no marker (iteration 0: 22,685 violations, iteration 1: 2,270, then
 1,569, 66, 8, 8, 2 and 0). Its extraction read -70.4 ps of setup and
 -4.6 ps of hold at the start of the ECO stage, TNS -3,059.5 ps (R10 on
 G20: -520.7 ps and -37.2 ps).
+
+7 ECO and final stage on R11
+============================
+
+E15 ran the ECO's first round on R11 with 8 threads, with the fresh
+global route of commits b7f36f4 and 934870c; it took 68 minutes 10
+seconds. It split 23 clock leaves, found 728 slew and 99 capacitance
+violations on the extraction (most at the tiles' input pins, whose views
+carry the 150 ps budget), repaired setup to -28.8 ps, where the clock
+gate ``_60828__split3`` stopped it (below), and hold from 109 endpoints
+to +5.0 ps with 114 hold buffers; 1,019 cells were new or resized. The
+fresh global route took 8 minutes 23 seconds with no overflow (1,063,116
+um), and the router ended with no marker (22,127 violations after
+iteration 0, then 2,081, 1,462, 34, 6, 6 and 0). The second ECO round
+was not run, to leave the session time for sign-off.
+
+F7, the final stage on E15, read -85.4 ps of setup at SS, -33.1 ps of
+hold at FF and TNS -1,516.1 ps (S16 on F6: -194.2 and -102.8 ps), and 113
+pins over their slew limit, 98 of them tile input pins over the 150 ps
+budget (up to 297.7 ps at ``g_tile[3].u_tile/disp_header[126]``). The
+worst setup paths start at ``u_state.g_tile[1].u_slice.entry1_data[44]``
+(into ``state_ack_thread``, -85.4 ps, and the context memories) and at
+the ingress ports (``s_axis_tlast``, -75.3 ps); the worst hold paths are
+short paths between the state slices' registers (-33.1 ps). The ECO's
+repair sees the extraction of the route it then discards: every wire is
+routed again, so slew and timing move after the repair, and the ECO's
+fresh global route moves them further than an incremental one would.
+
+The clock gate ``_60828__split3`` (I11, on G26's database): its enable
+comes from the input port ``m_axis_tready`` through six cells (251 ps
+after the port's 500 ps input delay), and its clock pin sits on an early
+leaf at 557 ps while the registers from whose clock the port delay counts
+sit at 850 ps; with an 80.8 ps gating setup at a clock slew of 97.4 ps it
+misses by 46.8 ps on the global routes. No repair of the data path
+reaches that; the gate must be clocked with its sinks, or its enable
+registered.
+
+doc/images/ppe_top_f7.png shows F7's final database, drawn by
+scripts/layout_image.py from its DEF.

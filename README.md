@@ -54,17 +54,19 @@ the tiles 275 ps late at FF on a dispatch path (I9), and the hold repair
 at FF then worked against setup on the tile buses. With the repeaters the
 tiles come 42 to 92 ps after the registers at both corners (I10), and the
 global route stage ends at -44.2 ps of setup and -24.6 ps of hold (G26)
-against -496.5 and -75.9 ps without them (G25). That build is being
-routed at this commit's landing; no top of it has been signed off.
+against -496.5 and -75.9 ps without them (G25). Routed with no marker
+in 51 minutes (R11) and through one ECO round (E15), its final database
+reads -85.4 ps of setup at SS, -33.1 ps of hold at FF and 113 pins over
+their slew limit, 98 of them tile inputs over the 150 ps budget (F7).
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below); every build since
 R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
 18 minutes on commit `934870c` (run CI19).
 
-![ppe_top after the final stage](doc/images/ppe_top_f6.png)
+![ppe_top after the final stage](doc/images/ppe_top_f7.png)
 
-The picture shows F6's final database, drawn by scripts/layout_image.py
-from its DEF.
+The picture shows F7's final database (commit `5c9cf20`), drawn by
+scripts/layout_image.py from its DEF.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
