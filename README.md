@@ -70,7 +70,7 @@ scripts/layout_image.py from its DEF.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps (S9, S15); top: setup -194.2 ps at SS, hold -102.8 ps at FF in func and shift (S16) | S9, S15, S16 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps (S9, S15, S17); top: setup -85.4 ps at SS, hold -43.6 ps at FF in func and shift (S18 on F7; S16 on F6: -194.2 and -102.8 ps) | S9, S15, S17, S18 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
 | Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.65%, branches 99.07% (CI13); top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`) | M6, M7, F2, Q1, Q3, CI13 |
