@@ -237,3 +237,39 @@ registered.
 
 doc/images/ppe_top_f7.png shows F7's final database, drawn by
 scripts/layout_image.py from its DEF.
+
+8 Sign-off of F7 and the own checks
+===================================
+
+S18 ran ``signoff run signoff/ppe_top.toml`` with 8 jobs on F7, beside
+the own checks (K10, ``make -k checks``), in the working copy, with the
+tile of commit d7a9f08's views, whose own sign-off there passed
+(``SIGNOFF PASS ppe_tile``, 28 passed). Checks that passed: size,
+structure, design, equiv, bench, coverage, crossings, gatesim, grid,
+placement, rtl, mutants, lvs, macros, parasitics, corners, drc and power.
+Open:
+
+- slack: setup -85.4 ps at SS on 56 endpoints
+  (``u_state.g_tile[1].u_slice.entry1_data[44]`` into
+  ``state_ack_thread[7]``), output setup -60.6 ps at 5 ``m_axis_tdata``
+  ports, hold -43.6 ps at FF on 251 endpoints (``access_data[4]`` into
+  ``host_data[4]``), -28.6 ps at SS on 31 and -21.4 ps at TT on 74, the
+  same in shift;
+- electrical: 113 pins over their slew limit at SS, 38 at TT and 25 at
+  FF, the worst at tile input pins against the 150 ps budget (297.7 ps at
+  ``g_tile[3].u_tile/disp_header[126]``), and one pin 0.3 fF over its
+  capacitance limit at FF.
+
+K10: flat timing fails (func SS setup -105.3 ps on 95 endpoints, func FF
+hold -43.6 ps on 287, shift FF hold -43.6 ps on 292; shift SS passes);
+the clock tree report passes and reads, at SS in func, the top's
+registers 727.4 to 864.6 ps (skew 137.1 ps, mean 800.5 ps), the tiles'
+clock pins 611.8 to 657.0 ps and the memories 749.2 to 834.4 ps, with the
+worst clock slew 269.7 ps at ``clkbuf_blocks/A``, the end of the spine's
+150 um root edge; reset at both levels, the completion loop (8 cycles),
+SRAM enables, the power ratios (idle 12.7%, quarter load 34.0% of
+41.403 mW), the IR estimate (top VDD 0.847%, VSS 1.096%, share 1.8%;
+tile 0.293% and 0.296%) and the tile's scan chain pass. The top's scan
+check first failed because the working copy held P20's placement without
+the scan chain record that P20's stage wrote; with that record copied
+from P20's build folder it passed (9 chains, 41,638 flops).

@@ -199,6 +199,8 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    E15   ppe_top   5c9cf20  ECO             -28.8     n/a        +5.0       0         0       n/a         2026-12-27-top-corner-tracking
    F7    ppe_top   5c9cf20  final           -85.4     -1,516.1   -33.1      n/a       0       n/a         2026-12-27-top-corner-tracking
    I11   ppe_top   5c9cf20  gate study      -46.8     n/a        n/a        n/a       n/a     n/a         2026-12-27-top-corner-tracking
+   S18   ppe_top   5c9cf20  sign-off        -85.4     n/a        -43.6      n/a       0       n/a         2026-12-27-top-corner-tracking
+   K10   both      5c9cf20  own checks      -105.3    n/a        -43.6      n/a       n/a     n/a         2026-12-27-top-corner-tracking
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -489,7 +491,8 @@ with 6 threads in a working copy on P20's placement with the tile views
 of commit d7a9f08's build, G24 on C23's tree; R11, E15 and F7 followed
 there with 8 threads (E15's WNS and hold are its repair's own on R11's
 extraction, before its reroute), and I11 read G26's database with 2
-threads; E14 ran the ECO's first
+threads; S18 (8 jobs) and K10 ran there on F7, K10's WNS and hold
+being flat timing's; E14 ran the ECO's first
 round on R10's database with 4 threads and stopped before the detailed
 route (its WNS and hold are the repair's own on R10's extraction, its
 overflow that of the fresh global route). I9 and I10 read I7's and G26's
