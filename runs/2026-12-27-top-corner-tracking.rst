@@ -258,7 +258,13 @@ Open:
 - electrical: 113 pins over their slew limit at SS, 38 at TT and 25 at
   FF, the worst at tile input pins against the 150 ps budget (297.7 ps at
   ``g_tile[3].u_tile/disp_header[126]``), and one pin 0.3 fF over its
-  capacitance limit at FF.
+  capacitance limit at FF;
+- clocks: clock-pin slew 181.1 ps at TT against 60 ps at 22 of 9,468
+  pins (``take_seq[5]``); port-register skew passes (S16: 56.2 ps against
+  55.6 ps). Exceptions, constrained and sdc pass.
+
+The checks after these (routing, IR, levels, goals, record) had not ended
+when this record was written.
 
 K10: flat timing fails (func SS setup -105.3 ps on 95 endpoints, func FF
 hold -43.6 ps on 287, shift FF hold -43.6 ps on 292; shift SS passes);

@@ -82,7 +82,7 @@ scripts/layout_image.py from its DEF.
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, F6's final netlists         | K9                     |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: sign-off's IR check passes on F6 (S16); the own estimate on F6 reads VDD 0.85% and VSS 1.26% (share 1.8%), tile 0.29% and 0.30% | S9, S16, K9 |
 | Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S9, S15); top: no marker, LVS, routing and DRC pass (S16) | S9, S15, S16 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15); top: `SIGNOFF OPEN`, 25 checks pass, slack, clocks, electrical and record open, see signoff/pending | S15, S16 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15, S17); top: `SIGNOFF OPEN` (S16 on F6); S18 on F7: slack, electrical and clocks (clock-pin slew only) open, 21 checks passed when this table was written, see signoff/pending | S15, S16, S17, S18 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
