@@ -263,8 +263,10 @@ Open:
   pins (``take_seq[5]``); port-register skew passes (S16: 56.2 ps against
   55.6 ps). Exceptions, constrained and sdc pass.
 
-The checks after these (routing, IR, levels, goals, record) had not ended
-when this record was written.
+Routing, IR, levels and goals pass, and record stays open since the top
+is not closed: ``SIGNOFF OPEN ppe_top (not signed off): 25 passed; open:
+slack, clocks, electrical, record``, in 74 minutes 41 seconds beside the
+own checks (S16: 25 passed, 54 minutes alone).
 
 K10: flat timing fails (func SS setup -105.3 ps on 95 endpoints, func FF
 hold -43.6 ps on 287, shift FF hold -43.6 ps on 292; shift SS passes);

@@ -57,7 +57,10 @@ global route stage ends at -44.2 ps of setup and -24.6 ps of hold (G26)
 against -496.5 and -75.9 ps without them (G25). Routed with no marker
 in 51 minutes (R11) and through one ECO round (E15), its final database
 reads -85.4 ps of setup at SS, -33.1 ps of hold at FF and 113 pins over
-their slew limit, 98 of them tile inputs over the 150 ps budget (F7).
+their slew limit, 98 of them tile inputs over the 150 ps budget (F7);
+its sign-off S18 reads `SIGNOFF OPEN ppe_top` with 25 checks passing and
+slack, electrical, clock-pin slew and record open (port-register skew
+now passes).
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below); every build since
 R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
@@ -82,7 +85,7 @@ scripts/layout_image.py from its DEF.
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, F6's final netlists         | K9                     |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: sign-off's IR check passes on F6 (S16); the own estimate on F6 reads VDD 0.85% and VSS 1.26% (share 1.8%), tile 0.29% and 0.30% | S9, S16, K9 |
 | Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S9, S15); top: no marker, LVS, routing and DRC pass (S16) | S9, S15, S16 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15, S17); top: `SIGNOFF OPEN` (S16 on F6); S18 on F7: slack, electrical and clocks (clock-pin slew only) open, 21 checks passed when this table was written, see signoff/pending | S15, S16, S17, S18 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15, S17); top: `SIGNOFF OPEN` (S16 on F6); `SIGNOFF OPEN` on F7 (S18), 25 checks pass, slack, electrical, clocks (clock-pin slew only) and record open, see signoff/pending | S15, S16, S17, S18 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
