@@ -66,7 +66,9 @@ if {$eco_global_route eq "incremental"} {
 # A leaf net whose sinks lie far apart has a slew set by its wire, which a
 # stronger driver does not shorten. Its driver gets a copy beside the half
 # of the sinks on the far side of the longer axis, and both copies share
-# the input net, so that the sinks keep their depth in the tree.
+# the input net, so that the sinks keep their depth in the tree. Names made
+# in a later round carry its number, since it can split a leaf of the first.
+set round_tag [expr {$eco_round > 1 ? $eco_round : ""}]
 set leaf_slews [dict create]
 foreach pin [all_registers -clock_pins] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -108,7 +110,7 @@ foreach leaf $split_leaves {
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half   [expr {[llength $sorted] / 2}]
 
-  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_leaf]
+  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_leaf$round_tag]
   set output ""
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -117,7 +119,7 @@ foreach leaf $split_leaves {
       set output [[$iterm getMTerm] getName]
     }
   }
-  set far [odb::dbNet_create $block [$net getName]_leaf]
+  set far [odb::dbNet_create $block [$net getName]_leaf$round_tag]
   $far setSigType CLOCK
   [$clone findITerm $output] connect $far
 
@@ -233,7 +235,7 @@ foreach net_name [dict keys $slow_nets] {
   incr split_count
   insert_buffer -buffer_cell $eco_split_buffer -net [get_nets $net_name] -load_pins $pins \
     -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]] \
-    -buffer_name eco_split$split_count -net_name eco_split_net$split_count
+    -buffer_name eco${round_tag}_split$split_count -net_name eco${round_tag}_split_net$split_count
   puts "Slew split: $net_name, [llength $far] of [llength $loads] loads"
 }
 puts "Signal nets split: $split_count"
