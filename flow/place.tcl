@@ -130,6 +130,100 @@ proc anchor_registers {groups} {
 }
 
 # --------------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------------
+# Each group is {edge patterns}: the registers that drive the output ports
+# matching the patterns, directly or through one inverter or buffer, are
+# packed at half density against the core's edge on that side, level with
+# the core's centre, and fixed. Returns the fixed instances.
+proc place_port_registers {groups} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set rows  [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set fixed {}
+  foreach group $groups {
+    lassign $group edge patterns
+    set registers {}
+    set area 0
+    foreach port [get_ports $patterns] {
+      if {[get_property $port direction] ne "output"} {
+        continue
+      }
+      set net [[$block findBTerm [get_name $port]] getNet]
+      for {set step 0} {$step < 2} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+          if {$driver ni $registers} {
+            lappend registers $driver
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+          }
+          break
+        }
+        if {![regexp {^(INV|BUF)} [$master getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "port registers: no register drives a port of $patterns"
+    }
+
+    # A column 6 um wide against the edge, or a row 6 um high
+    set depth 6000
+    set length [expr {int($area / 0.5 / $depth) + $row_height}]
+    switch $edge {
+      right  { set x0 [expr {[$core xMax] - $depth}]; set y0 [expr {([$core yMin] + [$core yMax] - $length) / 2}]
+               set width $depth }
+      left   { set x0 [$core xMin]; set y0 [expr {([$core yMin] + [$core yMax] - $length) / 2}]
+               set width $depth }
+      top    { set x0 [expr {([$core xMin] + [$core xMax] - $length) / 2}]; set y0 [expr {[$core yMax] - $depth}]
+               set width $length }
+      bottom { set x0 [expr {([$core xMin] + [$core xMax] - $length) / 2}]; set y0 [$core yMin]
+               set width $length }
+      default { error "port registers: no edge $edge" }
+    }
+    set x0 [expr {$x0 / $site_width * $site_width}]
+    set y0 [expr {$y0 / $row_height * $row_height}]
+    set x $x0
+    set y $y0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+      set cell_width [[$inst getMaster] getWidth]
+      if {$x + $cell_width > $x0 + $width} {
+        set x $x0
+        set y [expr {$y + $row_height}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+      set x [expr {$x + int(ceil($cell_width / 0.5 / $site_width)) * $site_width}]
+    }
+    puts [format "port registers: %d for %s at the %s edge, (%.1f, %.1f) to (%.1f, %.1f) um" \
+      [llength $registers] $patterns $edge [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
+      [expr {($x0 + $width) / 1000.0}] [expr {($y + $row_height) / 1000.0}]]
+  }
+  return $fixed
+}
+
+# The output registers are fixed beside their edge before the first pass,
+# so that the scan chains and the pins follow them.
+set port_registers {}
+if {[info exists port_register_edges]} {
+  set port_registers [place_port_registers $port_register_edges]
+}
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 # A first pass with the pins free places the cells, the pins then move to
@@ -174,7 +268,7 @@ if {[info exists anchored_registers]} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-foreach inst $anchored {
+foreach inst [concat $anchored $port_registers] {
   $inst setPlacementStatus PLACED
 }
 

@@ -193,6 +193,16 @@ set anchored_registers {
 # (G22), against 24 minutes, 42 and 1,142,764 um (G20).
 set anchor_fill  0.25
 
+# The egress data path runs from the payload memories, west of the tile
+# column, to the east edge. Placed by wirelength, the output registers
+# stayed with the egress FIFO beside the memories (x = 47 to 73 um in P20),
+# so each output crossed the column inside its port budget (-60.6 ps at
+# m_axis_tdata in S18). Fixed beside the east edge, the crossing falls on
+# the FIFO-to-register path, which has the whole cycle.
+set port_register_edges {
+  {right {m_axis_*}}
+}
+
 # The dispatcher's broadcast nets run the height of the tile column. Placed
 # unbuffered, their estimate reads a few hundred ps and their global routes
 # over a ns, so repair buffers every net longer than 150 um.
