@@ -65,6 +65,28 @@ if {[info exists pin_groups_beside_blocks]} {
   }
 }
 
+# A port listed in pins_west_of_blocks goes on its edge, the given distance
+# west of the westmost hardened block.
+if {[info exists pins_west_of_blocks]} {
+  set blocks_west ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $blackboxes} {
+      set x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+      if {$blocks_west eq "" || $x < $blocks_west} {
+        set blocks_west $x
+      }
+    }
+  }
+  if {$blocks_west eq ""} {
+    error "pins: no hardened block for pins_west_of_blocks"
+  }
+  foreach {edge names distance} $pins_west_of_blocks {
+    set x [expr {$blocks_west - $distance}]
+    set_io_pin_constraint -region $edge:[expr {$x - 1.0}]-[expr {$x + 1.0}] -pin_names $names
+    set pins_beside_blocks [concat $pins_beside_blocks $names]
+  }
+}
+
 constrain_edge left   $pin_groups_west  $die_height
 constrain_edge right  $pin_groups_east  $die_height
 constrain_edge top    $pin_groups_north $die_width

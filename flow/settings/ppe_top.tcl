@@ -89,6 +89,14 @@ set pin_groups_south {
 set pin_groups_beside_blocks {
   left  {scan_in* scan_out*}
 }
+# The clock port stands above the bus strip, 4 um west of the tile column,
+# so that the roots of the tiles' spine and of the register tree run down
+# the strip. At the north-east corner the spine's root crossed the column
+# twice and its repeaters were legalized into channels (clock slew 269.7 ps
+# at clkbuf_blocks/A in K10).
+set pins_west_of_blocks {
+  top {clk} 4.0
+}
 
 set min_routing_layer    M2
 set max_routing_layer    M7
@@ -238,7 +246,7 @@ set unbalanced_gates      {u_clkrst.u_lite_gate.u_icg}
 set balance_buffer        BUFx4f_ASAP7_75t_L
 set balance_step          20
 set balance_max_stages    16
-set spine_repeater_distance  150
+set spine_repeater_distance  75
 # Repeaters along the spine's edges every 45 um at most keep its delay in
 # cells, as the register tree's is, so that the two track between corners
 # (flow/cts.tcl, spine_link)
