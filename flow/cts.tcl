@@ -23,6 +23,17 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
+# A gate whose sinks stand on both sides of the blocks' column is split at
+# the column first, since a leaf net across it set 181.1 ps of clock slew at
+# TT (take_seq[5] and the egress command registers in S18).
+set column_middle ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $blackboxes} {
+    set box [$inst getBBox]
+    set column_middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    break
+  }
+}
 set split_gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -38,12 +49,27 @@ foreach inst [$block getInsts] {
     }
   }
   set count [expr {int(ceil(double([llength $loads]) / $clock_gate_max_sinks))}]
+  set groups [list $loads]
+  if {$column_middle ne ""} {
+    set west {}
+    set east {}
+    foreach load $loads {
+      if {[lindex $load 1] < $column_middle} {
+        lappend west $load
+      } else {
+        lappend east $load
+      }
+    }
+    if {[llength $west] > 0 && [llength $east] > 0} {
+      set groups [list $west $east]
+      set count [expr {max($count, 2)}]
+    }
+  }
   if {$count < 2} {
     continue
   }
 
   # Halve the largest group across its longer side until every group fits
-  set groups [list $loads]
   while {1} {
     set largest 0
     for {set index 1} {$index < [llength $groups]} {incr index} {
