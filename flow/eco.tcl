@@ -177,14 +177,21 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
 # --------------------------------------------------------------------------
-# Signal nets still over the slew limit
+# Signal nets still over the slew target
 # --------------------------------------------------------------------------
 # Repair leaves a net whose extracted wire, not its driver, sets the slew
 # (16 scan-enable pins at 354 to 359 ps, 60 um from a BUFx16f). The half of
 # such a net's loads farthest from its driver gets a buffer of its own
-# beside them.
+# beside them. Nets within the repair's margin of their limit are taken
+# too, since the whole route that follows lengthens some wires: in build
+# B4 the tile's scan-enable net233, left inside the margin, read 342.6 ps
+# against 320 ps after it. The report reads them against a design limit
+# lowered by the margin, which a limit above every library limit lifts
+# again.
 set report_file $reports/7_eco_slew.txt
+set_max_transition [expr {$kit_max_slew * (1 - $eco_slew_margin / 100.0)}] [current_design]
 report_check_types -max_slew -violators > $report_file
+set_max_transition 1000 [current_design]
 set handle [open $report_file]
 set slow_nets [dict create]
 set split_count 0

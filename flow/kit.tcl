@@ -17,6 +17,9 @@ set kit_corner_tag(slow)    SS
 set kit_corner_tag(fast)    FF
 set kit_corner_tag(typical) TT
 
+# Every library pin of the kit has a 320 ps slew limit (max_transition)
+set kit_max_slew  320.0
+
 set kit_flavour_tag(LVT)  L
 set kit_flavour_tag(RVT)  R
 set kit_flavour_tag(SLVT) SL
