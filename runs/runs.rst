@@ -201,6 +201,21 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    I11   ppe_top   5c9cf20  gate study      -46.8     n/a        n/a        n/a       n/a     n/a         2026-12-27-top-corner-tracking
    S18   ppe_top   5c9cf20  sign-off        -85.4     n/a        -43.6      n/a       0       n/a         2026-12-27-top-corner-tracking
    K10   both      5c9cf20  own checks      -105.3    n/a        -43.6      n/a       n/a     n/a         2026-12-27-top-corner-tracking
+   B4    both      21efd87  make (stopped)  n/a       n/a        n/a        n/a       n/a     n/a         (45)
+   S19   ppe_tile  21efd87  sign-off        +11.0     n/a        +2.3       n/a       0       n/a         2026-12-27-top-egress-registers
+   E16   ppe_top   21efd87  ECO (killed)    -29.4     n/a        +5.2       0         n/a     n/a         2026-12-27-top-egress-registers
+   I12   ppe_top   5c9cf20  slew study      n/a       n/a        n/a        n/a       n/a     n/a         2026-12-27-top-egress-registers
+   E17   ppe_top   21efd87  ECO trial       -28.8     n/a        n/a        n/a       0       n/a         2026-12-27-top-egress-registers
+   F9    ppe_top   21efd87  final (trial)   -120.7    -4,394.9   -336.5     n/a       0       n/a         2026-12-27-top-egress-registers
+   P22   ppe_top   453aaf3  placement       +0.5      0          n/a        n/a       n/a     56,002      2026-12-27-top-egress-registers
+   C26   ppe_top   453aaf3  clock tree      +2.6      0          +8.5       n/a       n/a     57,542      2026-12-27-top-egress-registers
+   G27   ppe_top   453aaf3  global route    +0.1      0          -16.2      0         n/a     57,942      2026-12-27-top-egress-registers
+   P23   ppe_top   9b544bc  placement       +4.4      0          n/a        n/a       n/a     55,991      2026-12-27-top-egress-registers
+   C27   ppe_top   9b544bc  clock tree      -2.9      -2.9       +9.4       n/a       n/a     57,491      2026-12-27-top-egress-registers
+   G28   ppe_top   9b544bc  global route    +0.3      0          -10.7      0         n/a     57,898      2026-12-27-top-egress-registers
+   E18   ppe_tile  3bd513d  ECO trial       +15.2     n/a        +2.7       n/a       0       n/a         2026-12-27-top-egress-registers
+   F10   ppe_tile  3bd513d  final (trial)   +10.7     0          +4.0       n/a       0       n/a         2026-12-27-top-egress-registers
+   S20   ppe_tile  3bd513d  sign-off        +9.9      n/a        +8.5       n/a       0       n/a         2026-12-27-top-egress-registers
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -499,6 +514,32 @@ overflow that of the fresh global route). I9 and I10 read I7's and G26's
 databases with 2 threads. CI19: ``.ci/run`` on commit 934870c in a fresh
 clone with an empty ``HOME`` and 4 threads, passed in 18 minutes 10
 seconds.
+
+(45) B4: ``make signoff NUM_CORES=8`` in a fresh clone of commit
+21efd87, started at 06:59:43 beside the trials below. The tile's views
+were written at 07:48:07 (48.4 minutes), and its sign-off S19 (4 jobs,
+19 minutes) read ``SIGNOFF FAIL ppe_tile`` on electrical: 6 pins over the
+320 ps slew limit at SS, up to 332.4 ps (8 at FF, up to 342.6 ps), on the
+scan enable's net233 after the ECO's reroute (record, section 5). The
+top's placement ended at 08:11:55 and its tree at 08:28:06; B4 was
+stopped in the top's global route stage at 09:14:44, when its setup
+repair stood at -71.1 ps, to give the memory of a top route to the route
+of G28 (record, section 6). E16 ran with 6 threads on E15's database in
+the working copy of F7 and was killed by the kernel for memory in its
+detailed route; its WNS and hold are its repair's own on E15's
+extraction, its overflow that of its fresh global route. I12 read F7 with
+2 threads. E17 and F9 ran with 4 threads on R11's database with
+``eco_global_route incremental`` (E17's WNS is its repair's own on R11's
+extraction). P22 to G27 ran with 4 threads on the working tree of commit
+813a163 with the change of commit 453aaf3, P23 to G28 with 4 threads on
+the working tree of commit 21efd87 with the changes of commits 453aaf3 to
+9b544bc, both from P20's synthesis, floorplan and supply grid with the
+views of the clean tile (commit d7a9f08's build); G27's and G28's hold is
+the two-corner session's, before the fast-corner session (+10.6 and +10.1
+ps after it). E18, F10 and S20 ran in a clone of commit 21efd87 with the
+change of commit 3bd513d on B4's routed tile: the ECO and final with 4
+threads, the views with 4 and the sign-off with 4 jobs (E18's WNS and
+hold are its repair's own on the route's extraction).
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

@@ -1,0 +1,216 @@
+.. ==========================================================================
+.. 2026-12-27-top-egress-registers.rst
+.. Egress registers, clock port, and the ECO's reroute
+.. ==========================================================================
+
+==================================================
+Egress registers, clock port, and the ECO's reroute
+==================================================
+
+The record of the spine's corners (Repair windows at global route, the
+ECO's route, and the spine's corners) ended with F7 at -85.4 ps of setup,
+-33.1 ps of hold and 113 pins over their slew limit, and with the clock
+gate fed from ``m_axis_tready`` open (I11). This record gives the runs of
+the next session: the ECO's second round, the cause of the slew misses
+after the ECO, an incremental global route in the ECO, the egress output
+registers and the clock port moved at placement, and the build B4.
+
+1 The ECO's second round
+========================
+
+No second round had run at the top. E16 ran it (``ECO_ROUND=2``, 6
+threads) on E15's database, F7's input. It stopped at once:
+
+.. code-block:: text
+
+   Error: eco.tcl, 147 invalid command name "NULL"
+
+The round split a clock leaf whose driver the first round had already
+copied as ``<driver>_leaf``, and the copy's creation returned nothing.
+Commit 21efd87 gives the names of a later round its number. E16 then ran
+the round again:
+
+.. table:: Table 1. ECO second round on E15 (E16)
+
+   ==============================  ==================================
+   Step                            Result
+   ==============================  ==================================
+   Start (E15's extraction)        setup -85.4 ps, hold -33.1 ps
+   Clock leaves split              13
+   Electrical repair               414 slew, 18 capacitance; 369 buffers
+   Setup repair                    -29.4 ps at one endpoint
+   Hold repair                     121 buffers, +5.2 ps
+   Cells new or resized            939
+   Fresh global route              11 min 10 s, no overflow, 1,072,889 um
+   ==============================  ==================================
+
+The setup repair left one endpoint, ``_60828__split3/ENA``, the gate fed
+from ``m_axis_tready``; every other endpoint met setup on the extraction,
+as in E15's first round. The misses of F7 therefore come from the route
+that follows the repair, not from the repair. E16's detailed route was
+killed by the kernel for memory (two top routes at once with E17 of
+section 3) and gave no final figure.
+
+2 Where the reroute puts the slew misses
+========================================
+
+Run I12 read F7's final database with its SPEF at SS and listed the 70
+worst pins of S18's slew report with their nets. The tile inputs are the
+last nets of the bus strip's repeater chains (BUFx3 or BUFx12f at x = 80
+to 82 um, two loads each). Their routes run two to three times their
+half perimeter:
+
+.. table:: Table 2. Routes of nets over their slew limit in F7 (I12)
+
+   ======================================  =====  ==========  =========  =========
+   Load pin                                Slew   Driver      Half per.  Route
+   ======================================  =====  ==========  =========  =========
+   g_tile[3].u_tile/disp_header[126]       297.7  BUFx2       64.4 um    162.5 um
+   g_tile[5].u_tile/disp_header[209]       256.8  BUFx12f     78.0 um    173.2 um
+   g_tile[5].u_tile/disp_header[148]       237.1  BUFx3       57.8 um    157.6 um
+   g_tile[6].u_tile/state_rsp_data[27]     226.7  BUFx16f     73.0 um    161.2 um
+   g_tile[6].u_tile/rst_n                  214.1  BUFx12f     74.1 um    154.7 um
+   u_state.g_tile[7].u_slice.entry1...D    361.4  BUFx3       100.8 um   222.9 um
+   u_ingress.u_buffer.slot_data[70]/SI     375.9  SDFHx1      38.6 um    151.2 um
+   ======================================  =====  ==========  =========  =========
+
+Slews are in ps at SS; the limit is 150 ps at the tile pins and 320 ps
+elsewhere. A strong driver does not help where the wire itself is 160 um
+of M2 to M7 round the strip. The repair before the route sees the route
+that the route stage made; the fresh route after it makes other detours.
+
+3 Incremental global route in the ECO (failed)
+==============================================
+
+E17 ran the ECO's first round on R11's database (E15's input) with
+``eco_global_route incremental`` and the level's capacities
+(``flow/grt_setup.tcl``) read before the incremental window, so that the
+unchanged nets keep their guides (4 threads, beside other runs). The
+repair was E15's (733 buffers, setup to -28.8 ps at the same gate, 114
+hold buffers), the incremental route took 4 minutes 38 seconds (E13 had
+stalled for 45 on G20's congested database), and the detailed route
+ended with no marker after 1 hour 44 minutes. Its final F9 was worse than
+F7 in every class:
+
+.. table:: Table 3. Fresh and incremental global route in the ECO
+
+   ===========================  ==============  ==============
+   Figure                       Fresh (F7)      Incremental (F9)
+   ===========================  ==============  ==============
+   Setup at SS                  -85.4 ps        -120.7 ps
+   Hold at FF                   -33.1 ps        -336.5 ps
+   TNS                          -1,516.1 ps     -4,394.9 ps
+   Pins over the slew limit     113             260
+   Worst slew                   297.7 ps        1,415.1 ps
+   Wire                         930,234 um      949,438 um
+   ===========================  ==============  ==============
+
+The worst pin is ``take_seq[5]$_DFF_P_/CLK``, on a clock leaf that the
+first round split. The incremental route was not kept; the top's ECO
+routes anew (``eco_global_route fresh``).
+
+4 Egress output registers and the clock port
+============================================
+
+Two placement changes follow from S18's paths.
+
+The output registers of ``m_axis_*`` had followed the egress FIFO to the
+payload memories: x = 47 to 73 um in P20, 150 um west of their ports, so
+each output crossed the tile column within its port budget (-60.6 ps at
+``m_axis_tdata[4]``, whose path took four BUFx16f wire repeaters of 100 to
+130 ps each). The clock gate of those registers, whose enable comes from
+``m_axis_tready``, was split by location and placed with them, west of
+the column (I11). Commit 453aaf3 packs the registers that drive the
+listed output ports, directly or through one inverter or buffer, against
+their edge before the first placement pass, and holds them there until
+legalization. The 146 registers of ``m_axis_*`` stand at x = 211 to 214
+um, y = 249 to 269 um; the scan chains and the pins follow them.
+
+The clock port stood at the north-east corner (211.5 um). The spine's
+root ran diagonally over the tile column to ``clkbuf_blocks`` beside tile
+4, and its two repeaters were legalized into channels (269.7 ps of clock
+slew at ``clkbuf_blocks/A``, K10). Commit 190d12e places the port on the
+north edge 4 um west of the tile column (80.8 um), over the bus strip,
+and the spine's root gets a repeater every 75 um.
+
+P22 to G27 ran the first change, P23 to G28 both, from P20's synthesis
+and supply grid (4 threads each, beside other runs, with the views of the
+clean tile).
+
+.. table:: Table 4. Global route stage with the egress registers and the clock port
+
+   ================================  ===========  ===========  ===========
+   Figure                            G26          G27          G28
+   ================================  ===========  ===========  ===========
+   Placement setup                   +3.0 (P20)   +0.5         +4.4
+   Tree setup / hold (ps)            +3.2 / +9.2  +2.6 / +8.5  -2.9 / +9.4
+   Tiles' pins plus insertion (ps)   724.4        729.8        673.1
+   First global route                1,080,227    1,025,578    1,026,991
+   Setup repair start / end (ps)     -204.9/-21.4 -149.9/+0.1  -208.6/+0.0
+   Hold endpoints at repair start    1,518        1,371        794
+   End of stage setup (ps)           -44.2        +0.1         +0.3
+   End of stage TNS (ps)             -975.2       0            0
+   End of stage hold, two corners    -24.6        -16.2        -10.7
+   Hold after the fast session       +11.5        +10.6        +10.1
+   ================================  ===========  ===========  ===========
+
+Wire is in um. G27 and G28 end the stage with no setup miss, for the
+first time at the top. The worst setup endpoints of their repairs were
+``u_egress.command_cell[1]`` and ``_60833_/ENA`` (-47.4 and -45.2 ps before
+the last passes); the gate fed from ``m_axis_tready`` is no longer among
+them. C27's clock port puts 57 ps less insertion at the top, which is
+less derate on every path between top registers.
+
+Commit 9b544bc also splits a clock gate at the tile column before it
+splits by size, since F7's leaf of ``_33621_`` ran from ``take_seq`` west
+of the column to the egress command registers east of it (181.1 ps of
+clock slew at TT in S18). In P23 no gate had sinks on both sides, so the
+rule was not exercised.
+
+5 The tile's slew after the ECO
+===============================
+
+B4 (section 6) built the tile with the global route stage of commit
+18fef47 for the first time; B3 had built it with the stage of commit
+b7f36f4. Its final read +12.6 ps of setup and +2.3 ps of hold, and its
+sign-off S19 failed on electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 658 s
+     fail slew/func/SS: 6 pins over; worst load_slew232/A 0.3324 ns (at most 0.32)
+     fail slew/func/FF: 8 pins over; worst load_slew232/A 0.3426 ns (at most 0.32)
+
+Every pin over is a load of the scan enable's ``net233``, a repair
+buffer's net with 16 loads and 156.5 um of route. The ECO's
+electrical repair works to 256 ps, 20% inside the limit, and its split of
+wire-bound nets took only the nets over the limit itself: one in B4
+(``net237``), while ``net233`` stayed between the two and rose past 320 ps
+in the route that followed. The split now takes every net over the
+repair's target, read against a design limit lowered by the margin
+(``flow/eco.tcl``, with the kit's 320 ps in ``flow/kit.tcl``).
+
+E18 ran the tile's ECO with that change on B4's routed tile (4 threads):
+it split 9 nets (``net233`` among them, 8 of its 16 loads), changed 72
+cells and routed to no marker, and its final F10 reads +10.7 ps of
+setup, +4.0 ps of hold and no pin over a slew, capacitance or fanout
+limit.
+
+Its sign-off S20 (4 jobs, 16 minutes 20 seconds) reads ``SIGNOFF PASS
+ppe_tile`` with 28 checks passing, setup +9.9 ps and hold +8.5 ps (S15
+and S17: +9.0 and +2.2 ps). The ECO's detailed route depends on the
+thread count, so a build with 8 threads is not the same layout; the
+tile's next clean build will show it.
+
+6 Build B4 and the route of G28
+===============================
+
+B4 is ``make signoff NUM_CORES=8`` in a fresh clone of commit 21efd87,
+started at 06:59:43 beside the trials of sections 1 to 4, which slowed
+it. The tile took 48.4 minutes to its views and 19 more to its sign-off
+(S19, section 5). The top's synthesis, floorplan and supply grid ended at
+07:52:12, its placement at 08:11:55 and its tree at 08:28:06. Its global
+route stage's setup repair stood at -71.1 ps when G27 and G28 had
+ended theirs with no setup miss; B4 was stopped at 09:14:44, since its
+top would have been routed from the old placement, and one top route
+uses 30 GB, so the machine holds one. The route went to G28.
