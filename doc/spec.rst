@@ -613,6 +613,15 @@ south edge the chain ports of tile 7 were about 450 um from it, and the
 func-mode budget of 500 ps at each end left no time for that wire (setup
 -191.2 ps at ``scan_in[6]`` after the clock tree, run C3).
 
+The clock port lies on the north edge 4 um west of the tile column, above
+the bus strip, so that the roots of the tile spine and of the register
+tree run down the strip without crossing the column. The registers that
+drive the ``m_axis_`` outputs are placed against the east edge, level with
+the middle of the die. The egress FIFO stays beside the payload SRAMs, so
+the column is crossed on the FIFO-to-register path, which has the whole
+cycle, and each output path is only a register, an inverter and a port
+buffer.
+
 Other ports get 500 ps in func, except the ``scan_in`` ports, which are
 not timed in func (section 7). Every input is driven by BUFx4_ASAP7_75t_L
 and every output is loaded with 10 fF.

@@ -214,3 +214,81 @@ route stage's setup repair stood at -71.1 ps when G27 and G28 had
 ended theirs with no setup miss; B4 was stopped at 09:14:44, since its
 top would have been routed from the old placement, and one top route
 uses 30 GB, so the machine holds one. The route went to G28.
+
+7 Route and ECO of G28
+======================
+
+R12 routed G28's database with 8 threads in 50 minutes 56 seconds with
+no marker (iteration 0: 22,365 violations, then 2,418, 1,577, 60, 9, 9
+and 0). Its extraction read -85.0 ps of setup, -9.3 ps of hold and TNS
+-832.5 ps at the start of the ECO stage (R11: -70.4, -4.6 and -3,059.5
+ps): the global route stage's +0.3 ps does not survive the detailed
+route. The worst path is the gating check of ``_60828_``, the gate of
+the egress output registers, from ``m_axis_tready`` (run I13 on R12's
+extraction):
+
+.. code-block:: text
+
+   754.6   input external delay (from a port register's clock)
+   1263.4  m_axis_tready (in)
+   1393.6  three wire repeaters, 37 to 49 ps each
+   1562.1  two NOR2, a BUFx10 (7 loads) and a BUFx12f (4 gates, 25.2 fF)
+   1630.2  _60828_/ENA, 206.6 ps of slew
+   1546.4  required: gate clock at 1662.7, 33.0 ps uncertainty,
+           83.3 ps library setup
+   -83.9   slack
+
+The port stood at y = 214.1 um, 36 um south of the gate (x = 212.8 um,
+y = 250.6 um), since its pin region was the whole east edge. The gate
+is clocked from a leaf of the ungated tree at 662.7 ps, 92 ps before the
+register from whose clock the input delay counts. E19, the ECO's first
+round with 8 threads, repaired it to -29.2 ps on 5 missing endpoints,
+and its last setup pass to -27.4 ps on 4 (the worst still at that pin);
+hold reached +5.0 ps with 68 hold buffers. The electrical repair inserted 733 buffers on 713 nets, and the
+slew split of commit 3bd513d took 5 nets.
+
+The fresh global route of E19 took 4 minutes 8 seconds (9 extra
+iterations, no overflow) and its detailed route ended with no marker.
+The final F11 is no better than F7:
+
+.. table:: Table 5. Final databases of the two builds
+
+   ===========================  ==============  ==============
+   Figure                       F7 (G26)        F11 (G28)
+   ===========================  ==============  ==============
+   Setup at SS                  -85.4 ps        -105.4 ps
+   Hold at FF                   -33.1 ps        -46.9 ps
+   TNS                          -1,516.1 ps     -2,376.4 ps
+   Pins over a slew limit       113             130
+   Tile pins over 150 ps        98              128
+   Wire                         930,234 um      890,252 um
+   ===========================  ==============  ==============
+
+F11's worst setup path runs from ``column_disp_header[214]`` through a
+hold buffer of the ECO (133.2 ps at SS) and six placement repeaters of
+the bus strip (BUFx2 and BUFx3, 70 to 128 ps each, slews up to 167.5 ps)
+to tile 7. Its worst hold path is a scan link,
+``u_ingress.entry_closed[3]`` to ``u_egress.u_fifo.storage[218]/SI``.
+Run I14 read both clock pins at FF on R12 and on F11:
+
+.. table:: Table 6. Clock arrival at FF before and after the ECO (ps), run I14
+
+   ================================================  =====  =====
+   Clock pin                                         R12    F11
+   ================================================  =====  =====
+   ``u_ingress.entry_closed[3]``                     451.7  411.1
+   ``u_egress.u_fifo.storage[218]``                  435.0  454.4
+   ``u_ingress.entry_closed[0]``                     455.3  414.6
+   ``disp_header[17]``                               428.3  454.8
+   ``u_dispatch.u_order.entry_valid[31]``            499.4  470.2
+   ``u_dispatch.u_order.entry_context[34]``          470.4  487.7
+   ================================================  =====  =====
+
+The link met hold by 22.7 ps on R12 and missed by 42.2 ps on F11 with the
+same data path: the ECO's full route had routed the clock tree anew and
+moved the skew of the three worst hold paths by 46 to 67 ps. The repair
+before it sees the old tree.
+
+The trial P24 to G29 (section 8) puts the pins of ``m_axis_*`` on the
+stretch of the east edge beside their registers, and E20 (section 9)
+keeps the clock tree's wires through the ECO.

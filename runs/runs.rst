@@ -216,6 +216,12 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    E18   ppe_tile  3bd513d  ECO trial       +15.2     n/a        +2.7       n/a       0       n/a         2026-12-27-top-egress-registers
    F10   ppe_tile  3bd513d  final (trial)   +10.7     0          +4.0       n/a       0       n/a         2026-12-27-top-egress-registers
    S20   ppe_tile  3bd513d  sign-off        +9.9      n/a        +8.5       n/a       0       n/a         2026-12-27-top-egress-registers
+   CI20  both      3bd513d  CI (3)          n/a       n/a        n/a        n/a       n/a     n/a         (45)
+   R12   ppe_top   3bd513d  detailed route  -85.0     -832.5     -9.3       n/a       0       n/a         2026-12-27-top-egress-registers
+   I13   ppe_top   3bd513d  gate study      -83.9     n/a        n/a        n/a       n/a     n/a         2026-12-27-top-egress-registers
+   E19   ppe_top   3bd513d  ECO             -27.4     n/a        +5.0       0         0       n/a         2026-12-27-top-egress-registers
+   F11   ppe_top   3bd513d  final           -105.4    -2,376.4   -46.9      n/a       0       57,972      2026-12-27-top-egress-registers
+   I14   ppe_top   3bd513d  clock study     n/a       n/a        -42.2      n/a       n/a     n/a         2026-12-27-top-egress-registers
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -539,7 +545,13 @@ the two-corner session's, before the fast-corner session (+10.6 and +10.1
 ps after it). E18, F10 and S20 ran in a clone of commit 21efd87 with the
 change of commit 3bd513d on B4's routed tile: the ECO and final with 4
 threads, the views with 4 and the sign-off with 4 jobs (E18's WNS and
-hold are its repair's own on the route's extraction).
+hold are its repair's own on the route's extraction). CI20: ``.ci/run``
+on commit 3bd513d in a fresh clone with an empty ``HOME`` and 4 threads,
+passed in 21 minutes 3 seconds beside the runs above. R12, E19 (the ECO's
+first round only) and F11 ran with 8 threads in the working copy of G28
+with the ECO of commit 3bd513d; E19's WNS and hold are its repair's own on
+R12's extraction. I13 and I14 read R12's and F11's databases with 2
+threads, I13 at SS and I14 at FF.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of
