@@ -292,3 +292,26 @@ before it sees the old tree.
 The trial P24 to G29 (section 8) puts the pins of ``m_axis_*`` on the
 stretch of the east edge beside their registers, and E20 (section 9)
 keeps the clock tree's wires through the ECO.
+
+Sign-off S21 on F11 (8 jobs) reads slack, electrical and clocks open.
+Output setup passes (S18: -60.6 ps at five ``m_axis_tdata`` ports), and
+so does clock-pin slew at TT (S18: 181.1 ps at 22 pins); port-register
+skew misses, because the egress output registers now stand at the end of
+the register tree's longest branches:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.073499 ns (at most 0.05555),
+        m_axis_tlast$_SDFFE_PN0P_/CLK at 0.8126, mean 0.7391;
+        8 of 313 port registers over
+
+Setup misses by 105.4 ps on 72 endpoints and hold by 46.9 ps at SS, 41.7
+ps at TT and 42.2 ps at FF (376 endpoints), and 130 pins are over a slew
+limit and one over its capacitance limit. LVS, DRC, placement, power,
+rtl, crossings, constraints and exceptions pass. The own checks K11 pass
+except flat timing: scan shift and reset at both levels, clock trees,
+SLVT, floorplan figures, the completion loop (8 cycles), SRAM enables,
+power ratios (idle 12.4%, quarter load 33.8%) and IR (top VDD 0.85%, VSS
+1.05% against a share of 1.8%, estimates). Flat timing reads -97.8 ps of
+setup at SS (85 endpoints) and -42.2 ps of hold at FF in func (458) and
+shift (568).

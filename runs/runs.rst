@@ -222,6 +222,8 @@ Every flow run used 8 threads (``NUM_CORES=8``).
    E19   ppe_top   3bd513d  ECO             -27.4     n/a        +5.0       0         0       n/a         2026-12-27-top-egress-registers
    F11   ppe_top   3bd513d  final           -105.4    -2,376.4   -46.9      n/a       0       57,972      2026-12-27-top-egress-registers
    I14   ppe_top   3bd513d  clock study     n/a       n/a        -42.2      n/a       n/a     n/a         2026-12-27-top-egress-registers
+   S21   ppe_top   3bd513d  sign-off        -105.4    n/a        -46.9      n/a       0       n/a         2026-12-27-top-egress-registers
+   K11   both      3bd513d  own checks      -97.8     n/a        -42.2      n/a       n/a     n/a         2026-12-27-top-egress-registers
    ====  ========  =======  ==============  ========  =========  =========  ========  ======  ==========  ==============================
 
 \* Run on RTL and flow scripts that were not yet committed (the units landed
@@ -551,7 +553,9 @@ passed in 21 minutes 3 seconds beside the runs above. R12, E19 (the ECO's
 first round only) and F11 ran with 8 threads in the working copy of G28
 with the ECO of commit 3bd513d; E19's WNS and hold are its repair's own on
 R12's extraction. I13 and I14 read R12's and F11's databases with 2
-threads, I13 at SS and I14 at FF.
+threads, I13 at SS and I14 at FF. S21 (8 jobs) and K11 ran in the same
+working copy on F11 with the clean tile's sign-off report, K11's WNS and
+hold being flat timing's.
 
 (32) ``scripts/flat_sta.tcl`` in both modes at both corners on F5 with the
 clean tile (B1, E7). Setup is func at the slow corner, hold the worst of

@@ -21,71 +21,59 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The tile, built from a clean folder with the committed
-flow (runs B1 and E7), passes sign-off in full in both modes
-(`SIGNOFF PASS ppe_tile`, runs S9 and S15), and a fresh clone builds it
-from synthesis to its hand-off views in 46.5 minutes with 4 threads and
-signs it off in 12 more (B2); `make signoff` with 8 threads built it in
-30.6 minutes and signed it off beside the top's build in 15.7 (B3, S17).
-The top was last routed and signed off on commit `3355e23` (runs R9 to
-F6, record
-runs/2026-12-26-top-dispatcher-anchor.rst): routed with no marker in 43
-minutes, one ECO round, and `SIGNOFF OPEN ppe_top` in S16 with 25 checks
-passing, among them LVS, DRC, routing, macros, rtl, IR, power and levels.
-It is not signed off: setup misses by 194.2 ps at SS from tile 7's
-outputs into the egress slices and hold by 102.8 ps at FF at the tiles'
-dispatch inputs, 11 pins exceed the slew limit after the ECO's reroute,
-port-register skew reads 56.2 ps against 55.6 ps and 12 clock pins exceed
-the clock slew limit at TT. Every miss stands in signoff/pending with its
-cause. Both timing classes came from the tiles' clock arriving 154 to 186
-ps after the top's registers once the spine was routed (record
-runs/2026-12-26-top-spine-balance.rst). Since then the global route stage
-balances the spine again on its routes, with the tiles 75 ps after the
-registers; the tile's views carry a 150 ps slew budget on every input pin,
-which closes the cause of the gap between flat and hierarchical timing;
-the flow times the reset bypass on the scan period, as the shift mode
-does; the anchored dispatcher registers fill a quarter of their box, which
-took the first global route from 24 to 8 minutes (G20, G22); and hold is
-repaired at global route in a session of both corners (I7, I8). The last
-change puts repeaters along the spine's edges (commit 5c9cf20, record
-runs/2026-12-27-top-corner-tracking.rst): the spine's delay was in its
-wires and the register tree's in its cells, so a balance made at SS left
-the tiles 275 ps late at FF on a dispatch path (I9), and the hold repair
-at FF then worked against setup on the tile buses. With the repeaters the
-tiles come 42 to 92 ps after the registers at both corners (I10), and the
-global route stage ends at -44.2 ps of setup and -24.6 ps of hold (G26)
-against -496.5 and -75.9 ps without them (G25). Routed with no marker
-in 51 minutes (R11) and through one ECO round (E15), its final database
-reads -85.4 ps of setup at SS, -33.1 ps of hold at FF and 113 pins over
-their slew limit, 98 of them tile inputs over the 150 ps budget (F7);
-its sign-off S18 reads `SIGNOFF OPEN ppe_top` with 25 checks passing and
-slack, electrical, clock-pin slew and record open (port-register skew
-now passes).
+**not signed off**. The tile passes sign-off in full in both modes
+(`SIGNOFF PASS ppe_tile`): S15 and S17 on earlier builds, and S20 on the
+ECO of commit `3bd513d`, which splits every wire-bound net over the
+repair's slew target; the tile of build B4 (commit `21efd87`) had failed
+electrical by 22.6 ps on one scan-enable net (S19). The top's latest
+build (runs P23 to F11, record runs/2026-12-27-top-egress-registers.rst)
+fixes the egress output registers beside their ports and puts the clock
+port over the bus strip, and its global route stage ends with no setup
+miss for the first time (G28: +0.3 ps, TNS 0, hold +10.1 ps after the
+fast-corner session; G26: -44.2 ps, TNS -975.2 ps). Routed with no marker
+in 51 minutes (R12) and through one ECO round (E19), its final F11 reads
+-105.4 ps of setup at SS, -46.9 ps of hold at FF and 130 pins over a
+slew limit, 128 of them tile inputs over the 150 ps budget.
+Its sign-off S21 reads electrical, slack and clocks open: output setup
+and clock-pin slew at TT now pass, and port-register skew misses (73.5
+ps against 55.6 ps at the egress registers, at the end of the tree's
+longest branches); LVS, DRC, placement, power and rtl are among the
+checks that pass.
+Every miss stands in signoff/pending with its cause. The misses come
+from the ECO's route of every net after its repair: the repair reaches
+all endpoints but the gate fed from `m_axis_tready` on the extraction
+(E16, E19), the fresh global route that follows takes nets of the bus
+strip two to three times their half perimeter (I12), and the route of the
+clock tree anew moves the skew under the repaired hold paths by up to 67
+ps (I14). An incremental global route in the ECO was worse (E17, F9). No
+`make signoff` has yet run from one commit to the top's sign-off: B4
+(commit `21efd87`) was stopped in the top's global route stage to give
+its memory to the route of G28.
 The RTL was frozen at commit `7035968` and changed three times after it,
-each time with a reason (section "RTL freeze" below); every build since
-R9 carries all three changes. CI (`.ci/run`) passed from a fresh clone in
-18 minutes on commit `934870c` (run CI19).
+each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
+passed from a fresh clone in 21 minutes on commit `3bd513d` (run CI20).
 
-![ppe_top after the final stage](doc/images/ppe_top_f7.png)
+![ppe_top after the final stage](doc/images/ppe_top_f11.png)
 
-The picture shows F7's final database (commit `5c9cf20`), drawn by
-scripts/layout_image.py from its DEF.
+The picture shows F11's final database (commit `3bd513d`'s flow from
+G28), drawn by scripts/layout_image.py from its DEF: the memory column
+west and the column of eight tiles.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +9.0 ps and +2.2 ps (S9, S15, S17); top: setup -85.4 ps at SS, hold -43.6 ps at FF in func and shift (S18 on F7; S16 on F6: -194.2 and -102.8 ps) | S9, S15, S17, S18 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +9.9 ps and +8.5 ps (S20; S15, S17: +9.0 and +2.2 ps); top: setup -105.4 ps at SS, hold -46.9 ps at SS and -42.2 ps at FF in func and shift (S21 on F11; S18 on F7: -85.4 and -43.6 ps) | S15, S17, S20, S21 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
 | Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.65%, branches 99.07% (CI13); top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`) | M6, M7, F2, Q1, Q3, CI13 |
 | Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3                 |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.9 um at the column ends | R1, C3 |
-| SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K6                     |
-| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.5% and 33.8% on F6's final netlists (top and clean tile) | K9            |
-| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, F6's final netlists         | K9                     |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.30% both rails (budget 0.6%, sign-off passes, S9); top: sign-off's IR check passes on F6 (S16); the own estimate on F6 reads VDD 0.85% and VSS 1.26% (share 1.8%), tile 0.29% and 0.30% | S9, S16, K9 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S9, S15); top: no marker, LVS, routing and DRC pass (S16) | S9, S15, S16 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S9, S15, S17); top: `SIGNOFF OPEN` (S16 on F6); `SIGNOFF OPEN` on F7 (S18), 25 checks pass, slack, electrical, clocks (clock-pin slew only) and record open, see signoff/pending | S15, S16, S17, S18 |
+| SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K11                    |
+| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.4% and 33.8% on F11's final netlists (top and clean tile) | K11           |
+| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, F11's final netlists        | K11                    |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S20); top: the own estimate on F11 reads VDD 0.85% and VSS 1.05% (share 1.8%); sign-off's IR check passes on F7 (S18) | S18, S20, K11 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S15, S20); top: no marker after the route and the ECO (R12, E19), LVS and DRC pass (S21) | S15, S20, S21 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S15, S17, S20; S19 failed electrical before commit `3bd513d`); top: `SIGNOFF OPEN` on F11 (S21), electrical, slack and clocks (port-register skew) open, see signoff/pending | S19, S20, S21 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
