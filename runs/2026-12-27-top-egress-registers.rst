@@ -307,8 +307,10 @@ the register tree's longest branches:
 
 Setup misses by 105.4 ps on 72 endpoints and hold by 46.9 ps at SS, 41.7
 ps at TT and 42.2 ps at FF (376 endpoints), and 130 pins are over a slew
-limit and one over its capacitance limit. LVS, DRC, placement, power,
-rtl, crossings, constraints and exceptions pass. The own checks K11 pass
+limit and one over its capacitance limit. Its verdict is ``SIGNOFF OPEN
+ppe_top`` with 25 checks passing, LVS, DRC, routing, IR, macros, levels,
+placement, power and rtl among them; slack, clocks, electrical and record
+are open. The own checks K11 pass
 except flat timing: scan shift and reset at both levels, clock trees,
 SLVT, floorplan figures, the completion loop (8 cycles), SRAM enables,
 power ratios (idle 12.4%, quarter load 33.8%) and IR (top VDD 0.85%, VSS

@@ -37,8 +37,8 @@ slew limit, 128 of them tile inputs over the 150 ps budget.
 Its sign-off S21 reads electrical, slack and clocks open: output setup
 and clock-pin slew at TT now pass, and port-register skew misses (73.5
 ps against 55.6 ps at the egress registers, at the end of the tree's
-longest branches); LVS, DRC, placement, power and rtl are among the
-checks that pass.
+longest branches); 25 checks pass, LVS, DRC, routing, IR, macros and
+levels among them (`SIGNOFF OPEN ppe_top`).
 Every miss stands in signoff/pending with its cause. The misses come
 from the ECO's route of every net after its repair: the repair reaches
 all endpoints but the gate fed from `m_axis_tready` on the extraction
@@ -71,9 +71,9 @@ west and the column of eight tiles.
 | SLVT at most 32% of cells at each level             | pass at both levels on the final databases  | K11                    |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.4% and 33.8% on F11's final netlists (top and clean tile) | K11           |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, F11's final netlists        | K11                    |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S20); top: the own estimate on F11 reads VDD 0.85% and VSS 1.05% (share 1.8%); sign-off's IR check passes on F7 (S18) | S18, S20, K11 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S15, S20); top: no marker after the route and the ECO (R12, E19), LVS and DRC pass (S21) | S15, S20, S21 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S15, S17, S20; S19 failed electrical before commit `3bd513d`); top: `SIGNOFF OPEN` on F11 (S21), electrical, slack and clocks (port-register skew) open, see signoff/pending | S19, S20, S21 |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S20); top: sign-off's IR check passes on F11 (S21), and the own estimate reads VDD 0.85% and VSS 1.05% (share 1.8%) | S20, S21, K11 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S15, S20); top: no marker after the route and the ECO (R12, E19), routing, LVS and DRC pass (S21) | S15, S20, S21 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S15, S17, S20; S19 failed electrical before commit `3bd513d`); top: `SIGNOFF OPEN` on F11 (S21), 25 checks pass, slack, electrical, clocks (port-register skew) and record open, see signoff/pending | S19, S20, S21 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
