@@ -317,3 +317,24 @@ power ratios (idle 12.4%, quarter load 33.8%) and IR (top VDD 0.85%, VSS
 1.05% against a share of 1.8%, estimates). Flat timing reads -97.8 ps of
 setup at SS (85 endpoints) and -42.2 ps of hold at FF in func (458) and
 shift (568).
+
+8 The egress pins beside their registers (not kept)
+===================================================
+
+With the pin region of ``m_axis_*`` the whole east edge, ``m_axis_tready``
+stood at y = 214.1 um, 36 um south of the gate that it enables (section
+7). The trial P24 to G29 (4 threads, from P23's synthesis) gave the group
+only the stretch of the edge from 0.47 to 0.53 of its length (y = 242.6 to
+273.6 um), beside the registers, in both the floorplan and placement
+stages; ``m_axis_tready`` stood at y = 242.7 um. A first form set the
+region from the registers' box in the placement stage alone and stopped
+there with ODB-0239, since the floorplan stage's region for the same pins
+is kept in the database.
+
+P24 read +2.9 ps and C28 -1.4 ps (hold +9.5 ps). G29's setup repair took
+58 minutes, to -27.7 ps at ``g_tile[0].u_tile/rst_n``; after its hold
+repair the second setup repair reached +0.2 ps, and the stage's last
+incremental route left -57.0 ps, TNS -1,183.8 ps and hold -23.4 ps
+(G28: +0.3 ps, TNS 0, -10.7 ps). One trial cannot separate the change
+from the swing of the last incremental route, which G25 also showed, but
+it did not improve the stage, so the pins keep the whole edge.
