@@ -3,9 +3,9 @@
 .. Egress registers, clock port, and the ECO's reroute
 .. ==========================================================================
 
-==================================================
+===================================================
 Egress registers, clock port, and the ECO's reroute
-==================================================
+===================================================
 
 The record of the spine's corners (Repair windows at global route, the
 ECO's route, and the spine's corners) ended with F7 at -85.4 ps of setup,
@@ -139,22 +139,22 @@ clean tile).
 
 .. table:: Table 4. Global route stage with the egress registers and the clock port
 
-   ================================  ===========  ===========  ===========
-   Figure                            G26          G27          G28
-   ================================  ===========  ===========  ===========
-   Placement setup                   +3.0 (P20)   +0.5         +4.4
-   Tree setup / hold (ps)            +3.2 / +9.2  +2.6 / +8.5  -2.9 / +9.4
-   Tiles' pins plus insertion (ps)   724.4        729.8        673.1
-   First global route                1,080,227    1,025,578    1,026,991
-   Setup repair start / end (ps)     -204.9/-21.4 -149.9/+0.1  -208.6/+0.0
-   Hold endpoints at repair start    1,518        1,371        794
-   End of stage setup (ps)           -44.2        +0.1         +0.3
-   End of stage TNS (ps)             -975.2       0            0
-   End of stage hold, two corners    -24.6        -16.2        -10.7
-   Hold after the fast session       +11.5        +10.6        +10.1
-   ================================  ===========  ===========  ===========
+   ================================  ===============  ===============  ===============
+   Figure                            G26              G27              G28
+   ================================  ===============  ===============  ===============
+   Placement setup (ps)              +3.0 (P20)       +0.5             +4.4
+   Tree setup / hold (ps)            +3.2 / +9.2      +2.6 / +8.5      -2.9 / +9.4
+   Tiles' pins plus insertion (ps)   724.4            729.8            673.1
+   First global route (um)           1,080,227        1,025,578        1,026,991
+   Setup repair start / end (ps)     -204.9 / -21.4   -149.9 / +0.1    -208.6 / +0.0
+   Hold endpoints at repair start    1,518            1,371            794
+   End of stage setup (ps)           -44.2            +0.1             +0.3
+   End of stage TNS (ps)             -975.2           0                0
+   End of stage hold, two corners    -24.6            -16.2            -10.7
+   Hold after the fast session       +11.5            +10.6            +10.1
+   ================================  ===============  ===============  ===============
 
-Wire is in um. G27 and G28 end the stage with no setup miss, for the
+G27 and G28 end the stage with no setup miss, for the
 first time at the top. The worst setup endpoints of their repairs were
 ``u_egress.command_cell[1]`` and ``_60833_/ENA`` (-47.4 and -45.2 ps before
 the last passes); the gate fed from ``m_axis_tready`` is no longer among
