@@ -273,14 +273,38 @@ foreach inst [$block getInsts] {
 # with DRT-1231 on an unchanged flop's pin, and a second route in the same
 # session then stood at 141 markers. A full route takes about a quarter of
 # an hour once the clock nets have no spacing rule.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+#
+# A level that keeps its clock wires (eco_keep_clock_wires) routes again only
+# the clock nets of the split leaves: with every clock net routed anew, the
+# tree's latencies moved under the repaired paths (F11: hold +5.0 ps on
+# R12's extraction, -46.9 ps after the route).
+set rerouted_clocks {}
+if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
+  foreach leaf $split_leaves {
+    lassign $leaf net driver
+    lappend rerouted_clocks $net [$block findNet [$net getName]_leaf$round_tag]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend rerouted_clocks [$iterm getNet]
+      }
+    }
   }
 }
-puts "ECO nets rerouted: $touched"
+set touched 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && [info exists eco_keep_clock_wires] && $eco_keep_clock_wires
+      && $net ni $rerouted_clocks} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr touched
+}
+puts "ECO nets rerouted: $touched, clock nets kept: $kept"
 if {$eco_global_route eq "incremental"} {
   global_route -end_incremental
 } else {

@@ -292,6 +292,8 @@ set eco_rounds        2
 # The ECO routes the whole block anew: an incremental route of its changed
 # nets stalled for 45 minutes in E13, and every wire is rerouted anyway.
 set eco_global_route  fresh
+# The clock tree keeps its routes through the ECO (flow/eco.tcl)
+set eco_keep_clock_wires  1
 set eco_grt_iterations 30
 
 # A clock leaf whose slowest sink reads more than this at the slow corner
