@@ -338,3 +338,36 @@ incremental route left -57.0 ps, TNS -1,183.8 ps and hold -23.4 ps
 (G28: +0.3 ps, TNS 0, -10.7 ps). One trial cannot separate the change
 from the swing of the last incremental route, which G25 also showed, but
 it did not improve the stage, so the pins keep the whole edge.
+
+9 The clock tree kept through the ECO
+=====================================
+
+Section 7 traced F11's hold misses to the ECO's route of the clock tree.
+Commit ab85e66 adds a setting, ``eco_keep_clock_wires``, which keeps the
+wires of every clock net through the ECO except the nets of the leaves
+that it splits (the leaf, its new half and the driver's input). E20 ran the ECO's first round
+with it on R12's database (8 threads; a first attempt beside S21 was
+killed for memory): the repair was E19's, 2,811 clock nets kept their
+wires and 50,793 nets were routed again, the fresh global route took 7
+minutes 18 seconds with no overflow on the capacity that the kept wires
+leave, and the detailed route ended with no marker after 7 iterations
+(25,294 violations in iteration 0, then 1,587, 973, 23, 3, 3 and 0).
+
+.. table:: Table 7. ECO with the clock tree routed anew and kept
+
+   ===========================  ==============  ==============
+   Figure                       F11 (E19)       F12 (E20)
+   ===========================  ==============  ==============
+   Setup at SS                  -105.4 ps       -92.3 ps
+   Hold                         -46.9 ps        -11.7 ps
+   TNS                          -2,376.4 ps     -863.1 ps
+   Pins over a slew limit       130             154
+   Tile pins over 150 ps        128             137
+   Wire                         890,252 um      895,644 um
+   ===========================  ==============  ==============
+
+Hold improves by 35 ps and TNS by a factor of 2.8, as section 7
+predicted; the slew misses remain those of the signal nets' fresh route
+(up to 458.1 ps at ``u_state.g_tile[7].u_slice.entry0_data[30]/D``). F12's
+worst setup path runs from ``u_state.g_tile[5].u_slice.entry0_data[44]``
+to ``state_ack_valid[6]``. F12 was not signed off in this session.

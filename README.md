@@ -45,7 +45,10 @@ all endpoints but the gate fed from `m_axis_tready` on the extraction
 (E16, E19), the fresh global route that follows takes nets of the bus
 strip two to three times their half perimeter (I12), and the route of the
 clock tree anew moves the skew under the repaired hold paths by up to 67
-ps (I14). An incremental global route in the ECO was worse (E17, F9). No
+ps (I14). Commit `ab85e66` keeps the clock tree's wires through the
+ECO: from R12 the final then reads -92.3 ps, -11.7 ps and TNS -863.1 ps
+(E20, F12, not signed off). An incremental global route in the ECO was
+worse (E17, F9). No
 `make signoff` has yet run from one commit to the top's sign-off: B4
 (commit `21efd87`) was stopped in the top's global route stage to give
 its memory to the route of G28.
