@@ -371,3 +371,9 @@ predicted; the slew misses remain those of the signal nets' fresh route
 (up to 458.1 ps at ``u_state.g_tile[7].u_slice.entry0_data[30]/D``). F12's
 worst setup path runs from ``u_state.g_tile[5].u_slice.entry0_data[44]``
 to ``state_ack_valid[6]``. F12 was not signed off in this session.
+
+Flat timing on F12 with the clean tile (K12, 4 threads) reads -123.1 ps of
+setup at SS in func on 46 endpoints, the worst crossing
+``column_disp_header[12]`` into tile 0 at -82.7 ps, and hold -13.0 ps at
+FF in func (152 endpoints) and -10.1 ps in shift (10); shift at SS
+passes. K11 on F11 read -97.8 ps and -42.2 ps.
