@@ -54,7 +54,7 @@ worse (E17, F9). No
 its memory to the route of G28.
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
-passed from a fresh clone in 21 minutes on commit `3bd513d` (run CI20).
+passed from a fresh clone in 22 minutes on commit `bb9e7a1` (run CI21).
 
 ![ppe_top after the final stage](doc/images/ppe_top_f11.png)
 
