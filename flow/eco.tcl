@@ -68,15 +68,36 @@ if {$eco_global_route eq "incremental"} {
 # of the sinks on the far side of the longer axis, and both copies share
 # the input net, so that the sinks keep their depth in the tree. Names made
 # in a later round carry its number, since it can split a leaf of the first.
+#
+# A net that also drives clock buffers is a branch and is not split. Its
+# slew comes from the wire between its driver and their group, which a move
+# of the driver hands to the parent net: in E27 the branch
+# clknet_4_11__leaf_clk_regs (one flop, twelve buffers 100 um away) was
+# split, its copy loaded the parent net with 72.5 fF, and a register group
+# was clocked 275 ps late. For the same reason the copy and the driver move
+# at most eco_clock_split_reach from the driver's place.
 set round_tag [expr {$eco_round > 1 ? $eco_round : ""}]
 set leaf_slews [dict create]
+set register_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set slew [get_property $pin slew_max]
+  dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
   if {![dict exists $leaf_slews $net] || $slew > [dict get $leaf_slews $net]} {
     dict set leaf_slews $net $slew
   }
 }
+# The tree's dummy loads (clkload) drive nothing and count as sinks
+proc clock_load_drives {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set split_leaves {}
 dict for {net worst} $leaf_slews {
   if {$worst <= $eco_clock_slew} {
@@ -84,18 +105,35 @@ dict for {net worst} $leaf_slews {
   }
   set driver ""
   set loads {}
+  set branch 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $iterm $x $y]
+      if {![dict exists $register_clock_pins $iterm] && [clock_load_drives [$iterm getInst]]} {
+        set branch 1
+      }
     }
   }
-  if {$driver ne "" && [llength $loads] >= 2} {
+  if {$branch} {
+    puts [format "Clock branch not split: %s, %.1f ps" [$net getName] $worst]
+  } elseif {$driver ne "" && [llength $loads] >= 2} {
     lappend split_leaves [list $net $driver $loads $worst]
   }
 }
+
+proc split_place {inst origin_x origin_y x y reach} {
+  set distance [expr {abs($x - $origin_x) + abs($y - $origin_y)}]
+  if {$distance > $reach} {
+    set x [expr {$origin_x + round(($x - $origin_x) * double($reach) / $distance)}]
+    set y [expr {$origin_y + round(($y - $origin_y) * double($reach) / $distance)}]
+  }
+  $inst setLocation $x $y
+}
+
+set split_reach [expr {round($eco_clock_split_reach * [$block getDbUnitsPerMicron])}]
 
 foreach leaf $split_leaves {
   lassign $leaf net driver loads worst
@@ -110,6 +148,7 @@ foreach leaf $split_leaves {
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half   [expr {[llength $sorted] / 2}]
 
+  lassign [$driver getLocation] origin_x origin_y
   set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_leaf$round_tag]
   set output ""
   foreach iterm [$driver getITerms] {
@@ -133,7 +172,7 @@ foreach leaf $split_leaves {
     incr sum_y $y
   }
   set count [expr {[llength $sorted] - $half}]
-  $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  split_place $clone $origin_x $origin_y [expr {$sum_x / $count}] [expr {$sum_y / $count}] $split_reach
   $clone setPlacementStatus PLACED
 
   # The driver moves to the middle of the sinks that it keeps
@@ -143,7 +182,7 @@ foreach leaf $split_leaves {
     incr sum_x [lindex $load 1]
     incr sum_y [lindex $load 2]
   }
-  $driver setLocation [expr {$sum_x / $half}] [expr {$sum_y / $half}]
+  split_place $driver $origin_x $origin_y [expr {$sum_x / $half}] [expr {$sum_y / $half}] $split_reach
   lappend eco_moved [$driver getName]
   puts [format "Clock leaf split: %s, %d sinks, %.1f ps" [$net getName] [llength $loads] $worst]
 }

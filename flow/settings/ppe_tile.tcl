@@ -173,8 +173,12 @@ set eco_setup_margin  15
 set eco_hold_margin   10
 
 # A clock leaf whose slowest sink reads more than this at the slow corner
-# is split, which keeps every clock pin within sign-off's 60 ps at TT.
+# is split, which keeps every clock pin within sign-off's 60 ps at TT. The
+# split's copy and its driver move at most 30 um, since the wire's delay
+# grows with the square of its length (100 um of the top's clock wire read
+# 412 ps of slew in R14).
 set eco_clock_slew    50
+set eco_clock_split_reach  30
 set eco_slew_margin   20
 set eco_split_buffer  BUFx8_ASAP7_75t_L
 
