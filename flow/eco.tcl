@@ -61,6 +61,80 @@ if {$eco_global_route eq "incremental"} {
 }
 
 # --------------------------------------------------------------------------
+# Hold cells on setup-critical paths
+# --------------------------------------------------------------------------
+# Hold cells of the clock tree and global route stages stay when later
+# stages move the clocks and wires. One on a path that misses setup is
+# removed where, at every corner, the hold slack through it exceeds its
+# own delay by eco_hold_cell_spare. R14's worst path, into payload bank 0's
+# write data, carried two HB4 cells of 337 ps at SS with 140.6 ps of hold
+# slack at FF. The hold repair below puts back what the reroute needs.
+proc hold_cell_spare {name corners} {
+  set input  [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set spare 1e30
+  foreach corner $corners {
+    set path [find_timing_paths -path_delay min -through $output -corner $corner]
+    if {$path eq ""} {
+      continue
+    }
+    set input_arrival ""
+    set output_arrival ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$pin eq $input} {
+        set input_arrival [get_property $point arrival]
+      } elseif {$pin eq $output} {
+        set output_arrival [get_property $point arrival]
+      }
+    }
+    if {$input_arrival eq "" || $output_arrival eq ""} {
+      return -1e30
+    }
+    set spare [expr {min($spare, [get_property $path slack] - ($output_arrival - $input_arrival))}]
+  }
+  return $spare
+}
+
+if {[info exists eco_hold_cell_removal] && $eco_hold_cell_removal} {
+  set hold_masters [lsort -unique [lmap cell [get_lib_cells $hold_cells] {get_name $cell}]]
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    if {[get_property $inst ref_name] ni $hold_masters} {
+      continue
+    }
+    set slack [get_property [get_pins [get_full_name $inst]/Y] slack_max]
+    if {$slack < $eco_setup_margin} {
+      lappend candidates [list [get_full_name $inst] $slack]
+    }
+  }
+  set removed_hold_cells 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    if {[hold_cell_spare $name $corners] <= $eco_hold_cell_spare} {
+      continue
+    }
+    # The resizer takes hold cells for constrained cells and keeps them
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed_hold_cells
+  }
+  puts "Hold cells on setup-critical paths: [llength $candidates], removed: $removed_hold_cells"
+}
+
+# --------------------------------------------------------------------------
 # Clock leaf split
 # --------------------------------------------------------------------------
 # A leaf net whose sinks lie far apart has a slew set by its wire, which a
@@ -99,6 +173,7 @@ proc clock_load_drives {inst} {
 }
 
 set split_leaves {}
+set slow_branches {}
 dict for {net worst} $leaf_slews {
   if {$worst <= $eco_clock_slew} {
     continue
@@ -119,6 +194,7 @@ dict for {net worst} $leaf_slews {
   }
   if {$branch} {
     puts [format "Clock branch not split: %s, %.1f ps" [$net getName] $worst]
+    lappend slow_branches $net
   } elseif {$driver ne "" && [llength $loads] >= 2} {
     lappend split_leaves [list $net $driver $loads $worst]
   }
@@ -199,6 +275,21 @@ if {$eco_round > 1 && [llength $split_leaves] == 0
 # --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
+# A net that the repair changes loses its extracted parasitics, and without
+# an estimate the resizer reads it on the wire-load model, which has no wire
+# (EST-0027). Placement estimates therefore go in under the extraction,
+# which is read again over them once the hold cells and clock leaves above
+# have changed the netlist (an estimate made before those changes stops the
+# repair with EST-0104). On R14 the electrical repair read -53.5 ps on the
+# wire-load model, and a global route of its result -134.5 ps (-1.4 ps
+# before it).
+if {[info exists eco_changed_net_estimate] && $eco_changed_net_estimate} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/$eco_input.spef
+  }
+  report_worst_slack -max -digits 1
+}
 # Long nets with many loads (the scan enable among them) can miss the slew
 # limit once their wires are extracted. The whole route that follows moves
 # wires, so repair keeps a margin (22 pins of the scan enable and of hold
@@ -322,8 +413,13 @@ foreach inst [$block getInsts] {
 # too, since its kept wire no longer reaches the cell's pin: in F12 four
 # leaves stood open at flops that the repair had sized up (SDFHx1 to
 # SDFHx2, SDFHx2 to SDFHx4), which sign-off's LVS found (S22).
+#
+# So is a branch over the slew target, whose slew comes from its route: in
+# R14 clknet_4_11__leaf_clk_regs had 264 um of wire, mostly M5, to loads
+# 100 um from its driver, and 412.5 ps of slew.
 set rerouted_clocks {}
 if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
+  set rerouted_clocks $slow_branches
   foreach leaf $split_leaves {
     lassign $leaf net driver
     lappend rerouted_clocks $net [$block findNet [$net getName]_leaf$round_tag]

@@ -293,6 +293,15 @@ set hold_cells {
 set eco_setup_margin  5
 set eco_hold_margin   5
 
+# A hold cell on a setup-critical path goes where this much hold slack is
+# left without it at every corner, which leaves room for the hold that
+# the ECO's reroute moves.
+set eco_hold_cell_removal  1
+set eco_hold_cell_spare    20
+
+# Nets changed by the ECO's repairs are read on placement estimates
+set eco_changed_net_estimate  1
+
 # One round only. A second round repairs the first round's misses, but its
 # own full route leaves misses of the same size again (E19 repaired R12 to
 # -27.4 ps, and F11 read -105.4 ps after the route), and it adds 75 minutes
