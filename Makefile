@@ -97,7 +97,7 @@ $$($(1)_dir)/6_grt.odb: $$($(1)_dir)/5_cts.odb flow/global_route.tcl flow/grt_se
 $$($(1)_dir)/7_route.odb: $$($(1)_dir)/6_grt.odb flow/route.tcl $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/route.tcl,7_route)
 
-$$($(1)_dir)/7_eco.odb: $$($(1)_dir)/7_route.odb flow/eco.tcl flow/vt_swap.tcl flow/grt_setup.tcl flow/strip.tcl \
+$$($(1)_dir)/7_eco.odb: $$($(1)_dir)/7_route.odb flow/eco.tcl flow/hold_cells.tcl flow/vt_swap.tcl flow/grt_setup.tcl flow/strip.tcl \
                          $$(FLOW) $$($(1)_settings)
 	$$(call run_stage,$(1),ECO_ROUND=1 $$(OPENROAD) -no_init -exit flow/eco.tcl,7_eco)
 	$$(call run_stage,$(1),ECO_ROUND=2 $$(OPENROAD) -no_init -exit flow/eco.tcl,7_eco_round2)

@@ -63,75 +63,12 @@ if {$eco_global_route eq "incremental"} {
 # --------------------------------------------------------------------------
 # Hold cells on setup-critical paths
 # --------------------------------------------------------------------------
-# Hold cells of the clock tree and global route stages stay when later
-# stages move the clocks and wires. One on a path that misses setup is
-# removed where, at every corner, the hold slack through it exceeds its
-# own delay by eco_hold_cell_spare. R14's worst path, into payload bank 0's
-# write data, carried two HB4 cells of 337 ps at SS with 140.6 ps of hold
-# slack at FF. The hold repair below puts back what the reroute needs.
-proc hold_cell_spare {name corners} {
-  set input  [get_pins $name/A]
-  set output [get_pins $name/Y]
-  set spare 1e30
-  foreach corner $corners {
-    set path [find_timing_paths -path_delay min -through $output -corner $corner]
-    if {$path eq ""} {
-      continue
-    }
-    set input_arrival ""
-    set output_arrival ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {$pin eq $input} {
-        set input_arrival [get_property $point arrival]
-      } elseif {$pin eq $output} {
-        set output_arrival [get_property $point arrival]
-      }
-    }
-    if {$input_arrival eq "" || $output_arrival eq ""} {
-      return -1e30
-    }
-    set spare [expr {min($spare, [get_property $path slack] - ($output_arrival - $input_arrival))}]
-  }
-  return $spare
-}
-
+# R14's worst path, into payload bank 0's write data, carried two HB4 cells
+# of 337 ps at SS with 140.6 ps of hold slack at FF. The hold repair below
+# puts back what the reroute needs.
 if {[info exists eco_hold_cell_removal] && $eco_hold_cell_removal} {
-  set hold_masters [lsort -unique [lmap cell [get_lib_cells $hold_cells] {get_name $cell}]]
-  set candidates {}
-  foreach inst [get_cells -quiet hold*] {
-    if {[get_property $inst ref_name] ni $hold_masters} {
-      continue
-    }
-    set slack [get_property [get_pins [get_full_name $inst]/Y] slack_max]
-    if {$slack < $eco_setup_margin} {
-      lappend candidates [list [get_full_name $inst] $slack]
-    }
-  }
-  set removed_hold_cells 0
-  foreach candidate [lsort -real -index 1 $candidates] {
-    set name [lindex $candidate 0]
-    if {[hold_cell_spare $name $corners] <= $eco_hold_cell_spare} {
-      continue
-    }
-    # The resizer takes hold cells for constrained cells and keeps them
-    set inst [$block findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    if {[llength [$output_net getBTerms]] > 0} {
-      continue
-    }
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    incr removed_hold_cells
-  }
-  puts "Hold cells on setup-critical paths: [llength $candidates], removed: $removed_hold_cells"
+  source flow/hold_cells.tcl
+  remove_spare_hold_cells $eco_setup_margin $eco_hold_cell_spare
 }
 
 # --------------------------------------------------------------------------
