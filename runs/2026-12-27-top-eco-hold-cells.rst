@@ -1,0 +1,139 @@
+.. ==========================================================================
+.. 2026-12-27-top-eco-hold-cells.rst
+.. ECO clock split, hold cells and changed-net estimates
+.. ==========================================================================
+
+=====================================================
+ECO clock split, hold cells and changed-net estimates
+=====================================================
+
+The record of the fast session (Fast-session wire buffers, egress stream
+enable, release build) ended with R14 at -64.4 ps of setup and with its
+ECO E27 at -303.4 ps after a clock leaf split. This record gives the
+cause of that split, two faults of the ECO's repair that the same
+database showed, the flow changes that followed, and the release build
+B6.
+
+1 The clock net that the split took
+===================================
+
+Run I19 read R14's database and SPEF. The net that E27 split,
+``clknet_4_11__leaf_clk_regs``, is not a leaf. Its driver, a BUFx16f at
+(71.7, 279.3) um, drives twelve leaf buffers and one flop
+(``u_dispatch.u_order.slot_used[4]``), all between y = 353 and 392 um, so
+its slew comes from the 100 um between the driver and the group, which
+the route made 264 um long. The tree builder had made the net so at the
+clock tree stage.
+
+.. code-block:: text
+
+   clkbuf_4_11__f_clk_regs/Y      slew  19.4 ps  arrival 690.0 ps
+   clkbuf_leaf_87_clk_regs/A      slew 412.6 ps  arrival 827.2 ps
+   Wire capacitance: 51.5-51.5    largest resistor 1,806.8 ohm
+
+The split put the copy at the middle of the far half of the loads and
+moved the driver to the middle of the near half, about 100 um each from
+the parent net's driver, which then carried 72.5 fF. Commit 06c571a
+splits only nets whose loads are all register clock pins (the tree's
+dummy loads, which drive nothing, count as such), and moves the copy and
+the driver at most 30 um from the driver's place, since the wire's delay
+grows with the square of its length. On R14 the split now takes 14 leaves
+and leaves the branch alone:
+
+.. code-block:: text
+
+   Clock branch not split: clknet_4_11__leaf_clk_regs, 409.1 ps
+   Clock leaves split: 14
+
+The branch keeps its slew. Commit db154d3 routes such a branch again in
+the ECO (its kept wire was the detour), which no run has tried yet.
+
+2 Hold cells on setup-critical paths
+====================================
+
+R14's worst path, into the write data of payload bank 0, carries two HB4
+hold cells of 124.8 ps and 212.7 ps at SS, while the hold slack through
+them is 140.6 ps at FF and 432.4 ps at SS. The global route database had
+them already with 92.5 ps of hold slack at FF (G30 read at FF), so they
+were inserted at the clock tree stage and were no longer needed once the
+routes were known (I23 read G30's database at both corners too). The ECO's setup repair does not remove them, since
+the resizer takes hold cells for constrained cells:
+
+.. code-block:: text
+
+   [WARNING RSZ-0097] Instance hold28129 cannot be removed because it is
+   not a buffer, functions as a feedthrough port buffer, or is constrained
+
+R14 holds 9,815 HB4 cells. Of the 57 whose output has less than the
+ECO's setup margin, 22 keep more than 20 ps of hold slack at both corners
+without them. The new ``flow/hold_cells.tcl`` removes such cells by
+connecting their loads to their input net, hardest setup first, and the
+ECO runs it before its repairs (setting ``eco_hold_cell_removal``). Table
+1 gives the effect read at SS in sessions that saved nothing, on R14 and
+on B5's route R13.
+
+The resizer's own ``remove_buffers`` was tried first (I25). With the hold
+cells usable it removes one, but it refuses every cell whose pin a path
+search has run through, and the spare of each cell is read by such a
+search; ``remove_buffers`` given all names as one list argument matched
+none and removed every buffer of the design (19,552), as it does without
+arguments. The script therefore edits the netlist itself.
+
+.. table:: Table 1. Hold cell removal read on two routes, runs I23 and I24
+
+   =====================  ==========  ==========  ==========  ==========
+   Figure                 R14 before  R14 after   R13 before  R13 after
+   =====================  ==========  ==========  ==========  ==========
+   Hold cells removed     n/a         22          n/a         50
+   Setup WNS (ps)         -64.4       -39.9       -124.0      -124.0
+   Setup TNS (ps)         -1,124.5    -427.3      -1,951.5    -1,016.7
+   Setup endpoints        50          29          75          48
+   Hold WNS (ps)          -39.3       -39.3       -41.4       -41.4
+   Hold TNS (ps)          -2,203.8    -2,203.8    -1,154.3    -1,155.0
+   Hold endpoints         282         282         88          89
+   =====================  ==========  ==========  ==========  ==========
+
+R13's worst path, from ``s_axis_tlast`` into the ingress, has no hold
+cell, so its WNS stays. The same removal in the global route stage, ahead
+of its setup repair, was tried in G32 from C29. It removed 9 of 82 cells
+and the setup repair then stopped:
+
+.. code-block:: text
+
+   Hold cells on setup-critical paths: 82, removed: 9
+   [ERROR EST-0104] inconsistent parasitics state
+
+A netlist edit made after the stage's estimate leaves the estimator with
+nets it cannot account for, and a fresh estimate does not clear them. The
+removal stays in the ECO, which makes its estimate after it.
+
+3 Changed nets on the wire-load model
+=====================================
+
+Every ECO run of the top logs this warning from its first repair on:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The ECO reads the route's SPEF and makes no estimate, so a net that the
+repair changes loses its extraction and is read on the wire-load model,
+which the libraries leave without wire. Run I20 repeated the ECO's
+electrical repair on R14 and routed its result globally: the repair read
+-53.5 ps, and the global routes -134.5 ps, where the same routes of R14
+unchanged read -1.4 ps (I21). An estimate from the global routes under
+the extraction stopped the repair (I21):
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_state.thread_context\[196\]$_DFF_P_/QN' and net '_04024_' at grid
+   (70395, 285855): found route to 1 pins, expected 2
+
+A placement estimate under the extraction (I22) gave no EST-0027, the
+same -53.5 ps after the repair, and +76.8 ps on the global routes of its
+result. The ECO now makes that estimate and reads the SPEF over it
+(setting ``eco_changed_net_estimate``). Made before the ECO's own edits
+of the netlist, the estimate stopped the repair with EST-0104
+(inconsistent parasitics state) in E30, so it is made after
+the hold cell removal and the clock leaf split.
