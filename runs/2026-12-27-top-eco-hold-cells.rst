@@ -54,9 +54,9 @@ the ECO (its kept wire was the detour), which no run has tried yet.
 R14's worst path, into the write data of payload bank 0, carries two HB4
 hold cells of 124.8 ps and 212.7 ps at SS, while the hold slack through
 them is 140.6 ps at FF and 432.4 ps at SS. The global route database had
-them already with 92.5 ps of hold slack at FF (G30 read at FF), so they
-were inserted at the clock tree stage and were no longer needed once the
-routes were known (I23 read G30's database at both corners too). The ECO's setup repair does not remove them, since
+them already with 92.5 ps of hold slack at FF (I23 read G30's database
+at both corners too), so they were inserted before the route and were
+no longer needed once the routes were known. The ECO's setup repair does not remove them, since
 the resizer takes hold cells for constrained cells:
 
 .. code-block:: text
@@ -137,3 +137,35 @@ result. The ECO now makes that estimate and reads the SPEF over it
 of the netlist, the estimate stopped the repair with EST-0104
 (inconsistent parasitics state) in E30, so it is made after
 the hold cell removal and the clock leaf split.
+
+4 Release build B6
+==================
+
+B6 is ``make signoff NUM_CORES=8`` of commit 06c571a in a fresh clone,
+started at 21:21:44, with the bounded leaf split of section 1 and none of
+the changes of sections 2 and 3. The tile's sign-off S28 reads
+``SIGNOFF PASS ppe_tile`` (+9.9 ps, +8.5 ps), as S24 did. Table 2 follows
+the top through its stages beside B5's.
+
+.. table:: Table 2. The top through B5 and B6 (setup at SS, ps)
+
+   ==================  =========  =========
+   Stage               B5         B6
+   ==================  =========  =========
+   Global route        +0.3       -0.4
+   Detailed route      -124.0     -121.2
+   ECO database        n/a        -196.6
+   Final               -99.9      -172.6
+   Sign-off setup      -137.5     -172.6
+   Sign-off hold, FF   -43.9      -25.7
+   ==================  =========  =========
+
+The global route stage ends at -0.4 ps on its saved database, and the
+route loses 121 ps, as B5's did. The worst path of R15 is again the
+write data of payload bank 0 behind three HB4 cells (``hold27951``:
+307.1 ps at SS), the class of section 2. The ECO made it worse: its
+database reads -196.6 ps and TNS -6,674.0 ps, the swaps take it to
+-172.6 ps, and the final F19 keeps that. The ECO's reroute added new
+classes (the egress gate's enable from ``u_egress.walk_busy`` at
+-137.8 ps, the completion slices into the payload addresses at -113.3 ps,
+``s_axis_tlast`` into ``u_ingress.port_beat`` at -102.3 ps).

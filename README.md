@@ -21,67 +21,66 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The release build B5, `make signoff NUM_CORES=8` of
-commit `49bb011` from a fresh clone (record
-runs/2026-12-27-top-fast-session.rst), ran both levels to GDS and
-sign-off in 4 hours 47 minutes. The tile passes in full in both modes
-(`SIGNOFF PASS ppe_tile`, S24; before it S15, S17 and S20). The top reads
-`SIGNOFF OPEN ppe_top` (S25): 25 checks pass, LVS, routing, DRC, IR,
-rtl, macros and levels among them, and four are open: setup -137.5 ps at
-SS on 70 endpoints (from `s_axis_tlast` into the ingress), hold -43.9 ps
-at FF on 110 (dispatch header registers), 139 pins over a slew limit
-(tile inputs over the 150 ps budget, up to 517 ps) and port-register
-skew 68.9 ps against 55.6 ps; the record row is written once the top is
-closed. The project's own checks on B5 (K13) pass except flat timing.
-Every miss stands in signoff/pending with its cause.
+**not signed off**. The latest release build B6, `make signoff
+NUM_CORES=8` of commit `06c571a` from a fresh clone (record
+runs/2026-12-27-top-eco-hold-cells.rst), ran both levels to GDS and
+sign-off in 4 hours 13 minutes. The tile passes in full in both modes
+(`SIGNOFF PASS ppe_tile`, S28; before it S24, S20, S17 and S15). The top
+reads `SIGNOFF OPEN ppe_top` (S29): 25 checks pass, LVS, routing, DRC,
+IR, rtl, macros and levels among them, and four are open: setup
+-172.6 ps at SS on 49 endpoints (the write data of payload bank 0 behind
+hold cells that the routes no longer need), hold -25.7 ps at FF on 21
+and -199.2 ps in shift mode at SS from the AXI4-Lite address inputs, 274
+pins over a slew limit, and port-register skew 61.6 ps against 55.6 ps;
+the record row is written once the top is closed. The project's own
+checks on B6 (K14) pass except flat timing. Every miss stands in
+signoff/pending with its cause. The release build before it, B5 (commit
+`49bb011`), read -137.5 ps and -43.9 ps (S25).
 
-B5 predates three changes of the same session, each judged on a trial.
-The global route stage's own report had read G28 and G31 as closed
-(+0.3 ps), but the fast-corner session after it buffered long wires at
-FF on most of the worst paths, and G28's saved database reads -110.2 ps
-at SS (I15). Since commit `4d27eb5` that session leaves long wires to
-the slow corner's repair and each stage reads its saved database again,
-and since `3f95416` the egress stream registers have no clock gate: the
-trial G30 ends its global route stage at -1.4 ps on its saved database,
-and its route reads -64.4 ps (R14, against -124.0 ps in B5), but its ECO
-split a clock leaf whose copy clocks a register group about 275 ps late,
-and its final reads -275.5 ps (F18, not signed off).
-Since `ef259af` the ECO ends with threshold-voltage swaps, which keep
-every wire because the kit's flavours of a cell share its outline and
-pins (flow/vt_swap.tcl): on B5's ECO database they take setup from
--99.9 ps to -86.0 ps and the endpoints that miss at sign-off from 70 to
-34 (F16, S26), with LVS still clean. The ECO itself still routes every
-signal net again, and its route of the changed nets alone stopped with
-DRT-1231 for the third time (E21). Sign-off's rtl check failed in S22
-and S26 and passed when run again on the same files (S23, S27); B5's
-passed.
+In both builds the global route stage ends near zero on its saved
+database (B6: -0.4 ps) and the route loses about 120 ps; the ECO then
+makes setup worse (B6: -121.2 ps after the route, -196.6 ps after the
+ECO, -172.6 ps after its threshold-voltage swaps). Two faults of the ECO
+were found on the trial route R14 and are fixed after B6. The ECO's
+repairs read the nets that they change on the wire-load model, which has
+no wire (EST-0027), and hold cells inserted before the route stay on
+setup-critical paths whose hold no longer needs them, which the resizer
+does not remove. Since commits `db154d3` and `6d60550` the ECO reads
+changed nets on placement estimates under the extraction and removes
+such hold cells where 20 ps of hold slack remain at both corners
+(flow/hold_cells.tcl): read on R14 at SS, setup TNS goes from
+-1,124.5 ps to -427.3 ps and hold does not move (I23). Commit `06c571a`,
+in B6, bounds the ECO's clock leaf split, which in trial E27 had clocked
+a register group 275 ps late. Sign-off's rtl check failed in S22 and
+S26 and passed when run again on the same files (S23, S27); B5's and
+B6's passed.
 
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
-passed from a fresh clone in 15 minutes 30 seconds on commit `3f95416`
-(run CI22), and on commit `9038939` in 14 minutes 8 seconds (CI23).
+passed from a fresh clone in 13 minutes 41 seconds on commit `6d60550`
+(run CI24), and on commit `9038939` in 14 minutes 8 seconds (CI23).
 
-![ppe_top after the final stage](doc/images/ppe_top_b5.png)
+![ppe_top after the final stage](doc/images/ppe_top_b6.png)
 
-The picture shows the final database of the release build B5 (F15),
+The picture shows the final database of the release build B6 (F19),
 drawn by scripts/layout_image.py from its DEF: the memory column west
 and the column of eight tiles.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +9.9 ps and +8.5 ps (S24, S20; S15, S17: +9.0 and +2.2 ps); top: setup -137.5 ps at SS, hold -3.8 ps at SS and -43.9 ps at FF (S25 on B5's F15; S26 with the swaps: -129.8 ps) | S24, S25, S26 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +9.9 ps and +8.5 ps (S28, S24, S20; S15, S17: +9.0 and +2.2 ps); top: setup -172.6 ps at SS, hold -25.7 ps at FF and -199.2 ps in shift mode at SS (S29 on B6's F19; B5: -137.5 ps and -43.9 ps, S25) | S28, S29, S25 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
 | Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.65%, branches 99.07% (CI13); top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`) | M6, M7, F2, Q1, Q3, CI13 |
-| Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3, K13            |
+| Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles                  | L1, K3, K14            |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
-| Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.85 and 10.90 um at the column ends (B5's final) | K13 |
-| SLVT at most 32% of cells at each level             | tile 0.5%, top 1.9% on B5's final databases | K13                    |
-| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.5% and 33.9% of 41.0 mW on B5's final netlists | K13              |
-| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, B5's final netlists         | K13                    |
-| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S24); top: sign-off's IR check passes (S25), and the own estimate reads VDD 0.85% and VSS 1.05% (share 1.8%) | S24, S25, K13 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S24); top: no marker after the route and the ECO (R13, E24), routing, LVS and DRC pass (S25); the ECO's kept clock wires had left four leaves open in F12 (S22), closed by commit `49bb011` | S24, S25, S22 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S24 in the release build B5; S15, S17, S20); top: `SIGNOFF OPEN` (S25 in B5): 25 checks pass, slack, electrical, clocks (port-register skew) and record open, see signoff/pending | S24, S25 |
+| Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.85 and 10.90 um at the column ends (B6's final) | K14 |
+| SLVT at most 32% of cells at each level             | tile 0.5%, top 2.6% on B6's final databases | K14                    |
+| Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.8% and 34.1% of 41.0 mW on B6's final netlists | K14              |
+| No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, B6's final netlists         | K14                    |
+| Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S28); top: sign-off's IR check passes (S29), and the own estimate reads VDD 0.84% and VSS 1.03% (share 1.8%) | S28, S29, K14 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S28); top: no marker after the route and the ECO (R15, E32), routing, LVS and DRC pass (S29); the ECO's kept clock wires had left four leaves open in F12 (S22), closed by commit `49bb011` | S28, S29, S22 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S28 in the release build B6; S15, S17, S20, S24); top: `SIGNOFF OPEN` (S29 in B6): 25 checks pass, slack, electrical, clocks (port-register skew, clock-pin slew) and record open, see signoff/pending | S28, S29 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
