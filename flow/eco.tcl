@@ -351,12 +351,15 @@ foreach inst [$block getInsts] {
 # leaves stood open at flops that the repair had sized up (SDFHx1 to
 # SDFHx2, SDFHx2 to SDFHx4), which sign-off's LVS found (S22).
 #
-# So is a branch over the slew target, whose slew comes from its route: in
-# R14 clknet_4_11__leaf_clk_regs had 264 um of wire, mostly M5, to loads
+# So is a branch over the slew target where the settings ask for it
+# (eco_branch_reroute), since its slew comes from its route: in R14
+# clknet_4_11__leaf_clk_regs had 264 um of wire, mostly M5, to loads
 # 100 um from its driver, and 412.5 ps of slew.
 set rerouted_clocks {}
 if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires} {
-  set rerouted_clocks $slow_branches
+  if {[info exists eco_branch_reroute] && $eco_branch_reroute} {
+    set rerouted_clocks $slow_branches
+  }
   foreach leaf $split_leaves {
     lassign $leaf net driver
     lappend rerouted_clocks $net [$block findNet [$net getName]_leaf$round_tag]

@@ -295,12 +295,15 @@ set eco_hold_margin   5
 
 # A hold cell on a setup-critical path goes where this much hold slack is
 # left without it at every corner, which leaves room for the hold that
-# the ECO's reroute moves.
-set eco_hold_cell_removal  1
-set eco_hold_cell_spare    20
-
-# Nets changed by the ECO's repairs are read on placement estimates
-set eco_changed_net_estimate  1
+# the ECO's reroute moves. Nets changed by the repairs can be read on
+# placement estimates, and slow clock branches routed again. The three
+# are off: together on B6's route (E35) they left -196.7 ps of setup and
+# -116.8 ps of hold after the swaps, against -172.6 ps and -25.7 ps
+# without them (E33), and no run has yet taken them one at a time.
+set eco_hold_cell_removal     0
+set eco_hold_cell_spare       20
+set eco_changed_net_estimate  0
+set eco_branch_reroute        0
 
 # One round only. A second round repairs the first round's misses, but its
 # own full route leaves misses of the same size again (E19 repaired R12 to
