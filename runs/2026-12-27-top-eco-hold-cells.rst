@@ -169,3 +169,83 @@ database reads -196.6 ps and TNS -6,674.0 ps, the swaps take it to
 classes (the egress gate's enable from ``u_egress.walk_busy`` at
 -137.8 ps, the completion slices into the payload addresses at -113.3 ps,
 ``s_axis_tlast`` into ``u_ingress.port_beat`` at -102.3 ps).
+
+Sign-off S29 on F19 passes 25 checks, LVS, routing, DRC, IR and rtl
+among them (the rtl check passed in 416 s beside the other checks), and
+leaves four open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.17261 ns (at least 0), u_ingress.u_buffer.slot_bank[2]$_DFF_P_/QN
+        to u_payload.u_pay0.u_macro/wd_in[84]; 49 of 23226 endpoints miss
+   fail hold/func/FF: -0.02573 ns (at least 0), disp_header[6]$_DFF_P_/QN to
+        column_disp_header[6]$_DFF_P_/D; 21 of 23224 endpoints miss
+   fail hold/shift/SS: -0.1992 ns (at least 0), s_axil_awaddr[13] to
+        access_address[13]$_DFF_P_/D; 55 of 23233 endpoints miss
+   fail slew/func/SS: 274 pins over; worst place17045/A 1.138 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.061563 ns (at most 0.05555); 9 of 314 port registers over
+   fail slew/func/TT: 94.072 ps (at most 60), access_address[11]$_DFF_P_/CLK; 8 of 9468 pins over
+
+The shift-mode hold miss from the AXI4-Lite inputs grew from -17.7 ps
+on 4 endpoints (S25, ``s_axil_wdata`` into ``access_data``) to -199.2 ps
+on 55. In F19 the registers ``access_address`` are clocked
+through ``clkbuf_1_1_0__34215__leaf``, the ECO's copy of a lite_clk leaf
+that it split (95.8 ps of slew in R15), behind the lite_clk gate whose
+ICGx1 output reads 339.3 ps of slew at SS. The slew miss at
+``place17045/A`` lies behind 70.5 fF of wire from ``wire18618``, which
+carries tile 4's ``cmpl_index[4]`` 81 um west across the column, a net
+that the ECO's fresh route took round a detour. The own checks K14 pass
+except flat timing (func SS setup -172.6 ps on 81 endpoints, func FF
+hold -25.7 ps, shift FF hold -98.9 ps on 38 endpoints); idle power
+reads 12.8% and quarter load 34.1% of 40.95 mW.
+
+5 The new ECO on B6's route
+===========================
+
+Run E35 ran the ECO of commit 6d60550 (the hold cell removal, the
+placement estimates under the extraction and the reroute of slow clock
+branches, with the bounded leaf split) on a copy of B6's route R15, and
+E36 made its swaps. It removed 14 of 21 hold cells and, after its own
+edits, read -68.8 ps where R15 read -121.2 ps; its setup repair then
+started at -68.7 ps on 25 endpoints, where E32's started on 36 after
+the electrical repair on the wire-load model. After its route the picture is worse
+than E32's (Table 3).
+
+.. table:: Table 3. ECO on B6's route R15 (SS setup, FF hold, ps)
+
+   =========================  ==========  ==========
+   Figure                     E32, E33    E35, E36
+   =========================  ==========  ==========
+   Hold cells removed         n/a         14
+   Setup after the reroute    -196.6      -220.8
+   Hold after the reroute     -25.7       -107.5
+   TNS after the reroute      -6,674.0    -17,255.7
+   Setup after the swaps      -172.6      -196.7
+   Hold after the swaps       -25.7       -116.8
+   =========================  ==========  ==========
+
+E35's worst paths are the clock-gating checks of the order table's gates
+(``_61559_/ENA`` at -220.8 ps from ``u_dispatch.u_order.entry_valid``),
+and its hold misses lie on the dispatcher's own registers
+(``u_dispatch.deferred`` from ``u_dispatch.u_order.match_stored``,
+-60.2 ps). On the launch side of the worst path the leaf buffer
+``clkbuf_leaf_92_clk_regs`` takes 253.2 ps, behind
+``clkbuf_4_14__f_clk_regs``, whose net carries 62.2 fF after the ECO
+against 40.7 fF in R15: a split copy of a leaf hangs on it. Both ECOs
+split the same 16 leaves, so which of the three changes moved these
+clocks is not known. Each is a setting of its own since commit fdf0190,
+and all three are off at the top until each has been run alone.
+
+6 Not run, and open
+===================
+
+- The three ECO changes of section 5 were judged together, once.
+- The ECO's leaf split still loads parent nets (E35), and its copies
+  clock the AXI4-Lite address registers in B6's shift-mode hold miss.
+- The global route stage loses about 120 ps to the route in both
+  release builds (B5, B6), and the hold cells inserted before the route
+  are most of the loss on the worst path.
+- The hold cell search marks every pin that it runs through as
+  constrained for the rest of the session (section 2), so the ECO's own
+  repairs cannot remove a buffer on those pins.
+- E35's final F20 was not signed off.

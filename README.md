@@ -41,15 +41,19 @@ In both builds the global route stage ends near zero on its saved
 database (B6: -0.4 ps) and the route loses about 120 ps; the ECO then
 makes setup worse (B6: -121.2 ps after the route, -196.6 ps after the
 ECO, -172.6 ps after its threshold-voltage swaps). Two faults of the ECO
-were found on the trial route R14 and are fixed after B6. The ECO's
-repairs read the nets that they change on the wire-load model, which has
-no wire (EST-0027), and hold cells inserted before the route stay on
-setup-critical paths whose hold no longer needs them, which the resizer
-does not remove. Since commits `db154d3` and `6d60550` the ECO reads
-changed nets on placement estimates under the extraction and removes
-such hold cells where 20 ps of hold slack remain at both corners
-(flow/hold_cells.tcl): read on R14 at SS, setup TNS goes from
--1,124.5 ps to -427.3 ps and hold does not move (I23). Commit `06c571a`,
+were found on the trial route R14. Its repairs read the nets that they
+change on the wire-load model, which has no wire (EST-0027), and hold
+cells inserted before the route stay on setup-critical paths whose hold
+no longer needs them, which the resizer does not remove. Commits
+`db154d3` and `6d60550` add a removal of such hold cells where 20 ps of
+hold slack remain at both corners (flow/hold_cells.tcl), placement
+estimates under the extraction for changed nets, and a reroute of slow
+clock branches. Read on R14 at SS, the removal takes setup TNS from
+-1,124.5 ps to -427.3 ps with hold unchanged (I23), but the three
+together, run as an ECO on B6's route (E35, E36), left -196.7 ps of
+setup and -116.8 ps of hold after the swaps, against -172.6 ps and
+-25.7 ps in B6 itself, so they are off at the top (commit `fdf0190`)
+until each has been run alone. Commit `06c571a`,
 in B6, bounds the ECO's clock leaf split, which in trial E27 had clocked
 a register group 275 ps late. Sign-off's rtl check failed in S22 and
 S26 and passed when run again on the same files (S23, S27); B5's and
@@ -57,8 +61,8 @@ B6's passed.
 
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
-passed from a fresh clone in 13 minutes 41 seconds on commit `6d60550`
-(run CI24), and on commit `9038939` in 14 minutes 8 seconds (CI23).
+passed from a fresh clone in 15 minutes 7 seconds on commit `2a85575`
+(run CI25), and in 13 minutes 41 seconds on commit `6d60550` (CI24).
 
 ![ppe_top after the final stage](doc/images/ppe_top_b6.png)
 
