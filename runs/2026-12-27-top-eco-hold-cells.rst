@@ -248,4 +248,6 @@ and all three are off at the top until each has been run alone.
 - The hold cell search marks every pin that it runs through as
   constrained for the rest of the session (section 2), so the ECO's own
   repairs cannot remove a buffer on those pins.
-- E35's final F20 was not signed off.
+- E35's final F20 was signed off only in part (S30: slack and
+  electrical, setup -196.7 ps on 257 endpoints, hold -116.8 ps at FF,
+  260 slew pins); its clocks check had not ended at landing.

@@ -61,8 +61,8 @@ B6's passed.
 
 The RTL was frozen at commit `7035968` and changed three times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
-passed from a fresh clone in 15 minutes 7 seconds on commit `2a85575`
-(run CI25), and in 13 minutes 41 seconds on commit `6d60550` (CI24).
+passed from a fresh clone in 14 minutes 12 seconds on commit `525a59e`
+(run CI26), and in 15 minutes 7 seconds on commit `2a85575` (CI25).
 
 ![ppe_top after the final stage](doc/images/ppe_top_b6.png)
 
