@@ -46,7 +46,8 @@ and leaves the branch alone:
    Clock leaves split: 14
 
 The branch keeps its slew. Commit db154d3 routes such a branch again in
-the ECO (its kept wire was the detour), which no run has tried yet.
+the ECO (its kept wire was the detour); E35 ran that together with the
+changes of sections 2 and 3 (section 5).
 
 2 Hold cells on setup-critical paths
 ====================================
@@ -132,8 +133,8 @@ the extraction stopped the repair (I21):
 
 A placement estimate under the extraction (I22) gave no EST-0027, the
 same -53.5 ps after the repair, and +76.8 ps on the global routes of its
-result. The ECO now makes that estimate and reads the SPEF over it
-(setting ``eco_changed_net_estimate``). Made before the ECO's own edits
+result. Commit db154d3 makes that estimate in the ECO and reads the SPEF over
+it (setting ``eco_changed_net_estimate``). Made before the ECO's own edits
 of the netlist, the estimate stopped the repair with EST-0104
 (inconsistent parasitics state) in E30, so it is made after
 the hold cell removal and the clock leaf split.
