@@ -251,4 +251,5 @@ and all three are off at the top until each has been run alone.
   repairs cannot remove a buffer on those pins.
 - E35's final F20 was signed off only in part (S30: slack and
   electrical, setup -196.7 ps on 257 endpoints, hold -116.8 ps at FF,
-  260 slew pins); its clocks check had not ended at landing.
+  260 slew pins); its clocks check had not ended when this record was
+  written.
