@@ -164,6 +164,11 @@ prove-slice:
 prove-arbiter:
 	tests/cases/arbiter_equivalence/run.sh
 
+# Ingress write buffer bound under header reads at their full rate
+.PHONY: prove-buffer
+prove-buffer:
+	tests/cases/ingress_buffer_bound/run.sh
+
 ci:
 	$(SIGNOFF) run signoff/ppe_tile.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/ppe_top.toml --only lock,design,bench,mutants,coverage

@@ -164,10 +164,21 @@ shorter than 46 bytes are undefined. A frame shorter than 16 bytes therefore
 has an undefined context index, and its order against every other frame is
 free.
 
-``s_axis_tready`` is lowered only between frames, when fewer than 12
-cells are free, when the header queue is full, while ``CTRL.ENABLE`` is 0
-or while the core is in reset. Once the first beat of a frame is taken,
-every later beat of that frame is taken at the rate that the source offers.
+``s_axis_tready`` is lowered only between frames, and only for these
+reasons:
+
+- fewer than 12 cells are free
+- the header queue is full
+- ``CTRL.ENABLE`` is 0
+- the core is in reset
+- the previous cycle transferred the last beat of a frame of 4m + 1 beats
+  (1 to 16, 65 to 80 or 129 to 144 bytes, and so on) or of a frame longer
+  than 1,536 bytes
+
+The last reason lowers ``s_axis_tready`` for exactly one cycle, after which
+it follows the others again. Frames of 64 bytes and more are still taken at
+line rate. Once the first beat of a frame is taken, every
+later beat of that frame is taken at the rate that the source offers.
 
 A frame longer than 1,536 bytes is written up to its 1,536th byte, dropped
 at its last beat, its cells freed and ``OVERSIZE_FRAMES`` incremented. No

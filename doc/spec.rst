@@ -136,10 +136,10 @@ frees its cells.
 The payload buffer holds 128 cells of 128 bytes (8 beats). A frame occupies
 a chain of at most 12 cells (1,536 bytes), and its first cell is its buffer
 slot. Ingress keeps the free list and the link table. Beat b of cell c is
-placed in bank (b mod 4) at row 2c + b/4, so any three consecutive beats lie
-in three different banks. The transport header starts at frame byte 14, so
-its first 32 bytes always lie in beats 0 to 2, which are read from banks 0,
-1 and 2 in one cycle.
+placed in bank (b mod 4) at row 2c + b/4, so every frame starts in bank 0
+and any four consecutive beats of one frame lie in four different banks.
+The transport header starts at frame byte 14, so its first 32 bytes always
+lie in beats 0 to 2, which are read from banks 0, 1 and 2 in one cycle.
 
 Each bank serves at most one access per cycle. Table 3 gives the priority
 order at a bank.
@@ -155,19 +155,44 @@ order at a bank.
    ========  ====================  ==============================
 
 ``s_axis_tready`` falls only between frames, when fewer than 12 cells are
-free or the header queue is full. A frame longer than 12 cells is written up
-to its twelfth cell and dropped at its last beat, with its cells freed and
-``OVERSIZE_FRAMES`` incremented.
+free or the header queue is full. It also falls for one cycle after the
+last beat of a frame of 4m + 1 beats, which ends in bank 0, because the next
+frame starts in bank 0 (section 2.2). A frame over 1,536 bytes counts as
+ending in bank 0, because the port's beat count stops at beat 96. A frame
+longer than 12 cells is written up to its twelfth cell and dropped at its
+last beat, with its cells freed and ``OVERSIZE_FRAMES`` incremented.
 
 2.2 Ingress write buffer and header records
 -------------------------------------------
 
-The write buffer holds 4 beats. In every cycle it writes each buffered beat
-whose bank is free, so up to four beats, one per bank, can leave in one
-cycle. Deferred header reads take banks 0 to 2 at most in every second
-cycle (section 2.4). In a cycle with a header read only bank 3 can be
-written, and in the next cycle every bank is free. The buffer therefore
-never holds more than two beats, and ingress never stalls in mid-frame.
+The write buffer holds 4 beats. Each beat taken by the port is pushed into
+the buffer in the next cycle, into a slot that is empty at the start of that
+cycle. In every cycle the buffer writes each buffered beat whose bank is
+free, so up to four beats, one per bank, can leave in one cycle. Deferred
+header reads take banks 0 to 2 at most in every second cycle (section 2.4),
+and ingress writes go ahead of egress reads.
+
+No bank receives pushes in two consecutive cycles. Within a frame the beats
+step through the banks in turn. The next frame starts in bank 0, which
+differs from the last bank of the frame before unless that frame has 4m + 1
+beats. After such a frame the port stays idle for one cycle (section 2.1),
+so beats of two frames never reach bank 0 in consecutive cycles.
+
+The buffer therefore holds at most two beats at the start of every cycle,
+in different banks. In a cycle without a header read every buffered beat is
+written, and at most the beat pushed in that cycle remains. In a cycle with
+a header read that one beat may wait, the pushed beat lies in another bank,
+and the next cycle, which has no header read, writes both. A push always
+finds an empty slot, and ingress never stalls in mid-frame. ``make
+prove-buffer`` proves the bound for ``ppe_ingress`` with header reads in
+any pattern that has none in consecutive cycles.
+
+The idle cycle costs no line rate from 64 bytes. A frame of 4m + 1 beats
+(m at least 1) takes 4m + 2 cycles and is at least 64m + 1 bytes long,
+which at 100 Gb/s with 20 bytes of preamble and gap lasts (64m + 21) x
+0.072 = 4.61m + 1.51 cycles or more. The closest case is a 65-byte frame,
+6 cycles against 6.12 at line rate, and a 129-byte frame takes 10 against
+10.73.
 
 A header record is queued for the dispatcher only when the frame's last
 beat has been written into its bank, not at ``tlast``. A record queued at

@@ -54,6 +54,7 @@ module ppe_ingress
   logic                  port_alloc;
   logic                  port_start;
   logic                  start_ok;
+  logic                  bank_gap;
   logic                  cells_ok;
   logic                  queue_ok;
   logic [7:0]            free_after;
@@ -70,13 +71,19 @@ module ppe_ingress
   assign queue_ok = port_start ? queue_after < 3'(QUEUE - 1) : queue_after < 3'(QUEUE);
   assign start_ok = ctrl_enable && cells_ok && queue_ok;
 
+  // s_axis_tready falls for one cycle after a last beat in bank 0, because
+  // the next frame starts in bank 0 and header reads leave that bank free
+  // only in every second cycle. No bank is then pushed in two consecutive
+  // cycles.
+  assign bank_gap = port_take && s_axis_tlast && port_beat[1:0] == 2'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
       port_in_frame <= 1'b0;
       port_beat     <= '0;
     end else begin
-      s_axis_tready <= port_in_frame_next || start_ok;
+      s_axis_tready <= port_in_frame_next || (start_ok && !bank_gap);
       port_in_frame <= port_in_frame_next;
       if (port_take) begin
         if (s_axis_tlast) begin
@@ -319,5 +326,6 @@ module ppe_ingress
   assert property (@(posedge clk) disable iff (!rst_n) !hdr_valid || !tag_busy[read_tag]);
   assert property (@(posedge clk) disable iff (!rst_n) !$past(port_take && !s_axis_tlast) || s_axis_tready);
   assert property (@(posedge clk) disable iff (!rst_n) !reserve || queue_count < 3'(QUEUE));
+  assert property (@(posedge clk) disable iff (!rst_n) !($past(push) && push) || beat_index[1:0] != $past(beat_index[1:0]));
 
 endmodule
