@@ -328,9 +328,9 @@ the stages.
 
 A thread is ready when its previous instruction has left M, so a thread
 issues at most once every 4 cycles and the pipeline needs no bypass and no
-branch prediction. A state load makes its thread not ready until the
-response has been written into the register file, while the other threads
-keep issuing. A state store is posted. A store to the command address
+branch prediction. A state load makes its thread not ready until the cycle
+in which the response is written into the register file, while the other
+threads keep issuing. A state store is posted. A store to the command address
 issues the handler's command and ends the handler. The command enters the
 4-entry command queue and the completion register is loaded in the same
 cycle, but the completion is presented on ``cmpl_`` only after every state
@@ -846,11 +846,16 @@ The state round trip, from a load's X stage to its register-file write, is
 6 cycles: tile output, column, bank, ppe_state output, the crossing back
 into the tile's west-edge input register, and the register-file write. The
 response has no column register of its own. The tile captures it at its
-edge like every other input, so no tile logic follows the port. A thread at ``THREADS`` = 4 issues in every fourth cycle. A load in X
-at cycle 2 is written at cycle 8, so the thread's issue at cycle 4 is lost
-and the issue at cycle 8 reads the loaded value in D at cycle 9. The load
-costs its thread exactly one issue slot. A seventh cycle would cost a second
-slot, so the round trip must not grow.
+edge like every other input. Only the thread's load-wait flag is cleared
+from the port directly, through a compare of the response's thread, so
+that the thread is ready in the cycle of the register-file write.
+
+A thread at ``THREADS`` = 4 issues in every fourth cycle. A load in X at
+cycle 2 is on the tile's port at cycle 7 and is written at the end of
+cycle 8. The thread's issue at cycle 4 is lost. It is fetched again at
+cycle 8 and reads the loaded value in D at cycle 9, after the write, so no
+bypass is needed. The load costs its thread exactly one issue slot. A
+seventh cycle would cost a second slot, so the round trip must not grow.
 
 11.3 Throughput
 ---------------

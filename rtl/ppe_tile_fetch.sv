@@ -130,6 +130,9 @@ module ppe_tile_fetch #(
       end
     end
 
+    // The response clears the wait from the tile's port, a cycle ahead of its
+    // register-file write, so the thread is fetched in the write cycle and
+    // reads the loaded value in D.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         load_wait[t] <= 1'b0;
@@ -139,6 +142,10 @@ module ppe_tile_fetch #(
         load_wait[t] <= 1'b0;
       end
     end
+
+    // A thread has one load outstanding and issues nothing while it waits
+    assert property (@(posedge clk) disable iff (!rst_n)
+      response_hit |-> (load_wait[t] && !retire_hit));
 
     always_ff @(posedge clk) begin
       if (start_hit || retire_hit) begin
