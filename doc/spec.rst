@@ -271,11 +271,32 @@ loop.
 
 The loop uses all 8 cycles, so no register stage may be added to it. A
 completion waits in its tile only until every state store of its thread has
-been accepted. Without contention a store is accepted two cycles after its
-X stage, before the command reaches M, so this wait costs nothing. Time that
-a completion spends behind unaccepted stores, behind other completions or
-behind the every-second-cycle rule is contention and is reported apart from
-the fixed latency.
+been acknowledged. Table 4a gives the cycles of a store in X at cycle c
+without contention.
+
+.. table:: Table 4a. Store acknowledgement
+
+   =====  ====================  =============================================
+   Cycle  Place                 Work
+   =====  ====================  =============================================
+   c      Tile                  Store in X
+   c+1    Tile                  Store in M, request register loaded
+   c+2    Tile, west edge       Request on ``state_req_``, taken into the
+                                top's request slice
+   c+3    ppe_state             Accepted by the bank arbiter,
+                                ``state_ack_`` register loaded
+   c+4    Column, west side     ``state_ack_`` decoded by thread into the
+                                tile's west-edge register
+   c+5    Tile                  Acknowledgement counted by the completion
+                                logic
+   =====  ====================  =============================================
+
+The next instruction of the same thread is in M at cycle c+5 at the
+earliest. Even a store just before the command therefore lets the
+completion register load in the command's M cycle, and the wait costs
+nothing. Time that a completion spends behind unacknowledged stores, behind
+other completions or behind the every-second-cycle rule is contention and
+is reported apart from the fixed latency.
 
 2.6 Dispatch sequence number
 ----------------------------

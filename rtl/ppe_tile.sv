@@ -68,8 +68,7 @@ module ppe_tile #(
   logic                code_we_q;
   logic [7:0]          code_addr_q;
   logic [31:0]         code_data_q;
-  logic                ack_valid_q;
-  logic [THREAD_W-1:0] ack_thread_q;
+  logic [THREADS-1:0]  ack_valid_q;
   logic                rsp_valid_q;
   logic [THREAD_W-1:0] rsp_thread_q;
   logic [31:0]         rsp_data_q;
@@ -171,12 +170,10 @@ module ppe_tile #(
     if (!rst_n) begin
       disp_valid_q <= 1'b0;
       code_we_q    <= 1'b0;
-      ack_valid_q  <= 1'b0;
       rsp_valid_q  <= 1'b0;
     end else begin
       disp_valid_q <= disp_valid;
       code_we_q    <= code_we;
-      ack_valid_q  <= state_ack_valid;
       rsp_valid_q  <= state_rsp_valid;
     end
   end
@@ -207,9 +204,15 @@ module ppe_tile #(
     end
   end
 
+  // Store acknowledgements are decoded by thread ahead of the register, so
+  // the completion logic can count one in the cycle it is captured.
   always_ff @(posedge clk) begin
-    if (state_ack_valid) begin
-      ack_thread_q <= state_ack_thread;
+    if (!rst_n) begin
+      ack_valid_q <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        ack_valid_q[t] <= state_ack_valid && (state_ack_thread == THREAD_W'(t));
+      end
     end
   end
 
@@ -468,7 +471,6 @@ module ppe_tile #(
     .store_valid  (store_issue),
     .store_thread (store_thread),
     .ack_valid    (ack_valid_q),
-    .ack_thread   (ack_thread_q),
     .store_full   (store_full),
     .busy         (disp_valid_q || code_we_q || request_busy),
     .thread_live  (thread_live),

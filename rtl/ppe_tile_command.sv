@@ -24,8 +24,7 @@ module ppe_tile_command #(
 
   input  logic                store_valid,
   input  logic [THREAD_W-1:0] store_thread,
-  input  logic                ack_valid,
-  input  logic [THREAD_W-1:0] ack_thread,
+  input  logic [THREADS-1:0]  ack_valid,
   output logic [THREADS-1:0]  store_full,
 
   input  logic                busy,
@@ -53,6 +52,8 @@ module ppe_tile_command #(
   logic [THREADS-1:0][6:0]         cells;
   logic [THREADS-1:0][2:0]         store_count;
   logic [THREADS-1:0]              stores_clear;
+  logic [THREADS-1:0]              store_last;
+  logic [THREADS-1:0]              stores_done;
   logic [THREADS-1:0]              pending;
   logic [THREADS-1:0]              waiting;
   logic [THREADS-1:0]              eligible;
@@ -141,18 +142,38 @@ module ppe_tile_command #(
     logic decrement;
 
     assign increment = store_valid && (store_thread == THREAD_W'(t));
-    assign decrement = ack_valid && (ack_thread == THREAD_W'(t));
+    assign decrement = ack_valid[t];
 
+    // Zero and one are kept as flags beside the count, so the completion
+    // path starts at a register.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        store_count[t] <= 3'd0;
+        store_count[t]  <= 3'd0;
+        stores_clear[t] <= 1'b1;
+        store_last[t]   <= 1'b0;
       end else if (increment != decrement) begin
-        store_count[t] <= increment ? store_count[t] + 3'd1 : store_count[t] - 3'd1;
+        store_count[t]  <= increment ? store_count[t] + 3'd1 : store_count[t] - 3'd1;
+        stores_clear[t] <= decrement && store_last[t];
+        store_last[t]   <= increment ? stores_clear[t] : (store_count[t] == 3'd2);
       end
     end
 
-    assign stores_clear[t] = store_count[t] == 3'd0;
-    assign store_full[t]   = store_count[t] == 3'd7;
+    assign store_full[t] = store_count[t] == 3'd7;
+
+    // The last acknowledgement counts in the cycle in which it is captured,
+    // so a store just before the command does not hold its completion. A
+    // waiting thread issues no store, so the count cannot rise in that cycle.
+    assign stores_done[t] = stores_clear[t] || (store_last[t] && decrement);
+
+    // Flags agree with the count
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (stores_clear[t] == (store_count[t] == 3'd0)) && (store_last[t] == (store_count[t] == 3'd1)));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(decrement && stores_clear[t]));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(increment && waiting[t]));
   end
 
   // --------------------------------------------------------------------------
@@ -167,7 +188,7 @@ module ppe_tile_command #(
     end
   end
 
-  assign eligible        = waiting & stores_clear;
+  assign eligible        = waiting & stores_done;
   assign completion_load = !cmpl_valid && (|eligible);
   assign release_thread  = cmpl_valid && cmpl_ready;
 
