@@ -92,10 +92,10 @@ The two clocks are synchronous and every path between them is timed.
 
 The divider is held in its no-pulse state while the internal core reset is
 asserted, so ``lite_clk`` stops during ``rst_n``. That period lengthens, and
-no period ever shortens. The phase after every ``rst_n`` release is fixed:
-``lite_clk`` rises at the end of the second core cycle after the internal
-core reset is released (two core edges after ``rst_n`` rises), and every
-second cycle after that.
+no period ever shortens. The phase after every ``rst_n`` release is fixed.
+``lite_clk`` first rises on the fourth ``core_clk`` rising edge after
+``rst_n`` rises, two edges after the internal release, and on every second
+edge after that.
 ``lite_phase`` is high in exactly the core cycles that end on a ``lite_clk``
 rising edge, so a host master on ``clk`` can sample and drive AXI4-Lite on
 those edges.
@@ -253,10 +253,10 @@ Byte address      Access       Content
 ================  ===========  ================================================
 0x000 to 0x01F    load         Header window, byte i = frame byte 14 + i,
                                little-endian words as in RISC-V
-0x020             load         Frame length in bytes
-0x024             load         Context index
-0x100             load, store  Message state word 0 (context bits 31:0)
-0x104             load, store  Message state word 1 (context bits 63:32)
+0x020 to 0x023    load         Frame length in bytes
+0x024 to 0x027    load         Context index
+0x100 to 0x103    load, store  Message state word 0 (context bits 31:0)
+0x104 to 0x107    load, store  Message state word 1 (context bits 63:32)
 0x200 to 0x203    store        Command: bits 1:0 of the stored register are
                                the operation
 other             load         Reads 0
@@ -268,8 +268,8 @@ alignment rules of RV32 with the low address bits. A misaligned LW reads
 the aligned word below, and a misaligned LH reads the halfword of that word
 that address bit 1 selects (LH at 0x005 reads bytes 4 and 5). A load from
 message state reads the whole word, then extracts bytes or halfwords as the
-load type says. A store to message state writes the whole 32-bit word
-whatever its width (use SW).
+load type says. A store of any width in 0x100 to 0x107 writes the whole
+register into the word that address bit 2 selects.
 
 A state load stalls its thread until the word is written to its
 destination register. Other threads keep issuing. A state store is posted.
@@ -302,16 +302,19 @@ completion, and sees every state store of the completed handler.
 
 The AXI4-Lite slave takes one access at a time. It accepts a write when
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high, raising
-``awready`` and ``wready`` together. When a read and a write are both
-presented in the same cycle, the write is taken first. Writes are
-acknowledged only after they are done in the core domain. Accesses to
-unmapped addresses, reads of write-only regions and writes to read-only
-registers answer SLVERR and change nothing. A register address must match
-exactly, so an unaligned register address is unmapped. In the CODE,
-CODE_ALL and STATE regions the address bits below the word are ignored.
-CTRL bits other than bit 0 are ignored on write and read as 0, and the
-unnamed STATUS bits read as 0. A write answered with SLVERR because
-``rst_n`` was asserted during it may or may not have taken effect.
+``awready`` and ``wready`` together. In each lite cycle in which the slave
+is free, it takes a write if one is offered and otherwise a read, and the
+matching ready signals rise in the next lite cycle. Writes are acknowledged
+only after they are done in the core domain. Accesses to unmapped
+addresses, reads of write-only regions and writes to read-only registers
+answer SLVERR and change nothing. A register address must match exactly,
+so an unaligned register address is unmapped. In the CODE, CODE_ALL and
+STATE regions the address bits below the word are ignored. CTRL bits other
+than bit 0 are ignored on write and read as 0, and the unnamed STATUS bits
+read as 0. A write answered with SLVERR because ``rst_n`` was asserted
+during it may or may not have taken effect. Such a write can take effect
+in the first cycles after the release, before the slave accepts another
+access.
 
 5.2 Address map
 ---------------
@@ -322,10 +325,16 @@ Table 7 gives the host address map (byte addresses).
 Address          Access  Name                   Content
 ===============  ======  =====================  ================================================
 0x0000           R       ID                     0x50504531
-0x0004           RW      CTRL                   Bit 0 ENABLE (reset 0): frames are accepted
-                                                only while 1
+0x0004           RW      CTRL                   Bit 0 ENABLE (reset 0). Ingress takes frames
+                                                while it is 1. Clearing it stops ingress at
+                                                the next frame boundary, and frames already
+                                                taken are handled and sent as their commands
+                                                say.
 0x0008           R       STATUS                 Bit 0 IDLE, bits 15:8 free cells (0 to 128),
-                                                bits 21:16 live ordering entries (0 to 32)
+                                                bits 21:16 live ordering entries (0 to 32).
+                                                A frame's cells count as free once egress has
+                                                read them from the banks, before the frame
+                                                has left.
 0x0010           R       RX_FRAMES              Frames taken by ingress, oversize included
 0x0014           R       FORWARD_FRAMES         Frames sent with tdest 0
 0x0018           R       DELIVER_FRAMES         Frames sent with tdest 1
@@ -337,7 +346,9 @@ Address          Access  Name                   Content
 0x8000-0x8FFF    RW      STATE                  Context addr[11:3], word addr[2]
 ===============  ======  =====================  ================================================
 
-Counters are 32 bits, wrap, and are cleared by ``rst_n`` alone. STATUS.IDLE
+Counters are 32 bits, wrap, and are cleared by ``rst_n`` alone.
+RX_FRAMES and OVERSIZE_FRAMES count at a frame's last beat into ingress,
+and FORWARD_FRAMES and DELIVER_FRAMES at its last beat out. STATUS.IDLE
 is 1 when no frame is in the buffer, no ordering entry is live and egress
 holds no frame. A STATE write takes effect as one access in the order of
 section 3.3 and is acknowledged once the row is written. CODE writes to a
@@ -410,10 +421,12 @@ strobes with no ready.
   same time as the completion is loaded, and the queue holds 4 commands.
   A handler whose command finds the queue full stalls until a slot frees.
 - Completions are taken one at a time. A tile may hold several.
-- The tile sends its state requests in program order, and the arbiter
-  accepts one tile's requests in that order. A thread has at most one load
-  outstanding. Responses carry their thread and may return to one tile in
-  any order across threads.
+- The tile sends each thread's state requests in that thread's program
+  order, and the order across threads is free. The arbiter accepts one
+  tile's requests in the order sent. A thread has at most one load
+  outstanding. A response or acknowledgement may come any number of cycles
+  after its request is taken, one at the least. Responses carry their
+  thread and may return to one tile in any order across threads.
 - ``cmpl_idle`` is registered. The top stops the tile's clock only while
   ``cmpl_idle`` is 1 and no dispatch, code write, response or
   acknowledgement for the tile is on its way.

@@ -211,9 +211,12 @@ An arriving header record is compared with every valid entry in one cycle.
 On a hit the frame is appended to the entry's list. On a miss a free entry
 is allocated and the frame is dispatched to a free thread. New frames go to
 the lowest-numbered tile that has a free thread, so that idle tiles stay
-clock-gated at partial load. The header record waits in its queue while the
+clock-gated at partial load. The header record waits in the dispatcher's
+header register, and the records behind it in the header queue, while the
 ordering table is full, while a miss finds no free thread or while a hit
-finds the deferred queue full.
+finds the deferred queue full. With every ordering entry and deferred node
+in use, ingress therefore takes at most 69 frames (32 handled, 32 deferred,
+1 in the dispatcher and 4 queued).
 
 Each dispatch carries its table index, and each completion returns it, so a
 completion updates its entry by index without a search. If the entry's list
