@@ -359,7 +359,9 @@ Address          Access  Name                   Content
 
 Counters are 32 bits, wrap, and are cleared by ``rst_n`` alone.
 RX_FRAMES and OVERSIZE_FRAMES count at a frame's last beat into ingress,
-and FORWARD_FRAMES and DELIVER_FRAMES at its last beat out. STATUS.IDLE
+and FORWARD_FRAMES and DELIVER_FRAMES at its last beat out. DROP_FRAMES
+and ILLEGAL_FRAMES count when egress starts the command, which is after
+every command that egress took before it has started. STATUS.IDLE
 is 1 when no frame is in the buffer, no ordering entry is live and egress
 holds no frame. A STATE write takes effect as one access in the order of
 section 3.3 and is acknowledged once the row is written. CODE writes to a
