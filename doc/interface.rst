@@ -116,9 +116,10 @@ rst_n        16 core cycles   Clears ingress, dispatcher, state arbiter, egress,
                               control registers, counters and all tiles. Forces
                               every tile clock on. Holds s_axis_tready,
                               m_axis_tvalid, m_axis_tlast and m_axis_tdest
-                              low. The AXI4-Lite slave accepts no
-                              new transfer. lite_clk stops. An outstanding
-                              access ends with SLVERR, taken after the release.
+                              low. lite_clk stops. The AXI4-Lite slave
+                              starts no access in the core domain, and an
+                              outstanding access is answered after the
+                              release.
 axil_rst_n   8 lite cycles    Clears the AXI4-Lite slave. An access already
              (16 core)        handed to the core domain completes there whole,
                               and its response is discarded. The slave keeps
@@ -134,10 +135,31 @@ SRAM contents, the code stores and message state are not cleared by either
 reset. Neither reset cuts a frame cleanly on the stream ports, so
 ``rst_n`` must also reset both AXI4-Stream partners.
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while the internal core
-reset is asserted, and ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are low while either internal reset is asserted.
+reset is asserted. ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low while the internal lite reset is asserted,
+from the cycle in which ``axil_rst_n`` falls.
+
+``rst_n`` moves the AXI4-Lite readies only at lite_clk edges, so the host
+and the slave see the same handshake at every edge. While lite_clk is
+stopped, the readies keep the value that they took at the last edge before
+it stopped, which may be high, and no transfer takes place. Counting the
+lite_clk edges from the restart after the release, the slave behaves as
+follows:
+
+- An access that is outstanding when ``rst_n`` is asserted is answered with
+  SLVERR, or with its normal response if the core domain finished it before
+  the reset. This includes an access taken at the last edge before lite_clk
+  stops.
+- A handshake at the first edge takes an access that was offered before the
+  reset. It is answered with SLVERR and never reaches the core domain.
+- The SLVERR response is raised at the first or the second edge and stays
+  valid until the host takes it.
+- The readies are low at the second and third edges. A new access can be
+  taken from the fourth edge.
+- An access cut by ``rst_n`` is not started again in the core domain after
+  the release.
 
 ``lite_phase`` is low from the first clock edge of ``rst_n`` and follows
 the divider from the release.

@@ -493,13 +493,29 @@ and payload) are not cleared by either reset.
 ``rst_n`` alone clears ingress, the dispatcher, ppe_state, egress, the
 control registers, the counters and every tile. It forces every tile clock
 on while asserted and holds ``s_axis_tready`` and ``m_axis_tvalid`` low.
-The AXI4-Lite slave is not reset, but while the core is in reset it accepts
-no transfer, and it answers an access that was outstanding at the core
-reset with SLVERR and ignores any late response. Host writes are
+The AXI4-Lite slave is not reset. It answers an access that was
+outstanding at the core reset with SLVERR, unless the core domain had
+finished it, and it ignores any late response. Host writes are
 acknowledged only after they are done in the core domain, so the reset
 never loses a write that was reported as done. Neither reset cuts a frame
 cleanly on the stream ports, so ``rst_n`` must also reset both AXI4-Stream
 partners.
+
+The slave's readies and its own acceptance of a transfer carry no core
+reset term. A ready cut by the asynchronous reset would reach the host and
+the slave's state register through paths that are not timed against each
+other, and a reset just before a lite_clk edge could then leave the host
+waiting for a response that never comes. The slave sees the core reset
+only through ``csr_active``, a core_clk register in ppe_csr that is low
+from the first core edge of ``rst_n`` until one core cycle after the
+slave's own synchronizer of the core reset releases, two lite_clk edges
+after lite_clk restarts. A lite_clk register could not serve, because
+lite_clk stops during the reset and such a register would hold its old
+value at the first edge after the restart. While ``csr_active`` is low the
+slave takes no new access from idle, ends a waiting access with SLVERR, and
+ppe_csr starts no access, so an access cut by the reset is not done again
+after the release. A handshake at a lite_clk edge around the reset is
+therefore always answered, with SLVERR where the reset cut the access.
 
 ``axil_rst_n`` alone clears the AXI4-Lite slave. A host access that was
 already handed to the core domain completes there whole, and its response

@@ -8,7 +8,6 @@ module ppe_axil
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
 
   // AXI4-Lite slave
   input  logic [15:0] s_axil_awaddr,
@@ -65,20 +64,20 @@ module ppe_axil
   assign write_offered = s_axil_awvalid && s_axil_wvalid;
   assign read_offered  = s_axil_arvalid;
 
-  // Either synchronized reset cuts the readies as soon as it asserts,
-  // because the state behind them only clears on the next edge.
-  logic ports_live;
-
-  assign ports_live     = rst_n && core_rst_n;
-  assign s_axil_awready = (state == WRITE_ACCEPT) && ports_live;
-  assign s_axil_wready  = (state == WRITE_ACCEPT) && ports_live;
-  assign s_axil_arready = (state == READ_ACCEPT) && ports_live;
+  // The readies and the slave's own acceptance take no core reset term, so
+  // that the host and the slave see the same handshake at every lite_clk
+  // edge. The core reset reaches them only through csr_active and the state
+  // register. The lite reset still cuts the readies at once, because it
+  // also resets the host's master.
+  assign s_axil_awready = (state == WRITE_ACCEPT) && rst_n;
+  assign s_axil_wready  = (state == WRITE_ACCEPT) && rst_n;
+  assign s_axil_arready = (state == READ_ACCEPT) && rst_n;
 
   logic write_taken;
   logic read_taken;
 
-  assign write_taken = (state == WRITE_ACCEPT) && core_rst_n && write_offered;
-  assign read_taken  = (state == READ_ACCEPT) && core_rst_n && read_offered;
+  assign write_taken = (state == WRITE_ACCEPT) && write_offered;
+  assign read_taken  = (state == READ_ACCEPT) && read_offered;
 
   // ------------------------------------------------------------------------
   // Control
@@ -111,13 +110,13 @@ module ppe_axil
           state <= read_taken ? WAIT : IDLE;
         end
 
-        // A core reset ends the access with SLVERR. The core drops the
-        // access in its reset, so no late answer can follow. lite_clk stops
-        // during the core reset, so the reset is seen through the slave's
-        // own synchronizer, which asserts at once and releases two lite_clk
-        // edges after the core.
+        // A core reset ends the access with SLVERR. csr_active is low from
+        // the first core edge of rst_n until after the second lite_clk edge
+        // that follows the release, so every lite_clk edge of the reset
+        // sees it. The core drops the access in its reset and starts no
+        // access while csr_active is low, so no late answer can follow.
         WAIT: begin
-          if (!core_rst_n) begin
+          if (!csr_active) begin
             state          <= RESPOND;
             response_error <= 1'b1;
           end else if (access_ack) begin
@@ -161,11 +160,11 @@ module ppe_axil
   logic        read_done;
   logic [31:0] read_data;
 
-  assign read_done = (state == WAIT) && !access_write && (access_ack || !core_rst_n);
+  assign read_done = (state == WAIT) && !access_write && (access_ack || !csr_active);
 
   always_ff @(posedge clk) begin
     if (read_done) begin
-      read_data <= core_rst_n ? access_rdata : 32'd0;
+      read_data <= csr_active ? access_rdata : 32'd0;
     end
   end
 

@@ -69,9 +69,9 @@ module ppe_clkrst (
     .rst_n_out (lite_rst_n)
   );
 
-  // The host port sees the core reset through its own lite_clk
-  // synchronizer. Its readies then start no path on core_clk, and they
-  // still fall with rst_n at once because the assertion is asynchronous.
+  // The host port's copy of the core reset releases on lite_clk, two
+  // lite_clk edges after lite_clk restarts. ppe_csr holds csr_active low
+  // until then.
   ppe_sync u_core_lite_sync (
     .clk       (lite_clk),
     .rst_n_in  (rst_n),

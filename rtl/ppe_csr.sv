@@ -8,6 +8,7 @@ module ppe_csr
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_lite_rst_n,
 
   // Access from the lite domain
   input  logic        access_req,
@@ -139,7 +140,7 @@ module ppe_csr
   logic code_access;
   logic state_access;
 
-  assign start        = (state == IDLE) && access_req;
+  assign start        = (state == IDLE) && access_req && csr_active;
   assign code_access  = access_write && (code_space || code_all_space);
   assign state_access = state_space;
 
@@ -213,11 +214,15 @@ module ppe_csr
   assign csr_busy   = (state != IDLE);
   assign host_valid = (state == STATE_REQUEST);
 
+  // csr_active is the host port's view of the core reset. It follows the
+  // lite domain's copy of the reset, so it stays low until two lite_clk
+  // edges after lite_clk restarts, and an access cut by the reset is not
+  // started again after the release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_active <= 1'b0;
     end else begin
-      csr_active <= 1'b1;
+      csr_active <= core_lite_rst_n;
     end
   end
 
