@@ -153,13 +153,11 @@ follows:
   the reset. This includes an access taken at the last edge before lite_clk
   stops.
 - A handshake at the first edge takes an access that was offered before the
-  reset. It is answered with SLVERR and never reaches the core domain.
+  reset. It is answered with SLVERR.
 - The SLVERR response is raised at the first or the second edge and stays
   valid until the host takes it.
 - The readies are low at the second and third edges. A new access can be
   taken from the fourth edge.
-- An access cut by ``rst_n`` is not started again in the core domain after
-  the release.
 
 ``lite_phase`` is low from the first clock edge of ``rst_n`` and follows
 the divider from the release.

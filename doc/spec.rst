@@ -561,10 +561,11 @@ slave's own synchronizer of the core reset releases, two lite_clk edges
 after lite_clk restarts. A lite_clk register could not serve, because
 lite_clk stops during the reset and such a register would hold its old
 value at the first edge after the restart. While ``csr_active`` is low the
-slave takes no new access from idle, ends a waiting access with SLVERR, and
-ppe_csr starts no access, so an access cut by the reset is not done again
-after the release. A handshake at a lite_clk edge around the reset is
-therefore always answered, with SLVERR where the reset cut the access.
+slave takes no new access from idle and ends a waiting access with SLVERR.
+A handshake at a lite_clk edge around the reset is therefore always
+answered, with SLVERR where the reset cut the access. ppe_csr can still
+carry out such an access in the first cycles after its own release, and
+the slave then ignores its answer.
 
 ``axil_rst_n`` alone clears the AXI4-Lite slave. A host access that was
 already handed to the core domain completes there whole, and its response
@@ -598,11 +599,9 @@ code buses hold no reset and are flushed one edge after the dispatcher and
 ppe_csr are cleared. The ``cmpl_``, ``cmd_`` and state request slices are
 cleared at the first edge. These give at most 3 core cycles, so 16 cycles leave a margin of five
 times. lite_clk stops during ``rst_n``, so the AXI4-Lite slave ends an access
-that was outstanding at the core reset with SLVERR at the first lite_clk
-edges after the release, while its own synchronizer of the core reset
-still holds it. If ``rst_n`` falls in a core cycle that ends on a lite_clk
-edge, the slave raises the SLVERR response at that edge, and it stays valid
-through the reset until the host takes it after the release. The length of ``rst_n`` does not matter there.
+that was outstanding at the core reset with SLVERR at the first or second
+lite_clk edge after the release, while ``csr_active`` still holds it. The
+length of ``rst_n`` does not matter there.
 
 The need for ``axil_rst_n`` is one lite_clk edge to clear the slave and
 one more to settle its handshake outputs. lite_clk runs during

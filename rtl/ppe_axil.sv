@@ -112,9 +112,8 @@ module ppe_axil
 
         // A core reset ends the access with SLVERR. csr_active is low from
         // the first core edge of rst_n until after the second lite_clk edge
-        // that follows the release, so every lite_clk edge of the reset
-        // sees it. The core drops the access in its reset and starts no
-        // access while csr_active is low, so no late answer can follow.
+        // that follows the release, so the first edge after the restart
+        // sees it. An answer of the core domain that comes later is ignored.
         WAIT: begin
           if (!csr_active) begin
             state          <= RESPOND;

@@ -140,7 +140,7 @@ module ppe_csr
   logic code_access;
   logic state_access;
 
-  assign start        = (state == IDLE) && access_req && csr_active;
+  assign start        = (state == IDLE) && access_req;
   assign code_access  = access_write && (code_space || code_all_space);
   assign state_access = state_space;
 
@@ -216,8 +216,7 @@ module ppe_csr
 
   // csr_active is the host port's view of the core reset. It follows the
   // lite domain's copy of the reset, so it stays low until two lite_clk
-  // edges after lite_clk restarts, and an access cut by the reset is not
-  // started again after the release.
+  // edges after lite_clk restarts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_active <= 1'b0;
