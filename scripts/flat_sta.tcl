@@ -27,7 +27,7 @@ set mode   [setting MODE func]
 if {$corner ni {slow fast}} {
   stop "CORNER must be slow or fast, not $corner"
 }
-set check [expr {$corner eq "slow" ? "max" : "min"}]
+set corner_name $kit_corner_tag($corner)
 
 # TRIAL=1 lets a run go on without parasitics, and the results say so.
 set trial [expr {[setting TRIAL 0] eq "1"}]
@@ -181,10 +181,13 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 # Slack by path group
 # --------------------------------------------------------------------------
-# Path ends go into the timer's own groups: one for each capturing clock,
-# one for asynchronous checks and one for unclocked path delays. TNS sums at
-# most END_COUNT ends a group, and is marked where a group reaches it.
+# Setup and hold are both read at each corner, since hold can fail at the
+# slow corner too. Path ends go into the timer's own groups: one for each
+# capturing clock, one for asynchronous checks and one for unclocked path
+# delays. TNS sums at most END_COUNT ends a group, and is marked where a
+# group reaches it.
 set end_count [setting END_COUNT 100000]
+set checks {max setup min hold}
 
 proc group_of {path_end} {
   if {[$path_end is_path_delay]} {
@@ -202,37 +205,46 @@ proc group_of {path_end} {
   return [get_name [$path_end target_clk]]
 }
 
-set worst {}
-foreach path_end [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
-  set group [group_of $path_end]
-  set slack [expr {1e12 * [$path_end slack]}]
-  if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
-    dict set worst $group $slack
-  }
-}
-if {![dict size $worst]} {
-  stop "no timed path"
-}
-
-set tns {}
-set failing {}
-foreach path_end [find_timing_paths -path_delay $check -group_path_count $end_count \
-                    -endpoint_path_count 1 -slack_max 0] {
-  set slack [expr {1e12 * [$path_end slack]}]
-  if {$slack < 0} {
-    set group [group_of $path_end]
-    dict set tns $group [expr {[dict exists $tns $group] ? [dict get $tns $group] + $slack : $slack}]
-    dict incr failing $group
-  }
-}
-
 set rows {}
-foreach group [lsort [dict keys $worst]] {
-  set slack [dict get $worst $group]
-  set total [expr {[dict exists $tns $group] ? [dict get $tns $group] : 0.0}]
-  set count [expr {[dict exists $failing $group] ? [dict get $failing $group] : 0}]
-  lappend rows [list $group $slack $total $count [expr {$count >= $end_count ? "at least" : ""}]]
-  if {$slack < 0} {
+set totals {}
+foreach {check role} $checks {
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
+    set group [group_of $path_end]
+    set slack [expr {1e12 * [$path_end slack]}]
+    if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+      dict set worst $group $slack
+    }
+  }
+  if {![dict size $worst]} {
+    stop "no timed path for $role"
+  }
+
+  set tns {}
+  set failing {}
+  set failing_ends {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count $end_count \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set slack [expr {1e12 * [$path_end slack]}]
+    if {$slack < 0} {
+      set group [group_of $path_end]
+      dict set tns $group [expr {[dict exists $tns $group] ? [dict get $tns $group] + $slack : $slack}]
+      dict incr failing $group
+      dict set failing_ends [get_full_name [$path_end pin]] 1
+    }
+  }
+
+  set role_worst [tcl::mathfunc::min {*}[dict values $worst]]
+  set role_total 0.0
+  foreach group [lsort [dict keys $worst]] {
+    set slack [dict get $worst $group]
+    set total [expr {[dict exists $tns $group] ? [dict get $tns $group] : 0.0}]
+    set count [expr {[dict exists $failing $group] ? [dict get $failing $group] : 0}]
+    set role_total [expr {$role_total + $total}]
+    lappend rows [list $role $group $slack $total $count [expr {$count >= $end_count ? "at least" : ""}]]
+  }
+  lappend totals [list $role $role_worst $role_total [dict size $failing_ends]]
+  if {$role_worst < 0} {
     incr failures
   }
 }
@@ -254,28 +266,30 @@ proc in_tile {pin} {
 
 set path_count [setting PATH_COUNT 5]
 set crossing {}
-foreach direction {input output} {
-  set boundary {}
-  foreach tile $tiles {
-    foreach pin [get_pins -of_objects $tile -filter "direction == $direction"] {
-      if {[$pin port_name] ne "clk"} {
-        lappend boundary $pin
+foreach {check role} $checks {
+  foreach direction {input output} {
+    set boundary {}
+    foreach tile $tiles {
+      foreach pin [get_pins -of_objects $tile -filter "direction == $direction"] {
+        if {[$pin port_name] ne "clk"} {
+          lappend boundary $pin
+        }
       }
     }
-  }
-  set found [find_timing_paths -path_delay $check -through $boundary \
-               -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $found]} {
-    lappend notes "no timed path passes a tile $direction"
-    incr failures
-  }
-  foreach path_end [lrange $found 0 [expr {$path_count - 1}]] {
-    set start [[[$path_end path] start_path] pin]
-    set end   [$path_end pin]
-    set from  [expr {[in_tile $start] ? "tile" : "top"}]
-    set to    [expr {[in_tile $end] ? "tile" : "top"}]
-    lappend crossing [list "$from to $to" [expr {1e12 * [$path_end slack]}] \
-                        [get_full_name $start] [get_full_name $end]]
+    set found [find_timing_paths -path_delay $check -through $boundary \
+                 -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $found]} {
+      lappend notes "no $role path passes a tile $direction"
+      incr failures
+    }
+    foreach path_end [lrange $found 0 [expr {$path_count - 1}]] {
+      set start [[[$path_end path] start_path] pin]
+      set end   [$path_end pin]
+      set from  [expr {[in_tile $start] ? "tile" : "top"}]
+      set to    [expr {[in_tile $end] ? "tile" : "top"}]
+      lappend crossing [list $role "$from to $to" [expr {1e12 * [$path_end slack]}] \
+                          [get_full_name $start] [get_full_name $end]]
+    }
   }
 }
 
@@ -307,19 +321,21 @@ if {$unconstrained > 0} {
 #
 # The SDC counts port delays from the mean clock arrival at the registers
 # that it finds. Here those include the tiles' registers, which a top read
-# with tile models does not see, so the two means are compared.
+# with tile models does not see, so the two means are compared, on late
+# arrivals at the slow corner and early ones at the fast corner.
+set side [expr {$corner eq "slow" ? "max" : "min"}]
 set arrivals {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set place [expr {[in_tile $pin] ? "tile" : "top"}]
   set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise $check]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
       set latency [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
       if {[dict exists $found $clock]} {
-        set latency [tcl::mathfunc::$check [dict get $found $clock] $latency]
+        set latency [tcl::mathfunc::$side [dict get $found $clock] $latency]
       }
       dict set found $clock $latency
     }
@@ -341,7 +357,7 @@ if {[llength $unclocked]} {
 # Results
 # --------------------------------------------------------------------------
 puts ""
-puts [format "%-16s %s" "Mode, corner" "$mode, $corner ([expr {$check eq "max" ? "setup" : "hold"}])"]
+puts [format "%-16s %s" "Mode, corner" "$mode, $corner_name"]
 puts [format "%-16s %s" "Constraints" $sdc_file]
 puts [format "%-16s %s" "Parasitics" [expr {$parasitics ? "$top_spef, $tile_spef" : "none, trial run"}]]
 puts [format "%-16s %d" "Unconstrained" $unconstrained]
@@ -352,16 +368,23 @@ foreach note $notes {
 }
 
 puts ""
-puts [format "%-16s %12s %14s %10s" "Path group" "WNS (ps)" "TNS (ps)" "Failing"]
-foreach row $rows {
-  lassign $row group slack total count bound
-  puts [format "%-16s %12.1f %14.1f %10d %s" $group $slack $total $count $bound]
+puts [format "%-6s %-6s %-6s %12s %14s %10s" "Mode" "Corner" "Check" "WNS (ps)" "TNS (ps)" "Failing"]
+foreach row $totals {
+  lassign $row role slack total count
+  puts [format "%-6s %-6s %-6s %12.1f %14.1f %10d" $mode $corner_name $role $slack $total $count]
 }
 
 puts ""
-puts [format "%-12s %10s  %-50s %s" "Crossing" "Slack (ps)" "Startpoint" "Endpoint"]
+puts [format "%-6s %-16s %12s %14s %10s" "Check" "Path group" "WNS (ps)" "TNS (ps)" "Failing"]
+foreach row $rows {
+  lassign $row role group slack total count bound
+  puts [format "%-6s %-16s %12.1f %14.1f %10d %s" $role $group $slack $total $count $bound]
+}
+
+puts ""
+puts [format "%-6s %-12s %10s  %-50s %s" "Check" "Crossing" "Slack (ps)" "Startpoint" "Endpoint"]
 foreach row $crossing {
-  puts [format "%-12s %10.1f  %-50s %s" {*}$row]
+  puts [format "%-6s %-12s %10.1f  %-50s %s" {*}$row]
 }
 
 puts ""
