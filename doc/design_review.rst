@@ -81,9 +81,12 @@ changed as stated. Table 1 lists the findings on the first plan.
        write buffer.
      - ``scripts/completion_loop.sh``, a monitor around the testbench
        that times every deferred release in all twelve runs, most of them
-       beside ingress and egress traffic. An uncontended release over 8
-       cycles fails its run, and the worst is printed as
-       ``FIGURE completion_loop_max_cycles`` (8 on the RTL)
+       beside ingress and egress traffic, and a release behind a handler
+       that stores state right before its command. A release is contended
+       only where the state port, the dispatcher or another completion held
+       it. An uncontended release over 8 cycles fails its run, and the
+       worst is printed as ``FIGURE completion_loop_max_cycles``. It is 9
+       on the current RTL, behind the store, so the check fails there
    * - R7
      - The divider can start in either of two core cycles after reset, so
        the host's lite_clk edge can be 1,111 ps off and a port path timed

@@ -43,6 +43,15 @@ module ppe_loop_tb;
   logic                  header_read;
   logic [BANKS-1:0]      ingress_write;
   logic                  egress_read;
+  logic [TILES-1:0]      head_valid;
+  logic [TILES-1:0]      head_take;
+  logic [TILES-1:0]      head_write;
+  logic [TILES-1:0][1:0] head_thread;
+  logic [TILES-1:0]      head_bank;
+  logic [1:0]            write_back;
+  logic [1:0]            stage_host;
+  logic [1:0][TILES-1:0] stage_tile;
+  logic [1:0][1:0]       stage_thread;
 
   assign core_rst_n    = bench.dut.core_rst_n;
   assign pop           = bench.dut.u_dispatch.pop;
@@ -52,6 +61,15 @@ module ppe_loop_tb;
   assign header_read   = bench.dut.hrd_valid;
   assign ingress_write = bench.dut.wr_valid;
   assign egress_read   = bench.dut.rd_valid;
+  assign head_valid    = bench.dut.u_state.head_valid[TILES-1:0];
+  assign head_take     = bench.dut.u_state.head_take[TILES-1:0];
+  assign head_write    = bench.dut.u_state.head_write[TILES-1:0];
+  assign head_thread   = bench.dut.u_state.head_thread;
+  assign head_bank     = bench.dut.u_state.head_bank[TILES-1:0];
+  assign write_back    = bench.dut.u_state.write_back;
+  assign stage_host    = bench.dut.u_state.stage_host;
+  assign stage_tile    = bench.dut.u_state.stage_tile;
+  assign stage_thread  = bench.dut.u_state.stage_thread;
 
   for (genvar t = 0; t < TILES; t++) begin : g_probe
     assign push_valid[t]    = bench.dut.g_tile[t].u_tile.command_push;
@@ -70,13 +88,16 @@ module ppe_loop_tb;
   // Loop records, one per tile thread
   // ------------------------------------------------------------------------
 
-  bit         open_record [TILES][THREADS];
-  bit         popped      [TILES][THREADS];
-  bit         traffic     [TILES][THREADS];
-  logic [3:0] causes      [TILES][THREADS];
-  longint     push_cycle  [TILES][THREADS];
-  int         stores_now  [TILES][THREADS];
-  int         stores_prior[TILES][THREADS];
+  bit         open_record  [TILES][THREADS];
+  bit         popped       [TILES][THREADS];
+  bit         traffic      [TILES][THREADS];
+  logic [3:0] causes       [TILES][THREADS];
+  longint     push_cycle   [TILES][THREADS];
+  int         stores_now   [TILES][THREADS];
+  int         stores_prior [TILES][THREADS];
+  int         stores_queued[TILES][THREADS];
+  bit         stores_met   [TILES][THREADS];
+  bit         met_prior    [TILES][THREADS];
 
   longint     last_completion;
   longint     last_read;
@@ -112,6 +133,9 @@ module ppe_loop_tb;
         popped[t][h] = 0;
         stores_now[t][h] = 0;
         stores_prior[t][h] = 0;
+        stores_queued[t][h] = 0;
+        stores_met[t][h] = 0;
+        met_prior[t][h] = 0;
       end
   endfunction
 
@@ -126,6 +150,18 @@ module ppe_loop_tb;
         $sformatf("contended %0d (stores %0d, completions %0d, header reads %0d, pauses %0d)", contended_count,
                   cause_count[CAUSE_STORES], cause_count[CAUSE_COMPLETION], cause_count[CAUSE_READ],
                   cause_count[CAUSE_PAUSE])};
+  endfunction
+
+  // The tile's oldest state request waits at its bank in this cycle for a
+  // reason other than the write-back of the thread's own store, which is
+  // the design's own latency and no contention.
+  function automatic bit held_by_others(int tile, int thread);
+    int bank;
+    if (head_valid[tile] !== 1'b1 || head_take[tile] === 1'b1)
+      return 0;
+    bank = int'(head_bank[tile]);
+    return !(write_back[bank] === 1'b1 && stage_host[bank] === 1'b0 && stage_tile[bank][tile] === 1'b1
+             && int'(stage_thread[bank]) == thread);
   endfunction
 
   function automatic void close_loop(int tile, int thread, longint now);
@@ -179,7 +215,7 @@ module ppe_loop_tb;
           traffic[t][h] = 0;
           push_cycle[t][h] = now;
           causes[t][h] = '0;
-          causes[t][h][CAUSE_STORES] = stores_prior[t][h] != 0;
+          causes[t][h][CAUSE_STORES] = stores_prior[t][h] != 0 && met_prior[t][h];
           causes[t][h][CAUSE_COMPLETION] = last_completion >= now - 2;
           causes[t][h][CAUSE_READ] = last_read >= now - 2;
           causes[t][h][CAUSE_PAUSE] = last_pause >= now - 2;
@@ -198,6 +234,8 @@ module ppe_loop_tb;
               causes[t][thread][CAUSE_READ] = 1;
             if (room !== 1'b1)
               causes[t][thread][CAUSE_PAUSE] = 1;
+            if (stores_queued[t][thread] != 0 && held_by_others(t, thread))
+              causes[t][thread][CAUSE_STORES] = 1;
             if (own_pop)
               popped[t][thread] = 1;
           end
@@ -218,17 +256,27 @@ module ppe_loop_tb;
           open_record[t][h] = 0;
         end
 
-      // Stores of each thread not yet acknowledged at the tile's west edge.
-      // The tile counts an acknowledgement one cycle after its port and
-      // frees the completion one cycle after that, so the record takes the
-      // count as it stood two cycles before its command reached M.
+      // Stores of each thread not yet acknowledged at the tile's west edge,
+      // and whether one of them waited behind another request of the state
+      // port. The tile counts an acknowledgement one cycle after its port
+      // and frees the completion one cycle after that, so the record takes
+      // both as they stood two cycles before its command reached M.
       for (int t = 0; t < TILES; t++)
         for (int thread = 0; thread < THREADS; thread++) begin
           stores_prior[t][thread] = stores_now[t][thread];
-          if (store_valid[t] === 1'b1 && int'(store_thread[t]) == thread)
+          met_prior[t][thread] = stores_met[t][thread];
+          if (stores_queued[t][thread] != 0 && held_by_others(t, thread))
+            stores_met[t][thread] = 1;
+          if (store_valid[t] === 1'b1 && int'(store_thread[t]) == thread) begin
             stores_now[t][thread]++;
+            stores_queued[t][thread]++;
+          end
+          if (head_take[t] === 1'b1 && head_write[t] === 1'b1 && int'(head_thread[t]) == thread)
+            stores_queued[t][thread]--;
           if (ack_valid[t] === 1'b1 && int'(ack_thread[t]) == thread)
             stores_now[t][thread]--;
+          if (stores_now[t][thread] == 0)
+            stores_met[t][thread] = 0;
         end
 
       if ((|cmpl_valid) === 1'b1)
@@ -237,6 +285,47 @@ module ppe_loop_tb;
         last_read = now;
       if (room !== 1'b1)
         last_pause = now;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Store right ahead of the command
+  // ------------------------------------------------------------------------
+
+  // No bench run releases a frame behind a handler that stores state right
+  // before its command with nothing else running, so the workload run gets
+  // that case in its idle phase, once no frame and no host access has been
+  // seen for 64 cycles. The run's closing checks of counters and state
+  // cover both frames.
+  initial begin
+    rv_program handler;
+    tb_frame   first;
+    tb_frame   second;
+    int        quiet;
+
+    #1;
+    if (bench.test_name == "workload") begin
+      wait (bench.accept_cycles.size() > 0);
+      quiet = 0;
+      while (quiet < 64) begin
+        @(negedge bench.clk);
+        if (bench.u_source.backlog() == 0 && bench.board.outstanding == 0 && !bench.host_pending)
+          quiet++;
+        else
+          quiet = 0;
+      end
+
+      handler = new("tail store");
+      handler.delay();
+      handler.put(rv_sw(0, 0, 'h100));
+      handler.put(rv_sb(0, 0, 'h200));
+      bench.load_program(handler);
+
+      first = bench.make_frame(60, bench.id_for(5), OP_FORWARD, 0, 20);
+      second = bench.make_frame(60, bench.id_for(5), OP_FORWARD, 0, 0);
+      bench.send(first);
+      bench.send(second);
+      bench.settle(1500);
     end
   end
 
