@@ -171,7 +171,8 @@ ci:
 	$(MAKE) ppe_tile-views ppe_top-synth VIEW_STAGE=4_place
 	$(MAKE) ppe_tile-check
 	$(SIGNOFF) run signoff/ppe_tile.toml --early $(ppe_tile_dir)/4_place.odb
-	$(SIGNOFF) run signoff/ppe_top.toml --early $(ppe_top_dir)/1_synth.v
+	$(MAKE) ppe_top-views VIEW_STAGE=4_place
+	$(SIGNOFF) run signoff/ppe_top.toml --early $(ppe_top_dir)/4_place.odb
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -183,8 +184,9 @@ ci:
 # The tile's sign-off runs while the top builds, with TILE_SIGNOFF_JOBS
 # jobs beside the top's NUM_CORES threads. The top's levels check reads
 # the tile's report from the build folder, so the top's sign-off waits
-# for it. The own checks read only the final databases, and run beside
-# the top's sign-off; their output is printed once both have ended.
+# for it. The own checks and the top's views read only the final
+# databases, and run beside the top's sign-off. Their output is printed
+# once all have ended.
 TILE_SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) ppe_top-synth & synth=$$!; \
@@ -199,9 +201,11 @@ signoff:
 	wait $$tile || status=1; \
 	cat $(BUILD)/signoff/ppe_tile.out; \
 	$(MAKE) -k checks > $(BUILD)/signoff/checks.out 2>&1 & checks=$$!; \
+	$(MAKE) ppe_top-views > $(BUILD)/signoff/views.out 2>&1 & views=$$!; \
 	$(SIGNOFF) run signoff/ppe_top.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(BUILD)/signoff/ppe_top || status=1; \
 	wait $$checks || status=1; \
-	cat $(BUILD)/signoff/checks.out; \
+	wait $$views || status=1; \
+	cat $(BUILD)/signoff/checks.out $(BUILD)/signoff/views.out; \
 	exit $$status
 
 CHECKS := scan-tile scan-top reset-tile reset-top flat-timing clock-trees slvt floorplan-figures \

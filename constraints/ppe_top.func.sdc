@@ -44,7 +44,11 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # --------------------------------------------------------------------------
 # Port electrical
 # --------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without the driving cell, because
+# write_timing_model would count its delay into every arc of the model.
+if {![info exists ::views_ideal_drive]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

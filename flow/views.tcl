@@ -55,7 +55,12 @@ close $handle
 # and in every view but the fast one (hold) its setup values grow by what
 # the pin's worst setup slack loses at the budget slew, so that the model
 # holds for any slew up to the budget.
-set clock_ports [lmap source [get_property [get_clocks] sources] {get_full_name $source}]
+set clock_ports {}
+foreach clock [get_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set budget_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} {
