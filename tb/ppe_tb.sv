@@ -354,14 +354,11 @@ module ppe_tb;
     // Ports closed while in reset
     if (core_reset_low >= 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail("s_axis_tready or m_axis_tvalid not low while rst_n is asserted");
-    // Both synchronizers assert at once, so the readies fall in the cycle
-    // in which either reset falls.
+    // The lite synchronizer asserts at once, so the readies fall in the
+    // cycle in which axil_rst_n falls.
     if (lite_reset_low >= 1
         && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
       fail($sformatf("AXI4-Lite ready high in cycle %0d of axil_rst_n", lite_reset_low));
-    if (core_reset_low >= 1
-        && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-      fail($sformatf("AXI4-Lite ready high in cycle %0d of rst_n", core_reset_low));
 
     // lite_phase low from the first edge of rst_n, then on its schedule
     if (!rst_n && core_reset_edges > 0) begin
@@ -399,6 +396,67 @@ module ppe_tb;
     rvalid_last = s_axil_rvalid;
     rresp_last = s_axil_rresp;
     rdata_last = s_axil_rdata;
+  end
+
+  // ------------------------------------------------------------------------
+  // AXI4-Lite outputs between clock edges
+  // ------------------------------------------------------------------------
+
+  // The host samples the slave only at lite_clk edges and rst_n does not
+  // reset it, so a ready that falls with rst_n between two edges can make
+  // the two sides disagree on a handshake. Every change of a ready or a
+  // response valid is therefore timed exactly. It must come at a rising
+  // edge of clk that ends a cycle with lite_phase high, unless axil_rst_n,
+  // which resets the host as well, is asserted.
+  realtime edge_time;
+  bit      edge_is_lite;
+  bit      phase_in_cycle;
+  realtime output_moves[$];
+  string   output_names[$];
+
+  initial begin
+    edge_time = -1.0ns;
+    edge_is_lite = 0;
+    phase_in_cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+    edge_is_lite = phase_in_cycle;
+  end
+
+  function automatic void note_move(string name, logic value);
+    if (!core_released || axil_rst_n !== 1'b1 || $isunknown(value))
+      return;
+    output_moves.push_back($realtime);
+    output_names.push_back(name);
+  endfunction
+
+  always @(s_axil_awready)
+    note_move("s_axil_awready", s_axil_awready);
+  always @(s_axil_wready)
+    note_move("s_axil_wready", s_axil_wready);
+  always @(s_axil_arready)
+    note_move("s_axil_arready", s_axil_arready);
+  always @(s_axil_bvalid)
+    note_move("s_axil_bvalid", s_axil_bvalid);
+  always @(s_axil_rvalid)
+    note_move("s_axil_rvalid", s_axil_rvalid);
+
+  // Moves in the low half of the cycle are judged after the next rising edge
+  always @(negedge clk) begin
+    realtime since;
+    foreach (output_moves[i]) begin
+      since = output_moves[i] - edge_time;
+      if (since < 0)
+        since += period_ns * 1ns;
+      if (since != 0 || !edge_is_lite)
+        fail($sformatf("%s changed %0.0f ps after a rising edge of clk, expected only at lite_clk edges",
+                       output_names[i], since / 1ps));
+    end
+    output_moves.delete();
+    output_names.delete();
+    phase_in_cycle = (lite_phase === 1'b1);
   end
 
   // ------------------------------------------------------------------------
@@ -1037,6 +1095,108 @@ module ppe_tb;
   endtask
 
 
+  // ------------------------------------------------------------------------
+  // Short frames under deferred releases
+  // ------------------------------------------------------------------------
+
+  // Beat b of a frame goes to bank b mod 4, so a frame that ends in bank 0
+  // followed at once by another frame puts two beats in a row into bank 0,
+  // and a run of one-beat frames puts every beat there. Three quarters of
+  // the frames are 16 bytes, on 28 contexts whose handlers run for 12
+  // instructions, so most frames are deferred and released by header reads
+  // of banks 0 to 2. Every tenth step sends a 69-byte frame (last beat in
+  // bank 0), two 16-byte frames and a 72-byte frame, back to back.
+  task automatic short_frame_mix(int frames);
+    tb_frame groups[$];
+    int      lengths[4] = '{69, 16, 16, 72};
+    int      unbroken;
+
+    load_program(handler_library::program_countdown(5));
+    for (int i = 0; i < frames; i++) begin
+      if (i % 10 == 0)
+        foreach (lengths[k]) begin
+          groups.push_back(make_frame(lengths[k], id_for(dice.below(28)), OP_FORWARD));
+          send(groups[$]);
+        end
+      send(make_frame(dice.percent(75) ? 16 : dice.range(17, 100), id_for(dice.below(28)), OP_FORWARD));
+    end
+    drain();
+
+    unbroken = 0;
+    for (int g = 0; g + 3 < groups.size(); g += 4) begin
+      bit gapless = 1;
+      for (int k = 1; k < 4; k++)
+        if (groups[g + k].start_cycle != groups[g + k - 1].end_cycle + 1)
+          gapless = 0;
+      unbroken += gapless;
+    end
+    $display("NOTE short frame mix: %0d of %0d groups of 69, 16, 16 and 72 bytes taken without a gap", unbroken,
+             groups.size() / 4);
+    check_counters();
+    check_states();
+  endtask
+
+  // The same four frames timed into a burst of releases. 28 handlers of 42
+  // instructions start together, each with one deferred frame behind it,
+  // so from about 180 cycles after the start their completions pop a frame
+  // in every second cycle for 56 cycles. The group starts 172 cycles after
+  // the start plus one cycle per trial, so it meets the header reads in
+  // both phases.
+  task automatic release_burst_sweep(int trials);
+    int      lengths[4] = '{69, 16, 16, 72};
+    tb_frame frame;
+    longint  start;
+
+    load_program(handler_library::program_countdown(20));
+    for (int trial = 0; trial < trials; trial++) begin
+      start = slot_after(24);
+      for (int c = 0; c < 28; c++) begin
+        frame = make_frame(16, id_for(c), OP_FORWARD);
+        frame.not_before = start;
+        send(frame);
+      end
+      for (int c = 0; c < 28; c++)
+        send(make_frame(16, id_for(c), OP_FORWARD));
+      foreach (lengths[k]) begin
+        frame = make_frame(lengths[k], id_for(28 + k), OP_FORWARD);
+        frame.not_before = (k == 0) ? start + 172 + trial : 0;
+        send(frame);
+      end
+      settle(3000);
+    end
+    check_counters();
+  endtask
+
+  // Frames of 64 bytes and more on many contexts, offered back to back,
+  // must be taken at least at line rate (20 bytes of preamble and gap per
+  // frame at 100 Gb/s), whatever their last bank.
+  task automatic line_rate_burst(int frames, int shortest, int longest);
+    tb_frame first;
+    tb_frame last;
+    real     wire_ns;
+    longint  taken_cycles;
+    real     allowed;
+
+    wire_ns = 0.0;
+    for (int i = 0; i < frames; i++) begin
+      last = make_frame(dice.range(shortest, longest), id_for(100 + i % 64), OP_FORWARD);
+      if (i == 0) begin
+        first = last;
+        first.not_before = slot_after(16);
+      end
+      wire_ns += (last.length() + 20) * 8 / 100.0;
+      send(last);
+    end
+    settle();
+    taken_cycles = last.end_cycle - first.start_cycle + 1;
+    allowed = wire_ns / period_ns;
+    $display("NOTE %0d frames of %0d to %0d bytes taken in %0d cycles, line rate %0.1f cycles", frames, shortest,
+             longest, taken_cycles, allowed);
+    if (taken_cycles > allowed)
+      fail($sformatf("%0d frames of %0d to %0d bytes taken in %0d cycles, line rate allows %0.1f", frames,
+                     shortest, longest, taken_cycles, allowed));
+  endtask
+
   task automatic test_ordering();
     logic [31:0] status;
     longint      first_out;
@@ -1093,6 +1253,14 @@ module ppe_tb;
     end
     check_counters();
     check_states();
+
+    // Short frames and line rate
+    short_frame_mix(600);
+    release_burst_sweep(24);
+    line_rate_burst(40, 65, 65);
+    line_rate_burst(60, 64, 200);
+    drain();
+    check_counters();
 
     ordering_cases();
   endtask
@@ -1493,6 +1661,69 @@ module ppe_tb;
     finish_isa_phase(frames);
   endtask
 
+  // ------------------------------------------------------------------------
+  // Handler pace
+  // ------------------------------------------------------------------------
+
+  // Twenty 64-byte frames of one context back to back, so that each frame
+  // waits for its predecessor's completion. The spacing at egress is then
+  // the handler's own time plus the completion loop. It is read from frame
+  // 8 on, when ingress has finished and nothing else shares the banks.
+  task automatic handler_pace(int plain, int loads, int stores, int expected, int context_index);
+    tb_frame frames[20];
+    longint  start;
+    longint  spacing;
+    longint  shortest;
+    longint  longest;
+    string   name;
+
+    name = "handler";
+    repeat (plain) name = {name, " ADDI,"};
+    repeat (loads) name = {name, " LW,"};
+    repeat (stores) name = {name, " SW,"};
+    name = {name, " SB"};
+    load_program(handler_library::program_pace(plain, loads, stores));
+    prepare_contexts(context_index, 1);
+    start = slot_after(16);
+    foreach (frames[i]) begin
+      frames[i] = make_frame(64, id_for(context_index), OP_FORWARD);
+      frames[i].not_before = start;
+      send(frames[i]);
+    end
+    wait_left(frames[19], 4000);
+    settle();
+    if (!leave_at.exists(frames[19].serial))
+      return;
+
+    shortest = 1 << 30;
+    longest = 0;
+    for (int i = 8; i < 20; i++) begin
+      spacing = leave_at[frames[i].serial] - leave_at[frames[i - 1].serial];
+      shortest = (spacing < shortest) ? spacing : shortest;
+      longest = (spacing > longest) ? spacing : longest;
+    end
+    $display("NOTE %s: %0d to %0d cycles from frame to frame, expected %0d", name, shortest, longest,
+             expected);
+    if (shortest != expected || longest != expected)
+      fail($sformatf("%s: %0d to %0d cycles from frame to frame, expected %0d", name, shortest, longest,
+                     expected));
+  endtask
+
+  // Each instruction takes one issue slot of 4 cycles. A state load costs
+  // its thread exactly one slot more, and a store just before the command
+  // costs nothing beyond its own slot, because it is accepted before the
+  // command reaches M.
+  task automatic pace_cases();
+    handler_pace(1, 0, 0, 15, 400);
+    handler_pace(2, 0, 0, 19, 401);
+    handler_pace(0, 1, 0, 19, 402);
+    handler_pace(0, 2, 0, 27, 403);
+    handler_pace(0, 0, 1, 15, 404);
+    handler_pace(0, 0, 2, 19, 405);
+    check_counters();
+    check_states();
+  endtask
+
   task automatic test_isa();
     logic [31:0] table_words[$];
     rv_program   handler;
@@ -1566,6 +1797,8 @@ module ppe_tb;
     if (model.illegal_frames - illegal_before != table_hits)
       fail($sformatf("model counted %0d illegal handlers of %0d", model.illegal_frames - illegal_before,
                      table_hits));
+
+    pace_cases();
   endtask
 
   // ========================================================================
@@ -1739,10 +1972,14 @@ module ppe_tb;
     $display("NOTE host %0s takes %0d core cycles from valid to response", is_write ? "write" : "read", length);
   endtask
 
-  task automatic reset_after(int delay, int which);
+  // The reset falls offset after a rising edge of clk. The access starts
+  // DRIVE_DELAY after an edge, which counts as delay 0.
+  task automatic reset_after(int delay, int which, realtime offset);
     if (delay > 0) begin
       repeat (delay) @(posedge clk);
-      #(DRIVE_DELAY);
+      #(offset);
+    end else begin
+      #(offset - DRIVE_DELAY);
     end
     case (which)
       0: core_reset(0);
@@ -1756,15 +1993,16 @@ module ppe_tb;
   // edges after the release. The first edge after the release ends cycle 3,
   // so the master takes the answer at the edge that ends cycle 3, 5 or 7 and
   // is done 4 to 8 cycles after the release cycle.
-  function automatic void check_answer_time(int k, string kind, logic [1:0] resp, longint done_cycle);
+  function automatic void check_answer_time(string moment, string kind, logic [1:0] resp, longint done_cycle);
     longint after = done_cycle - core_release_cycle;
     if (resp === RESP_SLVERR && (after < 4 || after > 8))
-      fail($sformatf("%s with rst_n in its cycle %0d answered SLVERR %0d cycles after the release", kind, k,
+      fail($sformatf("%s with rst_n in its cycle %s answered SLVERR %0d cycles after the release", kind, moment,
                      after));
   endfunction
 
   // Reset in cycle k of a host write, OKAY only when the write landed
-  task automatic write_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
+  task automatic write_under_reset(int k, int which, int index, realtime offset, ref int okays,
+                                   ref int errors_seen);
     logic [31:0] old0 = dice.next();
     logic [31:0] old1 = dice.next();
     logic [31:0] fresh = dice.next();
@@ -1776,6 +2014,7 @@ module ppe_tb;
     bit          aborted;
     longint      start_cycle;
     longint      done_cycle;
+    string       moment = $sformatf("%0d, %0.0f ps after its edge", k, offset / 1ps);
 
     set_state(index, old0, old1);
     fork
@@ -1783,43 +2022,45 @@ module ppe_tb;
                       start_cycle, done_cycle);
       begin
         wait (s_axil_awvalid === 1'b1);
-        reset_after(k, which);
+        reset_after(k, which, offset);
       end
     join
     wait_cycles(4);
     host_read(state_address(index, 0), value0);
     host_read(state_address(index, 1), value1);
     if (value1 !== old1)
-      fail($sformatf("reset in cycle %0d of a write to context %0d word 0 changed word 1", k, index));
+      fail($sformatf("reset in cycle %s of a write to context %0d word 0 changed word 1", moment, index));
     if (which == 0 && !aborted)
-      check_answer_time(k, "write", write_resp, done_cycle);
+      check_answer_time(moment, "write", write_resp, done_cycle);
     if (aborted) begin
       if (which == 0)
-        fail($sformatf("write with rst_n in its cycle %0d never answered", k));
+        fail($sformatf("write with rst_n in its cycle %s never answered", moment));
       if (value0 !== old0 && value0 !== fresh)
-        fail($sformatf("write cut by a reset in cycle %0d left 0x%08h", k, value0));
+        fail($sformatf("write cut by a reset in cycle %s left 0x%08h", moment, value0));
     end else if (write_resp === RESP_OKAY) begin
       okays++;
       if (value0 !== fresh)
-        fail($sformatf("write answered OKAY with a reset in its cycle %0d, but reads 0x%08h", k, value0));
+        fail($sformatf("write answered OKAY with a reset in its cycle %s, but reads 0x%08h", moment, value0));
     end else if (write_resp === RESP_SLVERR) begin
       errors_seen++;
       if (value0 !== old0 && value0 !== fresh)
-        fail($sformatf("write answered SLVERR in cycle %0d left 0x%08h", k, value0));
+        fail($sformatf("write answered SLVERR in cycle %s left 0x%08h", moment, value0));
     end else begin
-      fail($sformatf("write with a reset in cycle %0d answered %s", k, resp_name(write_resp)));
+      fail($sformatf("write with a reset in cycle %s answered %s", moment, resp_name(write_resp)));
     end
     model.write_state(index, 0, value0);
   endtask
 
   // Reset in cycle k of a host read, OKAY only with the right data
-  task automatic read_under_reset(int k, int which, int index, ref int okays, ref int errors_seen);
+  task automatic read_under_reset(int k, int which, int index, realtime offset, ref int okays,
+                                  ref int errors_seen);
     logic [31:0] value;
     logic [1:0]  write_resp;
     logic [1:0]  read_resp;
     bit          aborted;
     longint      start_cycle;
     longint      done_cycle;
+    string       moment = $sformatf("%0d, %0.0f ps after its edge", k, offset / 1ps);
 
     set_state(index, dice.next(), dice.next());
     fork
@@ -1827,23 +2068,23 @@ module ppe_tb;
                       start_cycle, done_cycle);
       begin
         wait (s_axil_arvalid === 1'b1);
-        reset_after(k, which);
+        reset_after(k, which, offset);
       end
     join
     if (which == 0 && !aborted)
-      check_answer_time(k, "read", read_resp, done_cycle);
+      check_answer_time(moment, "read", read_resp, done_cycle);
     if (aborted) begin
       if (which == 0)
-        fail($sformatf("read with rst_n in its cycle %0d never answered", k));
+        fail($sformatf("read with rst_n in its cycle %s never answered", moment));
     end else if (read_resp === RESP_OKAY) begin
       okays++;
       if (value !== model.state[index][0])
-        fail($sformatf("read answered OKAY with a reset in its cycle %0d returned 0x%08h, expected 0x%08h", k,
+        fail($sformatf("read answered OKAY with a reset in its cycle %s returned 0x%08h, expected 0x%08h", moment,
                        value, model.state[index][0]));
     end else if (read_resp === RESP_SLVERR) begin
       errors_seen++;
     end else begin
-      fail($sformatf("read with a reset in cycle %0d answered %s", k, resp_name(read_resp)));
+      fail($sformatf("read with a reset in cycle %s answered %s", moment, resp_name(read_resp)));
     end
   endtask
 
@@ -1860,10 +2101,11 @@ module ppe_tb;
   endtask
 
   task automatic test_reset_core();
-    int write_length;
-    int read_length;
-    int okays;
-    int errors_seen;
+    int      write_length;
+    int      read_length;
+    int      okays;
+    int      errors_seen;
+    realtime offsets[2] = '{DRIVE_DELAY, period_ns * 0.75 * 1ns};
 
     load_program(handler_library::program_main());
     prepare_contexts(0, 16);
@@ -1884,20 +2126,23 @@ module ppe_tb;
       settle_and_check();
     end
 
-    // rst_n in each cycle of a host write and of a host read
+    // rst_n in each cycle of a host write and of a host read, early in the
+    // cycle and a quarter period before its closing edge
     measure_access(1, 400, write_length);
     measure_access(0, 400, read_length);
     okays = 0;
     errors_seen = 0;
-    for (int k = 0; k <= write_length + 3; k++)
-      write_under_reset(k, 0, 400 + k % 64, okays, errors_seen);
+    foreach (offsets[j])
+      for (int k = 0; k <= write_length + 3; k++)
+        write_under_reset(k, 0, 400 + k % 64, offsets[j], okays, errors_seen);
     $display("NOTE writes under rst_n: %0d OKAY, %0d SLVERR", okays, errors_seen);
     if (errors_seen == 0)
       fail("no host write was caught outstanding by rst_n");
     okays = 0;
     errors_seen = 0;
-    for (int k = 0; k <= read_length + 3; k++)
-      read_under_reset(k, 0, 400 + k % 64, okays, errors_seen);
+    foreach (offsets[j])
+      for (int k = 0; k <= read_length + 3; k++)
+        read_under_reset(k, 0, 400 + k % 64, offsets[j], okays, errors_seen);
     $display("NOTE reads under rst_n: %0d OKAY, %0d SLVERR", okays, errors_seen);
     if (errors_seen == 0)
       fail("no host read was caught outstanding by rst_n");
@@ -1938,7 +2183,7 @@ module ppe_tb;
     errors_seen = 0;
     for (int k = 0; k <= read_length + 3; k++) begin
       first = 440 + 2 * (k % 8);
-      read_under_reset(k, 1, first, okays, errors_seen);
+      read_under_reset(k, 1, first, DRIVE_DELAY, okays, errors_seen);
       host_read(state_address(first + 16, 0), value);
       if (value !== model.state[first + 16][0])
         fail($sformatf("first read after axil_rst_n returned 0x%08h, expected 0x%08h (the cut read's word is 0x%08h)",
@@ -1947,7 +2192,7 @@ module ppe_tb;
 
     // axil_rst_n in each cycle of a STATE write, leaving the old or the new word
     for (int k = 0; k <= write_length + 3; k++)
-      write_under_reset(k, 1, 470 + 2 * (k % 8), okays, errors_seen);
+      write_under_reset(k, 1, 470 + 2 * (k % 8), DRIVE_DELAY, okays, errors_seen);
 
     expect_register(REG_CTRL, 1, "CTRL after axil_rst_n");
     drain(40000);
@@ -1956,9 +2201,10 @@ module ppe_tb;
   endtask
 
   task automatic test_reset_both();
-    int read_length;
-    int okays;
-    int errors_seen;
+    int      read_length;
+    int      okays;
+    int      errors_seen;
+    realtime offset;
 
     load_program(handler_library::program_main());
     prepare_contexts(0, 8);
@@ -1968,7 +2214,13 @@ module ppe_tb;
     okays = 0;
     errors_seen = 0;
 
-    for (int k = 0; k <= read_length + 3; k++) begin
+    for (int step = 0; step <= 2 * read_length + 7; step++) begin
+      int k = step % (read_length + 4);
+
+      // Resets early in the cycle in the first pass, a quarter period
+      // before its closing edge in the second
+      offset = (step > read_length + 3) ? period_ns * 0.75 * 1ns : DRIVE_DELAY;
+
       // Random start state
       u_sink.ready_percent = dice.range(40, 100);
       u_source.gap_percent = dice.below(20);
@@ -1980,9 +2232,9 @@ module ppe_tb;
       wait_cycles(dice.range(20, 200));
 
       // Both resets in cycle k of a read crossing from the core to the lite domain
-      read_under_reset(k, 2, 500 + k % 8, okays, errors_seen);
+      read_under_reset(k, 2, 500 + k % 8, offset, okays, errors_seen);
       restart_after_core_reset(0);
-      if (k % 4 == 3) begin
+      if (step % 4 == 3) begin
         u_sink.ready_percent = 100;
         u_source.gap_percent = 0;
         for (int i = 0; i < 30; i++)

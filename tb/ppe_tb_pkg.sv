@@ -526,6 +526,31 @@ package ppe_tb_pkg;
       return handler;
     endfunction
 
+    // A loop of count rounds with no state access, then a forward. A count
+    // of 5 makes 12 instructions.
+    static function rv_program program_countdown(int count);
+      rv_program handler = new($sformatf("countdown %0d", count));
+      handler.put(rv_addi(1, 0, count));
+      handler.put(rv_addi(1, 1, -1));
+      handler.put(rv_bne(1, 0, -4));
+      handler.put(rv_sb(0, 0, 'h200));
+      return handler;
+    endfunction
+
+    // Straight-line handler for pace cases: plain instructions, state loads
+    // and state stores in that order, then a forward
+    static function rv_program program_pace(int plain, int loads, int stores);
+      rv_program handler = new($sformatf("pace %0d %0d %0d", plain, loads, stores));
+      for (int k = 0; k < plain; k++)
+        handler.put(rv_addi(1, 0, 0));
+      for (int k = 0; k < loads; k++)
+        handler.put(rv_lw(1 + k, 0, (k % 2) ? 'h104 : 'h100));
+      for (int k = 0; k < stores; k++)
+        handler.put(rv_sw(0, 0, (k % 2) ? 'h104 : 'h100));
+      handler.put(rv_sb(0, 0, 'h200));
+      return handler;
+    endfunction
+
     static function rv_program program_alu_register();
       rv_program handler = new("alu register");
       handler.delay();

@@ -152,6 +152,7 @@ module ppe_tile_tb;
   int           cmpl_ready_percent;
   int           ack_delay_max;
   int           response_delay_max;
+  int           response_cycles;
   int           code_percent;
   bit           same_cycle_reuse;
   bit           engine_on;
@@ -178,6 +179,8 @@ module ppe_tile_tb;
   int           loads_seen;
   int           store_stalls;
   int           idle_rises;
+  longint       last_dispatch_cycle;
+  longint       last_command_cycle;
 
   // Values driven in the next cycle
   bit           plan_disp;
@@ -380,7 +383,7 @@ module ppe_tile_tb;
       load_outstanding[thread] = 1;
       loads_seen++;
       entry.thread = thread;
-      entry.due = cycle + 1 + dice.below(response_delay_max);
+      entry.due = (response_cycles > 0) ? cycle + response_cycles : cycle + 1 + dice.below(response_delay_max);
       entry.data = memory[context_index][state_req_word];
       responses.push_back(entry);
     end
@@ -406,6 +409,7 @@ module ppe_tile_tb;
     job = expected_commands[seq];
     expected_commands.delete(seq);
     commands_taken++;
+    last_command_cycle = cycle;
     if (cmd_op !== job.op || cmd_cell !== job.first_cell || cmd_length !== 11'(job.length))
       fail($sformatf("command %0d: op %0d cell %0d length %0d, expected op %0d cell %0d length %0d (context %0d)",
                      seq, cmd_op, cmd_cell, cmd_length, job.op, job.first_cell, job.length, job.context_index));
@@ -572,6 +576,7 @@ module ppe_tile_tb;
     index_used[plan_job.index] = 1;
     expected_commands[int'(plan_job.seq)] = plan_job;
     dispatched++;
+    last_dispatch_cycle = cycle + 1;
   endfunction
 
   function automatic void plan_strobes();
@@ -823,6 +828,49 @@ module ppe_tile_tb;
     check_states(first_context, POOL);
   endtask
 
+  // One handler at a time against the top's state timing: requests taken
+  // at once and each load answered three cycles after its handshake. The
+  // command must follow the dispatch strobe by the expected count.
+  task automatic pace_case(int plain, int loads, int expected, int context_index);
+    string   name;
+    longint  latency;
+    longint  shortest;
+    longint  longest;
+
+    name = "handler";
+    repeat (plain) name = {name, " ADDI,"};
+    repeat (loads) name = {name, " LW,"};
+    name = {name, " SB"};
+    load_program(handler_library::program_pace(plain, loads, 0));
+    prepare_contexts(context_index, 1);
+    shortest = 1 << 30;
+    longest = 0;
+    for (int i = 0; i < 4; i++) begin
+      int taken = commands_taken;
+      add_job(maker.make(64, id_for(context_index), 0, 0, 0), context_index);
+      drain(400);
+      if (commands_taken != taken + 1)
+        return;
+      latency = last_command_cycle - last_dispatch_cycle;
+      shortest = (latency < shortest) ? latency : shortest;
+      longest = (latency > longest) ? latency : longest;
+    end
+    $display("NOTE %s alone at THREADS = %0d: command %0d to %0d cycles after the dispatch strobe, expected %0d",
+             name, THREADS, shortest, longest, expected);
+    if (shortest != expected || longest != expected)
+      fail($sformatf("%s alone: command %0d to %0d cycles after the dispatch strobe, expected %0d", name, shortest,
+                     longest, expected));
+  endtask
+
+  task automatic phase_pace(int first_context);
+    partner(100, 100, 100, 100, 1, 1);
+    response_cycles = 3;
+    pace_case(1, 0, 10, first_context);
+    pace_case(0, 1, 14, first_context + 1);
+    response_cycles = 0;
+    check_states(first_context, 2);
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -844,6 +892,9 @@ module ppe_tile_tb;
     loads_seen = 0;
     store_stalls = 0;
     idle_rises = 0;
+    last_dispatch_cycle = 0;
+    last_command_cycle = 0;
+    response_cycles = 0;
     quiet_cycles = 0;
     reset_release = 0;
     last_outputs_busy = 0;
@@ -886,6 +937,8 @@ module ppe_tile_tb;
 
     partner(100, 100, 100, 100, 1, 3);
     phase_workload(120, 256);
+
+    phase_pace(300);
 
     tile_reset();
     wait_cycles(8);
