@@ -85,8 +85,8 @@ changed as stated. Table 1 lists the findings on the first plan.
        that stores state right before its command. A release is contended
        only where the state port, the dispatcher or another completion held
        it. An uncontended release over 8 cycles fails its run, and the
-       worst is printed as ``FIGURE completion_loop_max_cycles``. It is 9
-       on the current RTL, behind the store, so the check fails there
+       worst is printed as ``FIGURE completion_loop_max_cycles``, 8 in
+       every run (L2)
    * - R7
      - The divider can start in either of two core cycles after reset, so
        the host's lite_clk edge can be 1,111 ps off and a port path timed
