@@ -59,7 +59,7 @@ a register group 275 ps late. Sign-off's rtl check failed in S22 and
 S26 and passed when run again on the same files (S23, S27); B5's and
 B6's passed.
 
-The RTL was frozen at commit `7035968` and changed three times after it,
+The RTL was frozen at commit `7035968` and changed four times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
 passed from a fresh clone in 14 minutes 12 seconds on commit `525a59e`
 (run CI26), and in 15 minutes 7 seconds on commit `2a85575` (CI25).
@@ -74,8 +74,8 @@ and the column of eight tiles.
 |-----------------------------------------------------|---------------------------------------------|------------------------|
 | Core clock 900 MHz at SS, setup and hold met        | tile: +9.9 ps and +8.5 ps (S28, S24, S20; S15, S17: +9.0 and +2.2 ps); top: setup -172.6 ps at SS, hold -25.7 ps at FF and -199.2 ps in shift mode at SS (S29 on B6's F19; B5: -137.5 ps and -43.9 ps, S25) | S28, S29, S25 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
-| Throughput ≤ 600 cycles per 100 packets             | 569                                         | M4, workload run       |
-| Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL; lines 99.65%, branches 99.07% (CI13); top survivors 111 and the pipe-load inversion (26 in the proofs) proven equivalent (`make prove-mutants`); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`) | M6, M7, F2, Q1, Q3, CI13 |
+| Throughput ≤ 600 cycles per 100 packets             | 560 (569 before the state load and store mends) | M8, workload run   |
+| Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL (M8, M9): lines 99.65%, branches 98.70%, mutants caught 93.3% of all and 100% of control at the top, 100% and 95% at the tile; on earlier RTL the top survivors 111 and the pipe-load inversion (26 in the proofs) were proven equivalent (`make prove-mutants`, not run again on the current RTL); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`); the ingress write buffer's bound proven (`make prove-buffer`) | M8, M9, M6, M7, F2, Q1, Q3 |
 | Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles in every run, a release behind a handler that stores state right before its command included (it read 9 before the store acknowledgement was counted in its own cycle) | L2 |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.85 and 10.90 um at the column ends (B6's final) | K14 |
@@ -121,7 +121,18 @@ its own, because hold delay on that strobe's short paths into the SRAM
 had landed on the request path. The arbiter is proven equal to its
 earlier form at its ports (`make prove-arbiter`), an assertion holds the
 copy equal to the original strobe in every bench run, and the bench and
-mutants pass (runs Q3 and M7).
+mutants pass (runs Q3 and M7). The fourth mends four faults that
+directed traffic showed, each with a test that fails before it (run M10)
+and passes after it (M8, M9): ingress leaves one idle cycle on
+`s_axis_tready` after a frame of 4m+1 beats, so that beats of two frames
+never meet on bank 0 in consecutive cycles and overflow the write buffer
+(`make prove-buffer` proves the buffer's bound of two beats); the
+AXI4-Lite readies and the slave's acceptance take no asynchronous reset
+term, so the host and the slave see the same handshake when `rst_n`
+falls; a tile thread is fetched again in the cycle its state load is
+written; and a store's acknowledgement counts in the cycle it reaches the
+tile, so a store right before the command no longer delays the
+completion. Record runs/2026-12-28-design-faults.rst.
 
 ## Layout of the repository
 
@@ -157,12 +168,14 @@ completion loop, power ratios, SRAM enables and IR drop.
 | Command                   | Effect                                                     |
 |---------------------------|------------------------------------------------------------|
 | `.ci/run`                 | The test command: runs `make ci`                            |
-| `make ci`                 | Bench, mutants, tile flow to placement, early sign-off, floorplan check |
+| `make ci`                 | Bench, mutants, both levels to placement with their views, early sign-off, floorplan check |
 | `make ppe_tile-place`     | Tile from RTL to global placement (also -synth, -floorplan, -pdn) |
 | `make ppe_top-place`      | Top to global placement, after the tile's views            |
 | `make model`              | Both Murphi models (outside CI, under a minute)             |
 | `make ppe_top-route-trial` | Global route of the placed top, congestion map and strip figures |
 | `make ppe_top-gds`        | Both levels to GDS (the tile's views first)                 |
+| `make ppe_top-views`      | The top's LEF, Liberty at three corners, netlist, SPEF and SDC (also `ppe_tile-views`) |
+| `make prove-buffer`       | Proof of the ingress write buffer's bound, outside CI       |
 | `make signoff`            | Both levels to GDS, `signoff run` at each (the tile's beside the top's build, `TILE_SIGNOFF_JOBS` jobs), and `make checks` beside the top's |
 | `make checks`             | The project's own checks on the final databases             |
 
