@@ -192,7 +192,20 @@ branches 98.70%, mutants 93.3% of all and 100% of control at the top,
 ==================
 
 B7 is ``make signoff NUM_CORES=8`` of commit add44b4 in a fresh clone,
-started at 16:49:20.
+started at 16:49:20. The tile reached its final database at 17:26 with
++18.6 ps of setup and +9.0 ps of hold at its own reading (F21), with no
+router marker. Its sign-off inside the build, S31, passed every check
+but the record:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+         fail wire_length_um: 1.2799e+05, recorded as 1.4112e+05 (within 2.82e+03)
+
+The new tile RTL moved the routed wire length by 9%, so S32 ran the same
+sign-off on the same database with ``--record``, before the top's
+sign-off began, and read ``SIGNOFF PASS ppe_tile: 27 passed`` with setup
++15.9 ps and hold +9.0 ps. The renewed figures are in runs/signoff.csv.
 
 10 Not run or weak
 ==================

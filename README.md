@@ -21,21 +21,24 @@ is drawn by scripts/layout_image.py (`make ppe_top-image`).
 ## Targets and results
 
 The runs are listed in runs/runs.rst with the commit of each. The design is
-**not signed off**. The latest release build B6, `make signoff
-NUM_CORES=8` of commit `06c571a` from a fresh clone (record
-runs/2026-12-27-top-eco-hold-cells.rst), ran both levels to GDS and
-sign-off in 4 hours 13 minutes. The tile passes in full in both modes
-(`SIGNOFF PASS ppe_tile`, S28; before it S24, S20, S17 and S15). The top
-reads `SIGNOFF OPEN ppe_top` (S29): 25 checks pass, LVS, routing, DRC,
-IR, rtl, macros and levels among them, and four are open: setup
--172.6 ps at SS on 49 endpoints (the write data of payload bank 0 behind
-hold cells that the routes no longer need), hold -25.7 ps at FF on 21
-and -199.2 ps in shift mode at SS from the AXI4-Lite address inputs, 274
-pins over a slew limit, and port-register skew 61.6 ps against 55.6 ps;
-the record row is written once the top is closed. The project's own
-checks on B6 (K14) pass except flat timing. Every miss stands in
-signoff/pending with its cause. The release build before it, B5 (commit
-`49bb011`), read -137.5 ps and -43.9 ps (S25).
+**not signed off**. The release build B7, `make signoff NUM_CORES=8` of
+commit `add44b4` from a fresh clone (record
+runs/2026-12-28-design-faults.rst), lays out both levels with the RTL
+that mends four design faults. Its tile passes in full in both modes
+(`SIGNOFF PASS ppe_tile`, S32, setup +15.9 ps and hold +9.0 ps; its run
+inside the build, S31, failed only on the record check, since the new
+RTL moved the routed wire length, and S32 renewed the record). The top's
+latest sign-off is that of the release build B6 (commit `06c571a`, record
+runs/2026-12-27-top-eco-hold-cells.rst), which reads `SIGNOFF OPEN
+ppe_top` (S29): 25 checks pass, LVS, routing, DRC, IR, rtl, macros and
+levels among them, and four are open: setup -172.6 ps at SS on 49
+endpoints (the write data of payload bank 0 behind hold cells that the
+routes no longer need), hold -25.7 ps at FF on 21 and -199.2 ps in shift
+mode at SS from the AXI4-Lite address inputs, 274 pins over a slew
+limit, and port-register skew 61.6 ps against 55.6 ps; the record row is
+written once the top is closed. The project's own checks on B6 (K14)
+pass except flat timing. Every miss stands in signoff/pending with its
+cause.
 
 In both builds the global route stage ends near zero on its saved
 database (B6: -0.4 ps) and the route loses about 120 ps; the ECO then
@@ -61,8 +64,10 @@ B6's passed.
 
 The RTL was frozen at commit `7035968` and changed four times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
-passed from a fresh clone in 14 minutes 12 seconds on commit `525a59e`
-(run CI26), and in 15 minutes 7 seconds on commit `2a85575` (CI25).
+passed from a fresh clone in 44 minutes 10 seconds on commit `dc70380`
+(run CI27). It now places the top and writes its views, which takes it
+past its aim of 20 minutes (CI26, which placed only the tile, took 14
+minutes 12 seconds).
 
 ![ppe_top after the final stage](doc/images/ppe_top_b6.png)
 
@@ -72,7 +77,7 @@ and the column of eight tiles.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +9.9 ps and +8.5 ps (S28, S24, S20; S15, S17: +9.0 and +2.2 ps); top: setup -172.6 ps at SS, hold -25.7 ps at FF and -199.2 ps in shift mode at SS (S29 on B6's F19; B5: -137.5 ps and -43.9 ps, S25) | S28, S29, S25 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +15.9 ps and +9.0 ps (S32 in B7; S28: +9.9 and +8.5 ps); top: setup -172.6 ps at SS, hold -25.7 ps at FF and -199.2 ps in shift mode at SS (S29 on B6's F19; B5: -137.5 ps and -43.9 ps, S25) | S32, S28, S29, S25 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 560 (569 before the state load and store mends) | M8, workload run   |
 | Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL (M8, M9): lines 99.65%, branches 98.70%, mutants caught 93.3% of all and 100% of control at the top, 100% and 95% at the tile; on earlier RTL the top survivors 111 and the pipe-load inversion (26 in the proofs) were proven equivalent (`make prove-mutants`, not run again on the current RTL); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`); the ingress write buffer's bound proven (`make prove-buffer`) | M8, M9, M6, M7, F2, Q1, Q3 |
@@ -83,8 +88,8 @@ and the column of eight tiles.
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.8% and 34.1% of 41.0 mW on B6's final netlists | K14              |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, B6's final netlists         | K14                    |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S28); top: sign-off's IR check passes (S29), and the own estimate reads VDD 0.84% and VSS 1.03% (share 1.8%) | S28, S29, K14 |
-| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S28); top: no marker after the route and the ECO (R15, E32), routing, LVS and DRC pass (S29); the ECO's kept clock wires had left four leaves open in F12 (S22), closed by commit `49bb011` | S28, S29, S22 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S28 in the release build B6; S15, S17, S20, S24); top: `SIGNOFF OPEN` (S29 in B6): 25 checks pass, slack, electrical, clocks (port-register skew, clock-pin slew) and record open, see signoff/pending | S28, S29 |
+| Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S32, S28); top: no marker after the route and the ECO (R15, E32), routing, LVS and DRC pass (S29); the ECO's kept clock wires had left four leaves open in F12 (S22), closed by commit `49bb011` | S28, S29, S22 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S32 in the release build B7, S28 in B6; S15, S17, S20, S24); top: `SIGNOFF OPEN` (S29 in B6): 25 checks pass, slack, electrical, clocks (port-register skew, clock-pin slew) and record open, see signoff/pending | S32, S28, S29 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
