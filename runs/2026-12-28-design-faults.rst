@@ -207,6 +207,27 @@ sign-off on the same database with ``--record``, before the top's
 sign-off began, and read ``SIGNOFF PASS ppe_tile: 27 passed`` with setup
 +15.9 ps and hold +9.0 ps. The renewed figures are in runs/signoff.csv.
 
+The top's global route G34 ended at -71.8 ps (TNS -99.3 ps, hold
++10.0 ps, no overflow), against -0.4 ps in B6. Its repair stopped at one
+clock gate enable:
+
+.. code-block:: text
+
+   Startpoint: u_dispatch.g_cmpl[6].u_cmpl_slice.out_valid$_SDFFE_PN0P_
+   Endpoint: _60814_ (rising clock gating-check end-point clocked by core_clk)
+        764.4  764.4   clock network delay (propagated)
+        500.4 1611.4   clock network delay (propagated)
+                -71.8   slack (VIOLATED)
+
+The gate _60814_ takes ``u_egress.request_taken`` (the payload read grant
+of egress), whose cone starts at the completion slices and runs through
+the dispatcher's bank arbitration, and its clock pin sits 264 ps ahead of
+the slices' flops, as the egress stream gate did in R12. The next worst
+endpoint reads -5.7 ps. The flow settings now keep the flops on this
+enable as a mux, like those on ``u_egress.output_load``. Synthesis then
+keeps six flops ungated on it (51 s at 4 threads). That change came after
+B7 and has not been laid out.
+
 10 Not run or weak
 ==================
 

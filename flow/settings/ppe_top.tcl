@@ -38,8 +38,11 @@ set clock_gate_min_flops  4
 # The egress stream registers load on m_axis_tready, which arrives 500 ps
 # into the cycle. A gate in front of them checks its enable at its own
 # clock, about 200 ps ahead of theirs (R12: -83.9 ps at _60828_/ENA), so
-# the flops on this enable keep it as a mux.
-set ungated_enables       {u_egress.output_load}
+# the flops on this enable keep it as a mux. The egress read request
+# enable comes from the payload grant, behind the completion slices and
+# the dispatcher, and its gate was clocked 264 ps ahead of the slices
+# (G34: -71.8 ps at _60814_/ENA), so it stays a mux too.
+set ungated_enables       {u_egress.output_load u_egress.request_taken}
 set tie_high              {TIEHIx1_ASAP7_75t_L H}
 set tie_low               {TIELOx1_ASAP7_75t_L L}
 set min_buffer            {BUFx2_ASAP7_75t_L A Y}
