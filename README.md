@@ -64,10 +64,10 @@ B6's passed.
 
 The RTL was frozen at commit `7035968` and changed four times after it,
 each time with a reason (section "RTL freeze" below). CI (`.ci/run`)
-passed from a fresh clone in 44 minutes 10 seconds on commit `dc70380`
-(run CI27). It now places the top and writes its views, which takes it
-past its aim of 20 minutes (CI26, which placed only the tile, took 14
-minutes 12 seconds).
+passed from a fresh clone in 37 minutes 44 seconds on commit `6ec9413`
+(run CI28) and in 44 minutes 10 seconds on `dc70380` (CI27). It now
+places the top and writes its views, which takes it past its aim of 20
+minutes (CI26, which placed only the tile, took 14 minutes 12 seconds).
 
 ![ppe_top after the final stage](doc/images/ppe_top_b6.png)
 
