@@ -228,6 +228,24 @@ enable as a mux, like those on ``u_egress.output_load``. Synthesis then
 keeps six flops ungated on it (51 s at 4 threads). That change came after
 B7 and has not been laid out.
 
+Table 2 gives the top's stages in B7 against B6 (setup at SS, hold at FF,
+each stage's own reading of its database).
+
+.. table:: Table 2. Top stages of B7 and B6
+
+   ==================  ===================  ===================
+   Stage               B7 (add44b4)         B6 (06c571a)
+   ==================  ===================  ===================
+   Global route        -71.8 / +10.0 ps     -0.4 / +10.0 ps
+   Detailed route      -105.2 / -47.3 ps    -121.2 / -37.9 ps
+   ECO                 -80.5 / -14.5 ps     -196.6 / -25.7 ps
+   Swaps and final     -43.8 / -14.5 ps     -172.6 / -25.7 ps
+   ==================  ===================  ===================
+
+Both routes ended with no marker. The ECO no longer loses setup after
+the route in B7, where in B6 it lost 75 ps. The run gives no single
+cause for that, since both the RTL and the placement changed.
+
 10 Not run or weak
 ==================
 
