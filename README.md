@@ -27,8 +27,11 @@ runs/2026-12-28-design-faults.rst), lays out both levels with the RTL
 that mends four design faults. Its tile passes in full in both modes
 (`SIGNOFF PASS ppe_tile`, S32, setup +15.9 ps and hold +9.0 ps; its run
 inside the build, S31, failed only on the record check, since the new
-RTL moved the routed wire length, and S32 renewed the record). The top's
-latest sign-off is that of the release build B6 (commit `06c571a`, record
+RTL moved the routed wire length, and S32 renewed the record). B7's top
+ends its final stage at -43.8 ps of setup at SS (TNS -120.7 ps) and
+-14.5 ps of hold at FF (F22), against -172.6 ps and -25.7 ps in B6, with
+no router marker after the route and the ECO. The top's latest complete
+sign-off is that of the release build B6 (commit `06c571a`, record
 runs/2026-12-27-top-eco-hold-cells.rst), which reads `SIGNOFF OPEN
 ppe_top` (S29): 25 checks pass, LVS, routing, DRC, IR, rtl, macros and
 levels among them, and four are open: setup -172.6 ps at SS on 49
@@ -69,9 +72,9 @@ passed from a fresh clone in 37 minutes 44 seconds on commit `6ec9413`
 places the top and writes its views, which takes it past its aim of 20
 minutes (CI26, which placed only the tile, took 14 minutes 12 seconds).
 
-![ppe_top after the final stage](doc/images/ppe_top_b6.png)
+![ppe_top after the final stage](doc/images/ppe_top_b7.png)
 
-The picture shows the final database of the release build B6 (F19),
+The picture shows the final database of the release build B7 (F22),
 drawn by scripts/layout_image.py from its DEF: the memory column west
 and the column of eight tiles.
 
