@@ -30,18 +30,18 @@ inside the build, S31, failed only on the record check, since the new
 RTL moved the routed wire length, and S32 renewed the record). B7's top
 ends its final stage at -43.8 ps of setup at SS (TNS -120.7 ps) and
 -14.5 ps of hold at FF (F22), against -172.6 ps and -25.7 ps in B6, with
-no router marker after the route and the ECO. The top's latest complete
-sign-off is that of the release build B6 (commit `06c571a`, record
-runs/2026-12-27-top-eco-hold-cells.rst), which reads `SIGNOFF OPEN
-ppe_top` (S29): 25 checks pass, LVS, routing, DRC, IR, rtl, macros and
-levels among them, and four are open: setup -172.6 ps at SS on 49
-endpoints (the write data of payload bank 0 behind hold cells that the
-routes no longer need), hold -25.7 ps at FF on 21 and -199.2 ps in shift
-mode at SS from the AXI4-Lite address inputs, 274 pins over a slew
-limit, and port-register skew 61.6 ps against 55.6 ps; the record row is
-written once the top is closed. The project's own checks on B6 (K14)
-pass except flat timing. Every miss stands in signoff/pending with its
-cause.
+no router marker after the route and the ECO. Its sign-off S33 passes
+LVS, DRC, routing, IR, rtl, crossings, macros, bench, gate-level runs,
+mutants and coverage, and is open on setup (-43.8 ps at SS on 8
+endpoints, a dispatch length bit into tile 0), hold (-13.0 ps at SS on a
+scan path into the AXI4-Lite address register, -14.5 ps at FF on 31
+endpoints into the tile column) and 92 pins over a slew limit at the
+tile column's inputs; the shift-mode hold from the AXI4-Lite inputs
+(-199.2 ps in B6) is gone. The record row is written once the top is
+closed. The project's own checks on B7 pass except flat timing (-85.2 ps
+at SS, hold -13.0 ps at SS and -17.8 ps at FF). Every miss stands in
+signoff/pending with its cause. B6 (commit `06c571a`) read -172.6 ps and
+-25.7 ps (S29).
 
 In both builds the global route stage ends near zero on its saved
 database (B6: -0.4 ps) and the route loses about 120 ps; the ECO then
@@ -80,7 +80,7 @@ and the column of eight tiles.
 
 | Target (specification)                              | Result                                      | Run                    |
 |-----------------------------------------------------|---------------------------------------------|------------------------|
-| Core clock 900 MHz at SS, setup and hold met        | tile: +15.9 ps and +9.0 ps (S32 in B7; S28: +9.9 and +8.5 ps); top: setup -172.6 ps at SS, hold -25.7 ps at FF and -199.2 ps in shift mode at SS (S29 on B6's F19; B5: -137.5 ps and -43.9 ps, S25) | S32, S28, S29, S25 |
+| Core clock 900 MHz at SS, setup and hold met        | tile: +15.9 ps and +9.0 ps (S32 in B7; S28: +9.9 and +8.5 ps); top: setup -43.8 ps at SS, hold -13.0 ps at SS and -14.5 ps at FF, in both modes (S33 on B7's F22; B6: -172.6 ps and -25.7 ps, S29) | S32, S33, S29 |
 | Placed setup WNS ≥ -56 ps at each level             | tile +47.6 ps (B1), top +0.8 ps (P13)        | B1, P13                |
 | Throughput ≤ 600 cycles per 100 packets             | 560 (569 before the state load and store mends) | M8, workload run   |
 | Bench, mutants, coverage (90% lines and branches)   | pass on the current RTL (M8, M9): lines 99.65%, branches 98.70%, mutants caught 93.3% of all and 100% of control at the top, 100% and 95% at the tile; on earlier RTL the top survivors 111 and the pipe-load inversion (26 in the proofs) were proven equivalent (`make prove-mutants`, not run again on the current RTL); the register slice and the state bank arbiter proven equal to their earlier forms at their ports (`make prove-slice`, `make prove-arbiter`); the ingress write buffer's bound proven (`make prove-buffer`) | M8, M9, M6, M7, F2, Q1, Q3 |
