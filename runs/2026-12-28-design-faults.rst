@@ -246,6 +246,26 @@ Both routes ended with no marker. The ECO no longer loses setup after
 the route in B7, where in B6 it lost 75 ps. The run gives no single
 cause for that, since both the RTL and the placement changed.
 
+The top's sign-off S33 reads on the final database:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.043774 ns, column_disp_length[1]$_DFF_P_/QN to
+        g_tile[0].u_tile/disp_length[1]; 8 of 23226 endpoints miss
+   fail hold/func/SS: -0.012988 ns, illegal_frame$_SDFF_PN0_/QN to
+        access_address[5]$_DFF_P_/SI; 2 of 23224 endpoints miss
+   fail hold/func/FF: -0.014504 ns, column_code_data[5]$_DFF_P_/QN to
+        g_tile[3].u_tile/code_data[5]; 31 of 23224 endpoints miss
+   fail slew/func/SS: 92 pins over; worst g_tile[5].u_tile/disp_length[1]
+        0.4321 ns (at most 0.15)
+
+Shift mode reads the same hold misses, and the shift-mode hold of
+-199.2 ps from the AXI4-Lite address inputs in B6 is gone. LVS, DRC,
+routing, crossings, macros, rtl, bench, gate-level runs, mutants and
+coverage pass. The own checks K15 pass except flat timing, which reads
+-85.2 ps of setup at SS (92 endpoints) and hold -13.0 ps at SS and
+-17.8 ps at FF in both modes.
+
 10 Not run or weak
 ==================
 
