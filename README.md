@@ -31,15 +31,17 @@ RTL moved the routed wire length, and S32 renewed the record). B7's top
 ends its final stage at -43.8 ps of setup at SS (TNS -120.7 ps) and
 -14.5 ps of hold at FF (F22), against -172.6 ps and -25.7 ps in B6, with
 no router marker after the route and the ECO. Its sign-off S33 passes
-LVS, DRC, routing, IR, rtl, crossings, macros, bench, gate-level runs,
-mutants and coverage, and is open on setup (-43.8 ps at SS on 8
+LVS, DRC, rtl, crossings, macros, bench, gate-level runs, mutants and
+coverage, and is open on setup (-43.8 ps at SS on 8
 endpoints, a dispatch length bit into tile 0), hold (-13.0 ps at SS on a
 scan path into the AXI4-Lite address register, -14.5 ps at FF on 31
 endpoints into the tile column) and 92 pins over a slew limit at the
 tile column's inputs; the shift-mode hold from the AXI4-Lite inputs
 (-199.2 ps in B6) is gone. Its clocks, routing, IR and record checks had
-not ended when this was written. The project's own checks on B7 pass except flat timing (-85.2 ps
-at SS, hold -13.0 ps at SS and -17.8 ps at FF). Every miss stands in
+not ended when this was written. Of the project's own checks on B7, scan,
+reset, clock trees, SLVT share, floorplan figures, completion loop and
+SRAM enables pass and flat timing fails (-85.2 ps at SS, hold -13.0 ps at
+SS and -17.8 ps at FF), while power ratios and IR drop had not ended. Every miss stands in
 signoff/pending with its cause. B6 (commit `06c571a`) read -172.6 ps and
 -25.7 ps (S29).
 
