@@ -261,10 +261,13 @@ The top's sign-off S33 reads on the final database:
 
 Shift mode reads the same hold misses, and the shift-mode hold of
 -199.2 ps from the AXI4-Lite address inputs in B6 is gone. LVS, DRC,
-routing, crossings, macros, rtl, bench, gate-level runs, mutants and
-coverage pass. The own checks K15 pass except flat timing, which reads
--85.2 ps of setup at SS (92 endpoints) and hold -13.0 ps at SS and
--17.8 ps at FF in both modes.
+crossings, macros, rtl, power, placement, corners, bench, gate-level
+runs, mutants and coverage pass. The clocks, routing, IR and record
+checks had not ended when this record was written. Of the own checks
+K15, scan, reset, clock trees, SLVT share, floorplan figures, completion
+loop and SRAM enables pass, and flat timing fails with -85.2 ps of setup
+at SS (92 endpoints) and hold -13.0 ps at SS and -17.8 ps at FF in both
+modes. Power ratios and IR drop had not ended.
 
 10 Not run or weak
 ==================
