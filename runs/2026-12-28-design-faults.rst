@@ -261,9 +261,12 @@ The top's sign-off S33 reads on the final database:
 
 Shift mode reads the same hold misses, and the shift-mode hold of
 -199.2 ps from the AXI4-Lite address inputs in B6 is gone. LVS, DRC,
-crossings, macros, rtl, power, placement, corners, bench, gate-level
-runs, mutants and coverage pass. The clocks, routing, IR and record
-checks had not ended when this record was written. Of the own checks
+crossings, macros, rtl, power, placement, corners, sdc, constrained,
+exceptions, bench, gate-level runs, mutants and coverage pass. The
+clocks check is open on the clock-pin slew at TT (160.6 ps against 60 ps
+at 2 pins, u_dispatch.u_order.entry_valid[18]) and the port-register
+skew at FF (56.0 ps against 55.6 ps at 1 of 314). The routing, IR and
+record checks had not ended when this record was written. Of the own checks
 K15, scan, reset, clock trees, SLVT share, floorplan figures, completion
 loop and SRAM enables pass, and flat timing fails with -85.2 ps of setup
 at SS (92 endpoints) and hold -13.0 ps at SS and -17.8 ps at FF in both

@@ -36,9 +36,11 @@ coverage, and is open on setup (-43.8 ps at SS on 8
 endpoints, a dispatch length bit into tile 0), hold (-13.0 ps at SS on a
 scan path into the AXI4-Lite address register, -14.5 ps at FF on 31
 endpoints into the tile column) and 92 pins over a slew limit at the
-tile column's inputs; the shift-mode hold from the AXI4-Lite inputs
-(-199.2 ps in B6) is gone. Its clocks, routing, IR and record checks had
-not ended when this was written. Of the project's own checks on B7, scan,
+tile column's inputs, and its clocks check is open on the clock-pin slew
+at TT at 2 pins (160.6 ps against 60 ps) and the port-register skew at FF
+at 1 register (56.0 ps against 55.6 ps); the shift-mode hold from the
+AXI4-Lite inputs (-199.2 ps in B6) is gone. Its routing, IR and record
+checks had not ended when this was written. Of the project's own checks on B7, scan,
 reset, clock trees, SLVT share, floorplan figures, completion loop and
 SRAM enables pass and flat timing fails (-85.2 ps at SS, hold -13.0 ps at
 SS and -17.8 ps at FF), while power ratios and IR drop had not ended. Every miss stands in
@@ -94,7 +96,7 @@ and the column of eight tiles.
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, B6's final netlists         | K14                    |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.29% and 0.30% (budget 0.6%, sign-off passes, S28); top: sign-off's IR check passes (S29), and the own estimate reads VDD 0.84% and VSS 1.03% (share 1.8%) | S28, S29, K14 |
 | Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S32, S28); top: no marker after the route and the ECO (R15, E32), routing, LVS and DRC pass (S29); the ECO's kept clock wires had left four leaves open in F12 (S22), closed by commit `49bb011` | S28, S29, S22 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S32 in the release build B7, S28 in B6); top: `SIGNOFF OPEN` in B6 (S29); in B7 (S33) slack and electrical are open and LVS, DRC, rtl, crossings, macros, power, placement and corners pass, while its clocks, routing, IR and record checks had not ended when this table was written, see signoff/pending | S32, S33, S29 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S32 in the release build B7, S28 in B6); top: `SIGNOFF OPEN` in B6 (S29); in B7 (S33) slack, electrical and clocks are open and LVS, DRC, rtl, crossings, macros, power, placement, corners, sdc, constrained and exceptions pass, while its routing, IR and record checks had not ended when this table was written, see signoff/pending | S32, S33, S29 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
