@@ -265,12 +265,14 @@ crossings, macros, rtl, power, placement, corners, sdc, constrained,
 exceptions, bench, gate-level runs, mutants and coverage pass. The
 clocks check is open on the clock-pin slew at TT (160.6 ps against 60 ps
 at 2 pins, u_dispatch.u_order.entry_valid[18]) and the port-register
-skew at FF (56.0 ps against 55.6 ps at 1 of 314). The routing, IR and
-record checks had not ended when this record was written. Of the own checks
+skew at FF (56.0 ps against 55.6 ps at 1 of 314). IR passes. The
+routing and record checks had not ended when this record was written. Of the own checks
 K15, scan, reset, clock trees, SLVT share, floorplan figures, completion
 loop and SRAM enables pass, and flat timing fails with -85.2 ps of setup
 at SS (92 endpoints) and hold -13.0 ps at SS and -17.8 ps at FF in both
-modes. Power ratios and IR drop had not ended.
+modes. Power ratios read idle 12.7% and quarter load 33.9% of 41.3 mW,
+and the IR estimates top VDD 0.840% and VSS 1.039%, tile 0.294% and
+0.296%, all passing.
 
 10 Not run or weak
 ==================
