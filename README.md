@@ -93,7 +93,7 @@ and the column of eight tiles.
 | Completion-to-header-window latency ≤ 8 cycles      | worst uncontended 8 cycles in every run, a release behind a handler that stores state right before its command included (it read 9 before the store acknowledgement was counted in its own cycle) | L2 |
 | Tile: 2:1 rectangle at 54% utilization              | die 101.52 x 51.84 um, core 99.36 x 49.68 um, 54.0% at floorplan with the code store counted, 70% routed | E1 |
 | Top: channels at most 12 um                         | 10.75 to 10.94 um between tiles, 10.85 and 10.90 um at the column ends (B6's final) | K14 |
-| SLVT at most 32% of cells at each level             | tile 0.5%, top 2.6% on B6's final databases | K14                    |
+| SLVT at most 32% of cells at each level             | tile 0.3%, top 2.6% on B7's final databases | K15                    |
 | Idle ≤ 15% and 25% load ≤ 40% of full-load power    | 12.7% and 33.9% of 41.3 mW on B7's final netlists (B6: 12.8% and 34.1%, K14) | K15 |
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, B7's final netlists         | K15                    |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.294% and 0.296% (budget 0.6%, sign-off passes, S32); top: sign-off's IR check passes (S33), and the own estimate reads VDD 0.840% and VSS 1.039% (share 1.8%) | S32, S33, K15 |
