@@ -265,8 +265,10 @@ crossings, macros, rtl, power, placement, corners, sdc, constrained,
 exceptions, bench, gate-level runs, mutants and coverage pass. The
 clocks check is open on the clock-pin slew at TT (160.6 ps against 60 ps
 at 2 pins, u_dispatch.u_order.entry_valid[18]) and the port-register
-skew at FF (56.0 ps against 55.6 ps at 1 of 314). IR passes. The
-routing and record checks had not ended when this record was written. Of the own checks
+skew at FF (56.0 ps against 55.6 ps at 1 of 314). IR, routing and
+levels pass, and the verdict is ``SIGNOFF OPEN ppe_top`` with 25 checks
+passing and slack, clocks, electrical and record open. B7 ended at
+22:43:26, 5 hours 54 minutes after its start. Of the own checks
 K15, scan, reset, clock trees, SLVT share, floorplan figures, completion
 loop and SRAM enables pass, and flat timing fails with -85.2 ps of setup
 at SS (92 endpoints) and hold -13.0 ps at SS and -17.8 ps at FF in both

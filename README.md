@@ -39,8 +39,10 @@ endpoints into the tile column) and 92 pins over a slew limit at the
 tile column's inputs, and its clocks check is open on the clock-pin slew
 at TT at 2 pins (160.6 ps against 60 ps) and the port-register skew at FF
 at 1 register (56.0 ps against 55.6 ps); the shift-mode hold from the
-AXI4-Lite inputs (-199.2 ps in B6) is gone. Its IR check passes, and its
-routing and record checks had not ended when this was written. Of the project's own checks on B7, scan,
+AXI4-Lite inputs (-199.2 ps in B6) is gone. It reads `SIGNOFF OPEN
+ppe_top` with 25 checks passing, routing, IR and levels among them, and
+its record row is written once the top is closed. B7 took 5 hours 54
+minutes (16:49:20 to 22:43:26). Of the project's own checks on B7, scan,
 reset, clock trees, SLVT share, floorplan figures, completion loop and
 SRAM enables, power ratios (idle 12.7% and quarter load 33.9% of
 41.3 mW) and IR drop (top VDD 0.84% and VSS 1.04%, tile 0.29% and
@@ -98,7 +100,7 @@ and the column of eight tiles.
 | No SRAM enable on idle tiles or in idle             | none, 14 SRAMs, B7's final netlists         | K15                    |
 | Static IR drop ≤ 3% per rail at 1.25 x full load    | estimates: tile 0.294% and 0.296% (budget 0.6%, sign-off passes, S32); top: sign-off's IR check passes (S33), and the own estimate reads VDD 0.840% and VSS 1.039% (share 1.8%) | S32, S33, K15 |
 | Routing, LVS and DRC                                | tile: no marker, LVS and kit deck pass (S32, S28); top: no marker after the route and the ECO (R15, E32), routing, LVS and DRC pass (S29); the ECO's kept clock wires had left four leaves open in F12 (S22), closed by commit `49bb011` | S28, S29, S22 |
-| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S32 in the release build B7, S28 in B6); top: `SIGNOFF OPEN` in B6 (S29); in B7 (S33) slack, electrical and clocks are open and LVS, DRC, rtl, crossings, macros, power, placement, corners, sdc, constrained, exceptions and IR pass, while its routing and record checks had not ended when this table was written, see signoff/pending | S32, S33, S29 |
+| Sign-off of both levels in both modes               | tile: `SIGNOFF PASS` (S32 in the release build B7, S28 in B6); top: `SIGNOFF OPEN` in B6 (S29); in B7 (S33) slack, electrical and clocks are open and LVS, DRC, rtl, crossings, macros, power, placement, corners, sdc, constrained, exceptions, IR, routing and levels pass (`SIGNOFF OPEN ppe_top`, 25 passed), record is open until the top is closed, see signoff/pending | S32, S33, S29 |
 
 The power ratios, SRAM-enable counts and IR estimates come from
 scripts/power_ratios.tcl, sram_enables.tcl and ir_drop.tcl on the final
